@@ -1,0 +1,540 @@
+Keithro-PNC specification
+=========================
+
+Keithro-PNC removes the private LO phase noise of four cascaded 77 GHz
+transceivers from their received samples. Each transceiver has one
+designated channel that sees a strong near-range reflection. The block
+measures the phase of that reflection over a chirp, splits the measured
+phase noise into a part common to the four chips and a private part of each
+chip, and rotates every sample of the same chirp by the negated correction
+angle. Samples wait in a ring memory while the correction for their chirp is
+computed.
+
+The block is one flat level, ``pnc``, in sky130hd at 110 MHz. It holds 14
+SRAM macros of type ``sky130_sram_2kbyte_1rw1r_32x512_8``. Ports and
+registers are specified in the interface specification (``interface.rst``).
+
+Data flow
+---------
+
+Each transceiver (lane 0 to 3) sends one 32-bit word per core cycle during a
+chirp. A chirp is 1,024 words: 256 sample indices of four channels, channel
+0 first, so word ``w`` holds channel ``w mod 4`` of sample ``s = w / 4``. I
+is in bits 31:16 and Q in bits 15:0, both two's complement. The word with
+``smpN_start`` high is word 0. The output stream carries, for each chirp,
+512 beats: beat ``2s`` holds sample ``s`` of lanes 0 and 1, beat ``2s+1``
+sample ``s`` of lanes 2 and 3.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Work
+   * - Ingest lane
+     - ``pnc_ingest``
+     - ``u_ingest0`` to ``u_ingest3``
+     - Input registers, chirp word count, ring writes, designated-channel tap
+   * - Chirp ring
+     - ``pnc_ring``
+     - ``u_ring0`` to ``u_ring3``
+     - Three macros (``u_bank0`` to ``u_bank2``), 1,536 words. Port 0 writes,
+       port 1 reads
+   * - Reference extractor
+     - ``pnc_extractor``
+     - ``u_extractor0`` to ``u_extractor3``
+     - NCO mix, FIR, CORDIC, unwrap, line-fit sums, estimate buffers
+   * - Cross-chip estimator
+     - ``pnc_estimator``
+     - ``u_estimator``
+     - Detrend, common and private components, smoothing, interpolation
+   * - Angle store
+     - ``pnc_angle_store``
+     - ``u_angle_store``
+     - Two macros (``u_store0``, ``u_store1``)
+   * - Rotator lane
+     - ``pnc_rotator``
+     - ``u_rotator0`` to ``u_rotator3``
+     - Ring read, complex rotation, FIFO write
+   * - Sine table
+     - ``pnc_sincos``
+     - ``u_sincos`` in each extractor and rotator
+     - Quarter-wave table
+   * - Output FIFO
+     - ``pnc_out_fifo``
+     - ``u_out_fifo0`` to ``u_out_fifo3``
+     - Asynchronous, 8 entries of one sample index of one lane
+   * - Output packer
+     - ``pnc_packer``
+     - ``u_packer``
+     - AXI4-Stream master on out_clk
+   * - Register file
+     - ``pnc_regs``
+     - ``u_regs``
+     - reg_clk registers, settings and status transfers
+   * - Chirp sequencer
+     - ``pnc_sequencer``
+     - ``u_sequencer``
+     - Chirp opening and closing, lane membership, ring bases, start of the
+       estimator and rotators, overflow decision, branch enables
+   * - Clock control
+     - ``pnc_occ``
+     - ``u_occ_core``, ``u_occ_out``
+     - On-chip clock controllers with the branch gates and enable flops
+
+Wrappers: ``pnc_sram`` (macro instance ``u_macro``), ``pnc_clock_gate``
+(cell instance ``u_cell``, ``sky130_fd_sc_hd__sdlclkp_4``),
+``pnc_clock_mux`` (cell instance ``u_cell``, ``sky130_fd_sc_hd__mux2_2``),
+``pnc_sync`` (two-flop synchronizer) and ``pnc_reset_sync`` (asynchronous
+assertion, two-flop release, bypassed when ``test_mode`` is high). The
+reg_clk test mux is ``u_reg_clk_mux``, and the reset synchronizers are
+``u_core_rst_sync``, ``u_out_rst_sync`` and ``u_reg_rst_sync``.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic right shift
+(rounding toward minus infinity). ``sat_n(x)`` clamps ``x`` to the range of
+an ``n``-bit signed number. An angle is a fraction of a turn in 16 bits
+(65,536 units a turn), and wraps modulo 2^16.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Input and output I, Q
+     - 16-bit signed
+   * - NCO phase accumulator and tuning word
+     - 32-bit unsigned, one step per channel sample (27.5 MS/s)
+   * - Table phase
+     - 10-bit unsigned ``p``, standing for the angle ``(p + 0.5) / 1024`` turn
+   * - Table output
+     - 15-bit signed, amplitude 16,383
+   * - Mixed sample ``y``
+     - 17-bit signed
+   * - FIR coefficient
+     - 16-bit signed, sum exactly 32,768
+   * - FIR output ``v``
+     - 18-bit signed
+   * - CORDIC phase, stored angle
+     - 16-bit, fraction of a turn
+   * - Unwrapped phase ``u``
+     - 24-bit signed, units of 2^-16 turn
+   * - Residual ``r``, components and angles before wrap
+     - 18-bit signed, units of 2^-16 turn
+
+Sine table
+~~~~~~~~~~
+
+The quarter-wave table holds ``T[i] = round(16383 * sin(2*pi*(i + 0.5) /
+1024))`` for ``i = 0 .. 255``. With ``q = p[9:8]`` and ``i = p[7:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``q``
+     - ``sin(p)``
+     - ``cos(p)``
+   * - 0
+     - ``T[i]``
+     - ``T[255 - i]``
+   * - 1
+     - ``T[255 - i]``
+     - ``-T[i]``
+   * - 2
+     - ``-T[i]``
+     - ``-T[255 - i]``
+   * - 3
+     - ``-T[255 - i]``
+     - ``T[i]``
+
+The half-step offset makes every quadrant a mirror of the first, so the
+table needs no 257th entry. The table's phase is truncated to 10 bits, which
+puts NCO and rotator spurs near -60 dBc (about 6 dB per phase bit kept, as
+in the DDS lesson's section on phase truncation). A 14-bit amplitude keeps
+the amplitude error below those spurs.
+
+Reference extractor
+-------------------
+
+Each lane's extractor takes the samples of its designated channel ``d``
+(``DESIG`` register), ``x[m]`` for ``m = 0 .. 255``, one every fourth word.
+
+NCO mix
+~~~~~~~
+
+The accumulator is cleared at each chirp's word 0, and the sample ``m`` uses
+``acc[m] = m * TW mod 2^32``, with ``TW`` the lane's tuning word. With ``p =
+acc[m][31:22]``, ``C = cos(p)`` and ``S = sin(p)``::
+
+    yI[m] = (xI*C + xQ*S + 2^13) >>> 14
+    yQ[m] = (xQ*C - xI*S + 2^13) >>> 14
+
+This is ``x * exp(-j*2*pi*(p + 0.5)/1024)``. Both results fit 17 bits.
+
+Reference filter
+~~~~~~~~~~~~~~~~
+
+The filter has ``N = REF_TAPS`` taps (even, 16 to 56). Its coefficients are
+a Hamming-windowed sinc with a cutoff of 0.1 of the channel sample rate,
+scaled by 2^15, rounded, mirrored and corrected on the middle pair so that
+they sum to exactly 32,768. ``model/fir_coeffs.py`` makes them and writes
+``rtl/pnc_fir_coeffs.vh``. Samples outside ``0 .. 255`` of the same chirp
+count as zero, so each chirp is filtered alone. The estimate ``j = 0 .. 63``
+is::
+
+    z[j] = sum over k = 0 .. N-1 of h[k] * y[4j + 1 + N/2 - k]
+    v[j] = sat_18((z[j] + 2^14) >>> 15)            (I and Q alike)
+
+Its centre lies at sample position ``4j + 1.5``, half a sample off the
+grid. At 48 taps the last estimate needs ``y`` up to ``m = 277``, so after
+the chirp's last word the extractor runs 22 more sample periods (88 cycles)
+on zeros, driven by its own counter, not by the input.
+
+CORDIC
+~~~~~~
+
+Vectoring in 15 iterations gives the phase ``phi[j]`` of ``v[j]``. The
+inputs are sign-extended to 21 bits. If ``vI < 0`` then ``x = -vI``, ``y =
+-vQ``, ``z = 32768``, else ``x = vI``, ``y = vQ``, ``z = 0``. Then for
+``i = 0 .. 14``::
+
+    if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + a[i]
+    else:       x, y, z = x - (y >>> i), y + (x >>> i), z - a[i]
+
+with ``a[i] = round(65536 * atan(2^-i) / (2*pi))`` = 8192, 4836, 2555, 1297,
+651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1. ``phi[j] = z mod 2^16``.
+
+Unwrap and line fit
+~~~~~~~~~~~~~~~~~~~
+
+``u[0]`` is ``phi[0]`` read as a signed 16-bit number, and ``u[j] = u[j-1]
++ d``, where ``d`` is ``(phi[j] - phi[j-1]) mod 2^16`` read as signed. The
+line fit uses ``t[j] = 2j - 63``::
+
+    S1 = sum of u[j]                 S2 = sum of t[j] * u[j]
+    slope = (S2 * 786624 + 2^19) >>> 20        (2^-16 units per step of t)
+    fit[j] = ((S1 << 10) + slope * t[j] + 2^15) >>> 16
+    r[j] = sat_18(u[j] - fit[j])
+
+786,624 is ``round(2^36 / 87360)``, where 87,360 is the sum of ``t[j]^2``.
+The extractor keeps ``u[j]``, ``S1`` and ``S2``, and the estimator forms
+``slope`` and ``r[j]``. Detrending removes the reflection's own phase and
+the residual beat frequency that the tuning word leaves.
+
+Estimate buffers
+~~~~~~~~~~~~~~~~
+
+Each extractor holds two banks of 64 values of ``u``, selected by chirp
+parity, so the estimator reads chirp ``n`` while chirp ``n+1``'s first
+estimates are written.
+
+Cross-chip estimator
+--------------------
+
+The estimator starts when the chirp is closed and every member lane's
+extractor has its 64th estimate. With ``P`` the set of member lanes and
+``c = |P|`` (1 to 4), for each ``j``::
+
+    sum[j] = sum over k in P of r[k][j]
+    common[j] = (sum[j] * M[c] + 2^15) >>> 16      M = 65536, 32768, 21845, 16384
+    private[k][j] = r[k][j] - common[j]             (k in P)
+
+Both components are smoothed across ``j`` by a symmetric three-point filter
+whose weight ``w`` (0 to 4) is set by the ``SMOOTH`` register, ``wc`` for the
+common and ``wp`` for the private part, with the end values repeated
+(``x[-1] = x[0]``, ``x[64] = x[63]``)::
+
+    sm[j] = x[j] + ((x[j-1] - 2*x[j] + x[j+1]) * w + 8) >>> 4
+
+The angle of lane ``k`` at estimate ``j`` is ``a[k][j] = smc[j] +
+smp[k][j]``, or 0 for a lane outside ``P``.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Estimate ``j`` lies at sample position ``4j + 1.5``. For sample ``s``::
+
+    s < 2:      A[s] = a[0]
+    s >= 254:   A[s] = a[63]
+    otherwise:  j = (s - 2) >> 2,  w = 2 * ((s - 2) & 3) + 1
+                A[s] = a[j] + (((a[j+1] - a[j]) * w + 4) >>> 3)
+
+so the weights of ``a[j+1]`` are 1/8, 3/8, 5/8 and 7/8. The stored angle is
+``A[s] mod 2^16``.
+
+Angle store
+~~~~~~~~~~~
+
+Store 0 holds lanes 0 (bits 15:0) and 1 (bits 31:16), store 1 lanes 2 and 3.
+The address is ``{parity, s}``, with parity the chirp number's bit 0. The
+estimator writes sample indices in order ``s = 0 .. 255``, one per cycle
+into both stores. It keeps a write count per parity, which the rotators'
+interlock reads.
+
+Rotator
+-------
+
+Each rotator reads its ring at the chirp's base plus ``w`` for ``w = 0 ..
+1023``, one word per cycle, and uses the angle ``A`` of sample ``s = w / 4``
+of its lane. With ``p = ((2^16 - A + 32) mod 2^16) >> 6``, ``C = cos(p)``,
+``S = sin(p)``::
+
+    outI = sat_16((xI*C - xQ*S + 2^13) >>> 14)
+    outQ = sat_16((xI*S + xQ*C + 2^13) >>> 14)
+
+which rotates the sample by the negated angle, to the nearest 1/1024 turn,
+with a constant offset of half a table step common to every lane. Four
+consecutive words (one sample index) make one FIFO entry. A lane outside
+the chirp's members reads nothing and writes zero words, marked absent.
+
+From the ring read address to the FIFO write takes at most 8 core cycles:
+address register, read data captured on the next rising edge (the macro
+gives data after the falling edge), bank select, three multiply stages,
+rounding and saturation, FIFO write.
+
+The interlock holds the read of sample ``s`` until the estimator's write
+count for the chirp's parity exceeds ``s``, and the rotators start no
+earlier than one cycle after that. The angle store wrapper asserts that port
+1 never reads the address that port 0 writes in the same cycle.
+
+Chirp control
+-------------
+
+Opening and membership
+~~~~~~~~~~~~~~~~~~~~~~
+
+A start word (``smpN_valid`` and ``smpN_start`` high) on an enabled lane
+(``CTRL.LANE_MASK``) opens a chirp when no chirp is in its alignment window.
+The opening lane and every enabled lane whose start word arrives within
+``ALIGN.WINDOW`` cycles after it are the chirp's members. A later start is
+ignored with its words until that lane's next start, and the lane counts as
+absent for the chirp (``STATUS.ABSENT``). At the opening, the sequencer
+latches one complete set of settings (mask, designated channels, tuning
+words, smoothing weights) and passes that copy with the chirp to the
+ingest lanes, extractors, estimator and rotators. It also takes the chirp's
+``txid`` from the opening lane and its chirp number from a counter that
+advances at every opening, including chirps that are later lost.
+
+Words and closing
+~~~~~~~~~~~~~~~~~
+
+A member lane counts its valid words. Gaps in ``valid`` are allowed. Word
+``w`` goes to ring address ``(base + w) mod 1536``, where ``base`` is
+``(2n mod 3) * 512`` for chirp number ``n``. A member completes at its
+1,024th word. The chirp closes when every member has completed, or 1,200
+cycles after its opening. A member that has not completed by then, or whose
+next start arrives early, is dropped from the chirp and counts as absent.
+
+Readout
+~~~~~~~
+
+After the closing and the last estimates, the estimator runs (about 256
+cycles), and the rotators read the chirp while the next one is written. All
+four rotators step together, with one stall decision: they stall while any
+output FIFO is full or the angle is not yet written.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+With back-to-back chirps, chirp ``n+1``'s word ``w`` overwrites chirp
+``n``'s word ``w - 512``, so word ``r`` of chirp ``n`` must be read before
+the next chirp reaches word ``r + 512``. Reading starts 137 cycles after
+the chirp's last word at 48 taps, which leaves 375 cycles of margin. The
+margin belongs to a run of back-to-back chirps, not to one chirp, because
+the rotators read at exactly the input rate and can never catch up within
+the run. Each idle cycle between chirps restores one cycle.
+
+.. list-table:: Readout start after the chirp's last word, 48 taps
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - FIR flush, 22 sample periods and pipeline
+     - 94
+   * - Last CORDIC estimate and unwrap
+     - 20
+   * - Slope of the line fit
+     - 10
+   * - Estimator pipeline to the first angle write
+     - 10
+   * - First angle written
+     - 134
+   * - Rotator start (angle fetch and one cycle)
+     - 137
+   * - All 256 angles written
+     - 390
+
+Overflow
+~~~~~~~~
+
+The sequencer abandons the readout of chirp ``n`` when any member lane of
+the following chirp reaches word ``r + 504``, with ``r`` the next word to be
+read, or when the chirp after that opens. The decision is common to all four
+rotators. Each rotator then writes one closing entry of zero words marked
+last and overflow, as soon as its FIFO has room, so all four FIFOs end the
+chirp at the same sample index. The words not read are counted
+(``LOST_WORDS``), and readout resumes at the next chirp whose angles are
+ready. A chirp whose every word is lost before its readout starts gives no
+packet, and its chirp number is missing from the stream.
+
+Output
+------
+
+FIFO depth and tready
+~~~~~~~~~~~~~~~~~~~~~
+
+Each output FIFO holds 8 entries. An entry is one sample index of one lane:
+four words (channel ``c`` in bits ``32c+31:32c``), first and last marks, the
+absent mark and the overflow mark. A lane fills one entry every 4 core
+cycles (36.4 ns), and the packer drains one entry of every lane in two
+out_clk cycles when tready is high.
+
+The block tolerates tready low for up to 16 consecutive out_clk cycles, with
+at least 32 cycles high between such pauses, with no stall. Longer pauses
+stall the rotators and spend the latency margin, and a pattern whose
+average drains fewer than 55 M beats/s overflows.
+
+Packer
+~~~~~~
+
+The packer starts a packet only when all four FIFO heads are first-of-chirp
+entries. It then sends beat ``2s`` from FIFOs 0 and 1 and beat ``2s+1``
+from FIFOs 2 and 3, and takes one entry from every FIFO after beat
+``2s+1``. tlast is set on the odd beat of the entry pair marked last.
+tvalid never falls without a handshake, except under ``out_rst_n``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Edge
+     - Period
+     - Setup uncertainty
+     - Drives
+   * - core_clk
+     - west
+     - 9.091 ns
+     - 0.27 ns
+     - all units but those below, through ``u_occ_core``
+   * - out_clk
+     - east
+     - 10.0 ns
+     - 0.30 ns
+     - FIFO read sides and packer, through ``u_occ_out``
+   * - reg_clk
+     - south
+     - 40 ns
+     - 1.0 ns
+     - register file, through ``u_reg_clk_mux``
+   * - scan_clk
+     - south
+     - 40 ns
+     - 1.0 ns
+     - every flop in shift, register file in capture
+
+Hold uncertainty is 50 ps. The three functional clocks are asynchronous to
+each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks at the flops
+   * - func
+     - 0
+     - 0
+     - core_clk, out_clk, reg_clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk everywhere
+   * - capture
+     - 1
+     - 0
+     - one launch and one capture pulse of core_clk and of out_clk, reg_clk
+       flops on scan_clk
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+Each OCC contains a controller clocked by its functional clock straight
+from the port (``fclk``), a clock mux that selects ``fclk`` or ``scan_clk``,
+and one branch gate for each branch after the mux. ``u_occ_core`` has seven
+branches: one for each lane's ingest and extractor, the estimator, the
+rotators with the FIFO write sides, and an always-enabled branch for the
+sequencer, the input registers, the reset synchronizer and the enable flops.
+``u_occ_out`` has two: the FIFO read sides with the packer data path, and an
+always-enabled branch.
+
+Each gate's ``GATE`` input comes from an enable flop on the always-enabled
+branch. In func mode that flop holds the branch's idle enable. In capture
+mode it holds the controller's pulse enable, and in shift mode the gate is
+opened by its ``SCE`` pin. The enable flops are ordinary sinks of the
+balanced tree, with no logic after them, because they launch at the full
+insertion delay into gates near the root.
+
+The controller keeps the mux and ``SCE`` apart, so the mux changes only
+while every gate is closed:
+
+1. Shift to capture: ``scan_en`` falls while ``scan_clk`` is low. The
+   shift enable (``SCE``) falls with it, which closes the gates. Two
+   ``fclk`` cycles later the synchronized ``scan_en`` moves the mux to
+   ``fclk``, and two cycles after that the pulse enable is high for
+   exactly two cycles, which passes one launch and one capture edge.
+2. Capture to shift: ``scan_en`` rises. The synchronized value moves the
+   mux back to ``scan_clk`` with the gates closed, and only two ``fclk``
+   cycles after that does ``SCE`` rise. ``SCE`` is therefore driven by the
+   controller, not by ``scan_en`` directly.
+
+The tester must wait 200 ns after each ``scan_en`` edge before the next
+``scan_clk`` edge, and hold ``scan_clk`` low meanwhile. With ``test_mode``
+low the mux selects ``fclk`` and ``SCE`` is low.
+
+Resets
+------
+
+``core_rst_n``, ``out_rst_n`` and ``reg_rst_n`` are active low, asserted
+asynchronously and released through a two-flop synchronizer in their own
+domain. In test modes the synchronizer is bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - core_rst_n
+     - 16 core_clk cycles
+     - ingest, extractors, estimator, rotators, FIFO write sides,
+       sequencer, settings copy in the core domain
+   * - out_rst_n
+     - 16 out_clk cycles
+     - FIFO read sides, packer
+   * - reg_rst_n
+     - 4 reg_clk cycles
+     - register file (settings return to their reset values)
+
+A core reset alone: the out side finishes the beat in flight, closes an
+open packet with zero beats up to an odd beat that carries tlast and the
+overflow flag, and then flushes its FIFOs. The core side keeps its FIFO
+writes blocked and drops chirps until the out side acknowledges the flush
+through a synchronized handshake, and then resumes at a chirp's word 0.
+
+An out reset alone: tvalid falls at once. The core side drops and counts
+its words until the out side has left reset and the next chirp opens.
+
+A register reset alone returns the settings to their reset values, which
+the core side takes at the next chirp opening. The status counters live in
+the core domain and are not cleared by it.
+
+No port accepts a transfer while the logic behind it is in reset:
+``reg_ack`` stays low under ``reg_rst_n``, tvalid stays low under
+``out_rst_n``, and sample words are ignored under ``core_rst_n``.
