@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in
+it, each working concrete cases through it. Every finding below was checked
+against the plan's numbers and the macro's LEF and Liberty before the plan
+was changed. A second reading of the plan gave the cases in the second
+table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The first angle write and the rotator start fell in the same cycle
+       (134), and the angle is fetched ahead, so words 0 to 3 of every lane
+       took an angle of chirp ``n-2``.
+     - High
+     - Rotators start one cycle after the first write and the fetch lead
+       (137). An interlock holds each angle read below the estimator's
+       write count. The angle store asserts that port 1 never reads the
+       address that port 0 writes in the same cycle.
+     - Bench run ``profiles`` (words 0 to 3 of every lane against the
+       model), the angle store assertion in every run
+   * - 2
+     - The stall margin belongs to a run of chirps. A 0.4 us tready pause
+       in each chirp with a 4-entry FIFO stalls 28 cycles a chirp and
+       overruns the margin at chirp 14.
+     - High
+     - The 375-cycle margin is stated per run of back-to-back chirps. FIFO
+       of 8 entries, a stated tready pattern, overflow counted and flagged.
+       A catch-up rotator was not taken, because its multiplier would come
+       out of the filter taps.
+     - Bench runs ``tready_ok`` (16 chirps at the stated pattern, no loss)
+       and ``tready_over`` (overflow flagged, counted, later chirps intact)
+   * - 3
+     - Enable flops on an early branch beside the root gates clock about
+       3 ns ahead of the other sinks, against the 0.6 ns skew limit, and
+       make a hold miss in the shift chains.
+     - High
+     - Enable flops are balanced sinks with no logic after them. The gate
+       enable path is timed at full insertion.
+     - Clock report script (skew over every core_clk sink), gating checks
+       in func and capture, shift hold at ss and ff
+   * - 4
+     - The filter window crossed chirps, so estimates 58 to 63 used the
+       next chirp's samples, and the last chirp of a frame was never
+       flushed because the flush waited for input.
+     - High
+     - Chirp-tagged delay line, counter-driven flush, lane clock held on
+       until the estimates are out, two estimate banks.
+     - Bench run ``separate`` (three chirps, then idle inputs)
+   * - 5
+     - core_clk insertion reached 4.4 to 4.7 ns at ss with separate OCC,
+       mux and root gates over a 3.3 mm path.
+     - High
+     - One gate per branch after the OCC's mux serves as pulse gate and
+       idle gate. Root near the die centre, designed trunk, 3.55 ns budget.
+     - Clock tree trial on the first placement, and the clock report at
+       every corner after routing
+   * - 6
+     - A reset of one stream side dropped tvalid without a handshake, left
+       a packet without tlast, or paired lanes of two samples.
+     - High
+     - FIFO entries carry first and last marks. A core reset closes the
+       packet and flushes. An out reset makes the core side drop to the
+       next chirp. Packets start only on four first-of-chirp heads.
+     - Bench run ``resets`` under the stream assertions
+   * - 7
+     - The macro's pins lie on all four edges, not on one, and an inverter
+       150 um away misses the 0.04 ns slew limit.
+     - High
+     - Pin map from the LEF, mirrored columns, 80 um gaps with cell rows,
+       a strong inverter near each address and mask pin.
+     - Post-route slew report on every macro address and mask pin, the
+       floorplan check of each driver's distance
+   * - 8
+     - With an even tap count the estimates lie half a sample off the
+       grid, which applied every angle 18 ns late.
+     - Medium
+     - Estimate positions and the interpolation weights (2j+1)/8 are fixed
+       in the specification.
+     - Model check at 200 kHz and 500 kHz, bench runs ``pm200k`` and
+       ``pm500k``
+   * - 9
+     - A silent or late transceiver stopped all lanes.
+     - Medium
+     - Lane mask, alignment window, mean over the lanes present, zero
+       flagged words for an absent lane.
+     - Bench run ``lane3``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With ``SCE`` tied to ``scan_en``, the gates open while the mux still
+       passes core_clk, so extra fast edges or a short pulse reach the
+       chains at the end of capture.
+     - High
+     - The controller drives ``SCE`` from its own shift enable, which rises
+       only after the mux has selected scan_clk with the gates closed.
+     - At-speed simulation with cell delays at several ``scan_en`` phases
+   * - 2
+     - A core reset while tready is low left the read pointer at 5, so a
+       new chirp overwrote the first-of-chirp entry and the packer waited
+       forever.
+     - High
+     - After a core reset, FIFO writes stay blocked until the out side
+       acknowledges its flush through a synchronized handshake.
+     - Bench run ``resets`` (core reset with tready low)
+   * - 3
+     - Lanes overflowed separately, leaving different chirps at the FIFO
+       heads.
+     - High
+     - One stall and one overflow decision for all four lanes, a closing
+       entry at the same sample index in every FIFO.
+     - Bench run ``tready_over``
+   * - 4
+     - Settings had no defined crossing or chirp, so a mask change within a
+       chirp averaged stale estimates, and a tuning word could be used in
+       part.
+     - Medium
+     - Settings cross as one set by handshake, and the sequencer latches a
+       copy at each chirp opening that travels with the chirp.
+     - Bench run ``settings``
+   * - 5
+     - Chirps lost whole left no trace in the stream, so later chirps were
+       filed four places early.
+     - Medium
+     - ``m_axis_tuser`` carries an 8-bit chirp number that advances at
+       every opening.
+     - Bench run ``tready_over`` (the gap in the chirp numbers)
