@@ -1,5 +1,5 @@
 module pnc #(
-  parameter REF_TAPS = 48
+  parameter REF_TAPS = 16
 ) (
   input          core_clk,
   input          core_rst_n,
