@@ -285,7 +285,7 @@ def write_case(folder, case, built, taps):
         handle.writelines(f"{beat:068x}\n" for beat in beats)
 
     with open(f"{folder}/chirps.txt", "w") as handle:
-        handle.write(f"cycles {built.length}\nbeats {len(beats)}\n")
+        handle.write(f"cycles {built.length}\nbeats {len(beats)}\ntaps {taps}\n")
         for chirp in chirps:
             handle.write(f"{chirp.number} {chirp.txid} {chirp.opening} {chirp.member_mask:x} {2 * model.SAMPLES}\n")
 
