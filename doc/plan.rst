@@ -122,8 +122,10 @@ an ``n``-bit signed number. An angle is a fraction of a turn in 16 bits
      - 16-bit, fraction of a turn
    * - Unwrapped phase ``u``
      - 24-bit signed, units of 2^-16 turn
-   * - Residual ``r``, components and angles before wrap
+   * - Residual ``r``
      - 18-bit signed, units of 2^-16 turn
+   * - Components, smoothed values, ``a`` and ``A`` before the wrap
+     - 22-bit signed, units of 2^-16 turn, never saturated
 
 Sine table
 ~~~~~~~~~~
@@ -290,10 +292,10 @@ with a constant offset of half a table step common to every lane. Four
 consecutive words (one sample index) make one FIFO entry. A lane outside
 the chirp's members reads nothing and writes zero words, marked absent.
 
-From the ring read address to the FIFO write takes at most 8 core cycles:
-address register, read data captured on the next rising edge (the macro
-gives data after the falling edge), bank select, three multiply stages,
-rounding and saturation, FIFO write.
+From the ring read address to the FIFO write takes 7 core cycles, within
+the limit of 8: address register, read data captured on the next rising
+edge (the macro gives data after the falling edge), bank select, three
+multiply stages of which the last also rounds and saturates, FIFO write.
 
 The interlock holds the read of sample ``s`` until the estimator's write
 count for the chirp's parity exceeds ``s``, and the rotators start no
@@ -306,17 +308,26 @@ Chirp control
 Opening and membership
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A start word (``smpN_valid`` and ``smpN_start`` high) on an enabled lane
-(``CTRL.LANE_MASK``) opens a chirp when no chirp is in its alignment window.
-The opening lane and every enabled lane whose start word arrives within
-``ALIGN.WINDOW`` cycles after it are the chirp's members. A later start is
-ignored with its words until that lane's next start, and the lane counts as
-absent for the chirp (``STATUS.ABSENT``). At the opening, the sequencer
-latches one complete set of settings (mask, designated channels, tuning
-words, smoothing weights) and passes that copy with the chirp to the
-ingest lanes, extractors, estimator and rotators. It also takes the chirp's
-``txid`` from the opening lane and its chirp number from a counter that
-advances at every opening, including chirps that are later lost.
+A start word (``smpN_valid`` and ``smpN_start`` high) on a lane is taken
+as follows, in lane order when several arrive in one cycle:
+
+1. It joins the newest chirp if it arrives at most ``ALIGN.WINDOW`` cycles
+   after that chirp's opening, the lane is not yet a member of it, and the
+   chirp's latched lane mask enables the lane.
+2. Otherwise, if the newest chirp is still open and the lane is not a
+   member of it, the start is late. The lane's words are ignored until its
+   next start, and the lane counts as absent for that chirp
+   (``STATUS.ABSENT``).
+3. Otherwise, with ``CTRL.ENABLE`` set and the lane enabled by the current
+   settings, it opens a new chirp. This is how back-to-back chirps open: the
+   lane has completed the newest chirp.
+
+At the opening, the sequencer latches one complete set of settings (mask,
+designated channels, tuning words, smoothing weights) and passes that copy
+with the chirp to the ingest lanes, extractors, estimator and rotators. It
+also takes the chirp's ``txid`` from the opening lane and its chirp number
+from a counter that advances at every opening, including chirps that are
+later lost.
 
 Words and closing
 ~~~~~~~~~~~~~~~~~
@@ -327,6 +338,9 @@ A member lane counts its valid words. Gaps in ``valid`` are allowed. Word
 1,024th word. The chirp closes when every member has completed, or 1,200
 cycles after its opening. A member that has not completed by then, or whose
 next start arrives early, is dropped from the chirp and counts as absent.
+Words from the closing cycle on are ignored. A chirp whose every member is
+dropped gives no packet and counts in ``DROPPED``, and its chirp number is
+missing from the stream.
 
 Readout
 ~~~~~~~
@@ -370,15 +384,28 @@ the run. Each idle cycle between chirps restores one cycle.
 Overflow
 ~~~~~~~~
 
-The sequencer abandons the readout of chirp ``n`` when any member lane of
-the following chirp reaches word ``r + 504``, with ``r`` the next word to be
-read, or when the chirp after that opens. The decision is common to all four
-rotators. Each rotator then writes one closing entry of zero words marked
-last and overflow, as soon as its FIFO has room, so all four FIFOs end the
-chirp at the same sample index. The words not read are counted
+The readout of chirp ``n`` is abandoned, with ``r`` the next word to be read
+and ``w`` the highest word written so far by the members of the newest
+chirp, when:
+
+* the newest chirp is ``n+1`` and ``w >= r + 504``, because its word ``w``
+  overwrites word ``w - 512`` of chirp ``n``;
+* the newest chirp is ``n+2`` and ``w + 520 >= r``, because its word ``w``
+  overwrites word ``w + 512`` of chirp ``n``;
+* the newest chirp is ``n+3`` or later.
+
+The margin of 8 words covers the read pipeline. The decision is common to
+all four rotators. Each rotator then writes one closing entry of zero words
+marked last and overflow, as soon as its FIFO has room, so all four FIFOs
+end the chirp at the same sample index. The words not read are counted
 (``LOST_WORDS``), and readout resumes at the next chirp whose angles are
-ready. A chirp whose every word is lost before its readout starts gives no
-packet, and its chirp number is missing from the stream.
+ready. The readout holds one chirp waiting behind the one it reads, which
+the sequencer hands over when that chirp's estimation starts. A waiting
+chirp whose every word is lost before its readout starts (three chirps
+behind, or two behind with ``w >= 503``) is dropped, and a chirp that the
+sequencer still holds when the chirp two after it opens is dropped too.
+A dropped chirp gives no packet, counts as an overflow, and its chirp
+number is missing from the stream.
 
 Output
 ------
@@ -402,8 +429,9 @@ Packer
 
 The packer starts a packet only when all four FIFO heads are first-of-chirp
 entries. It then sends beat ``2s`` from FIFOs 0 and 1 and beat ``2s+1``
-from FIFOs 2 and 3, and takes one entry from every FIFO after beat
-``2s+1``. tlast is set on the odd beat of the entry pair marked last.
+from FIFOs 2 and 3. It takes the entry of every FIFO when it loads beat
+``2s``, and holds lanes 2 and 3 in a register for the odd beat, so the
+FIFOs drain one beat earlier. tlast is set on the odd beat of the entry pair marked last.
 tvalid never falls without a handshake, except under ``out_rst_n``.
 
 Clocks and modes
@@ -475,20 +503,25 @@ sequencer, the input registers, the reset synchronizer and the enable flops.
 always-enabled branch.
 
 Each gate's ``GATE`` input comes from an enable flop on the always-enabled
-branch. In func mode that flop holds the branch's idle enable. In capture
-mode it holds the controller's pulse enable, and in shift mode the gate is
-opened by its ``SCE`` pin. The enable flops are ordinary sinks of the
-balanced tree, with no logic after them, because they launch at the full
-insertion delay into gates near the root.
+branch, which holds the branch's idle enable in func mode and is held at 0
+in test modes. The always-enabled gate's ``GATE`` is ``test_mode`` inverted.
+The gate's ``SCE`` input comes from the controller: its shift enable during
+shift, and its pulse enable during capture. The enable flops are ordinary
+sinks of the balanced tree, with no logic after them, because they launch at
+the full insertion delay into gates near the root. The controller's own
+flops run on ``fclk`` and are kept out of the scan chains, and so are the
+enable flops, because a shifted 1 there would open a gate while the mux
+changes.
 
 The controller keeps the mux and ``SCE`` apart, so the mux changes only
 while every gate is closed:
 
 1. Shift to capture: ``scan_en`` falls while ``scan_clk`` is low. The
    shift enable (``SCE``) falls with it, which closes the gates. Two
-   ``fclk`` cycles later the synchronized ``scan_en`` moves the mux to
-   ``fclk``, and two cycles after that the pulse enable is high for
-   exactly two cycles, which passes one launch and one capture edge.
+   ``fclk`` edges later the synchronized ``scan_en`` moves the mux to
+   ``fclk``. The pulse enable then passes the launch edge at the fourth
+   ``fclk`` edge and the capture edge at the fifth, so capture ends within
+   eight periods (73 ns on core_clk, 80 ns on out_clk).
 2. Capture to shift: ``scan_en`` rises. The synchronized value moves the
    mux back to ``scan_clk`` with the gates closed, and only two ``fclk``
    cycles after that does ``SCE`` rise. ``SCE`` is therefore driven by the
