@@ -78,7 +78,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=profiles",
+   "+test=separate",
+   "+test=pm200k",
+   "+test=pm500k",
+   "+test=lane3",
+   "+test=settings",
+   "+test=tready_ok",
+   "+test=tready_over",
+   "+test=registers",
+   "+test=resets",
+   "+test=out_resets"
   ],
   "timescale": "1ns/1ps"
  },

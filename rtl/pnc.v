@@ -244,8 +244,8 @@ module pnc #(
   wire [10:0]  wr_word_max;
   wire         wr_open;
   wire         lost_pulse;
-  wire [12:0]  lost_words;
-  wire         overflow_pulse;
+  wire [13:0]  lost_words;
+  wire [1:0]   overflow_count;
   wire         dropped_pulse;
 
   wire         step;
@@ -596,7 +596,7 @@ module pnc #(
     .wr_open         (wr_open),
     .lost_pulse      (lost_pulse),
     .lost_words      (lost_words),
-    .overflow_pulse  (overflow_pulse),
+    .overflow_count  (overflow_count),
     .dropped_pulse   (dropped_pulse),
     .wr_accepting    (fifo_wr_accepting),
     .idle_en         (core_idle_en),
@@ -662,7 +662,7 @@ module pnc #(
     .wr_open        (wr_open),
     .lost_pulse     (lost_pulse),
     .lost_words     (lost_words),
-    .overflow_pulse (overflow_pulse),
+    .overflow_count (overflow_count),
     .dropped_pulse  (dropped_pulse),
     .est_wr_count   (est_wr_count),
     .est_wr_parity  (est_wr_parity),

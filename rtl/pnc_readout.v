@@ -12,8 +12,8 @@ module pnc_readout (
   input      [10:0] wr_word_max,
   input             wr_open,
   output reg        lost_pulse,
-  output reg [12:0] lost_words,
-  output reg        overflow_pulse,
+  output reg [13:0] lost_words,
+  output reg [1:0]  overflow_count,
   output reg        dropped_pulse,
   input      [8:0]  est_wr_count,
   input             est_wr_parity,
@@ -137,6 +137,13 @@ module pnc_readout (
                          + (lost_count[1] ? {1'b0, lost_lane, 1'b0} : 13'd0)
                          + (lost_count[0] ? {2'b00, lost_lane} : 13'd0);
 
+  // a waiting chirp that the next rd_start replaces loses every word
+  wire        pend_replace = rd_start && pending && !activation;
+  wire [2:0]  replace_count = {2'd0, pend_members[0]} + {2'd0, pend_members[1]}
+                            + {2'd0, pend_members[2]} + {2'd0, pend_members[3]};
+  wire [12:0] replace_total = {replace_count, 10'd0};
+  wire        lost_event = overflow_decide || (drop_now && !closing) || activate_drop || activate_lost;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -241,13 +248,13 @@ module pnc_readout (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_pulse <= 1'b0;
-      lost_words <= 13'd0;
-      overflow_pulse <= 1'b0;
+      lost_words <= 14'd0;
+      overflow_count <= 2'd0;
       dropped_pulse <= 1'b0;
     end else begin
-      lost_pulse <= overflow_decide || (drop_now && !closing) || activate_drop || activate_lost;
-      lost_words <= lost_total;
-      overflow_pulse <= overflow_decide || activate_lost;
+      lost_pulse <= lost_event || pend_replace;
+      lost_words <= (lost_event ? {1'b0, lost_total} : 14'd0) + (pend_replace ? {1'b0, replace_total} : 14'd0);
+      overflow_count <= {1'b0, overflow_decide || activate_lost} + {1'b0, pend_replace};
       dropped_pulse <= drop_now || activate_drop;
     end
   end

@@ -46,8 +46,8 @@ module pnc_sequencer (
   output reg [10:0]  wr_word_max,
   output reg         wr_open,
   input              lost_pulse,
-  input      [12:0]  lost_words,
-  input              overflow_pulse,
+  input      [13:0]  lost_words,
+  input      [1:0]   overflow_count,
   input              dropped_pulse,
   input      [3:0]   wr_accepting,
 
@@ -471,8 +471,8 @@ module pnc_sequencer (
       st_busy <= 1'b0;
     end else begin
       count_open <= open_now;
-      count_overflow <= {1'b0, overflow_pulse} + {1'b0, abandon_counted};
-      count_lost <= (lost_pulse ? {1'b0, lost_words} : 14'd0)
+      count_overflow <= overflow_count + {1'b0, abandon_counted};
+      count_lost <= (lost_pulse ? lost_words : 14'd0)
                   + (abandon_counted ? {1'b0, abandon_lanes, 10'd0} : 14'd0);
       count_dropped <= dropped_pulse;
 
