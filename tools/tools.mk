@@ -1,0 +1,12 @@
+SYNTH = gatesyn
+PNR = laypnr
+THREADS = 8
+
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
+
+# synthesis: settings file, file list, constraints, output folder, threads
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# layout: one stage script a call
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
