@@ -1,0 +1,313 @@
+Floorplan
+=========
+
+The block is laid out flat in sky130hd around an array of 14 SRAM macros
+(``sky130_sram_2kbyte_1rw1r_32x512_8``, 683.10 by 416.54 um, 0.2845 mm2
+each). The samples enter on the west edge, are written into the chirp rings
+in the middle of the die and leave, rotated, through the output FIFOs on the
+east edge. The west region holds the four ingest lanes and extractors, the
+array holds the rings and angle stores with the estimator in the slot beside
+the angle stores, and the east region holds the rotators, FIFOs and packer.
+The figures below are those of the current netlist; the floorplan script
+derives all of them again from each new netlist.
+
+Outline
+-------
+
+The core is sized for 55% utilization with the macros counted. Cell area is
+taken after the scan flops have replaced the plain flops, because the swap
+follows the floorplan and adds about a fifth to the area of every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cell area, scan flops counted
+     - 1.537 mm2
+   * - Macro area
+     - 3.984 mm2
+   * - Core area at 55%
+     - 10.04 mm2
+   * - Core height
+     - 2934.88 um (1,079 rows)
+   * - Core width
+     - 3422.86 um
+   * - Aspect ratio
+     - 1.17
+   * - Die
+     - 3443.10 by 2956.64 um, core 10.12 um and 10.88 um from its edges
+
+The height is fixed by the array and its channels: a north channel of
+100 um, five macro rows with four channels of 150 um, and a south strip of at
+least 150 um, 2932.7 um in all before rounding to whole rows. The width then
+follows from the area. The array takes 2209.3 um of it, and what remains goes
+to the west and east regions, each with its least width (800 um and 300 um)
+and the rest shared by their cell areas (0.956 mm2 west, 0.390 mm2 east).
+This gives a west region of 880.5 um and an east region of 332.8 um. Should
+the width exceed 1.3 times the height, the script holds the aspect ratio and
+makes the core taller, which widens the south strip.
+
+Macro array
+-----------
+
+The macros stand in five rows of three columns. Columns start at x =
+890.56, 1653.70 and 2416.84 um, so each vertical gap is 80.04 um wide. The
+middle column is mirrored (``MY``), so that each gap faces the same port of
+both of its neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, north to south
+     - y (um)
+     - West column (R0)
+     - Middle column (MY)
+     - East column (R0)
+   * - 0
+     - 2427.06 to 2843.60
+     - ``u_ring0.u_bank0``
+     - ``u_ring0.u_bank1``
+     - ``u_ring0.u_bank2``
+   * - 1
+     - 1861.26 to 2277.80
+     - ``u_ring1.u_bank0``
+     - ``u_ring1.u_bank1``
+     - ``u_ring1.u_bank2``
+   * - 2
+     - 1295.46 to 1712.00
+     - estimator slot
+     - ``u_angle_store.u_store0``
+     - ``u_angle_store.u_store1``
+   * - 3
+     - 729.66 to 1146.20
+     - ``u_ring2.u_bank0``
+     - ``u_ring2.u_bank1``
+     - ``u_ring2.u_bank2``
+   * - 4
+     - 163.86 to 580.40
+     - ``u_ring3.u_bank0``
+     - ``u_ring3.u_bank1``
+     - ``u_ring3.u_bank2``
+
+Every macro instance is ``u_macro`` below the names in the table. The top
+edge of each row lies 0.8 um above a multiple of 6.9 um (2843.60 is 412 times
+6.9 plus 0.8), which keeps the macro pins routable, so the row pitch is
+rounded to 82 times 6.9 um (565.8 um) and the horizontal channels are
+149.26 um high.
+
+The macro's pins, read from its LEF and confirmed against the placed
+instances, lie on all four edges. The table gives them for R0; in the middle
+column left and right change places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins (R0)
+     - Position along the edge
+   * - Bottom
+     - ``addr0[1:0]``, ``wmask0``, ``din0``, ``dout0``
+     - x = 80 to 530 um
+   * - Bottom, right corner
+     - ``addr1[8:7]``
+     - x = 616 um
+   * - Left
+     - ``csb0``, ``clk0``, ``web0``, ``addr0[8:2]``
+     - y = 40 to 50 um and 141 to 184 um
+   * - Top
+     - ``dout1``, ``addr1[1:0]``, ``clk1``
+     - x = 143 to 531 um, 592 to 599 um and 654 um
+   * - Right
+     - ``addr1[6:2]``, ``csb1``
+     - y = 68 to 97 um and 396 um
+   * - Supply
+     - ``vccd1``, ``vssd1``
+     - met4 columns 1.4 to 6.5 um inside each side edge, met3 rings
+
+Port 0 (write) therefore faces the west region in the west column and the
+east gap in the middle column, and port 1 (read) faces the west gap and the
+east region. The west gap serves the read ports of the west and middle
+columns, and the east gap the write ports of the middle and east columns. In
+the angle row both stores have their write ports in the east gap, next to
+each other. Read data leaves each macro at its top edge, so every flop
+behind a ``dout1`` pin is placed on the row just above that pin after global
+placement, because the macro drives at most 28 fF.
+
+Drivers of the address and mask pins
+------------------------------------
+
+The macro's address and mask pins have a slew limit of 0.04 ns, which at the
+slow corner only a strong inverter (``inv_12`` or ``inv_16``) within about
+30 um of the pin meets. The floorplan keeps a pocket of 30 um beside each
+group of such pins, found from the LEF pin shapes of each placed macro, as a
+soft placement blockage. Pins further than 50 um apart along an edge get
+pockets of their own, which makes five pockets a macro: ``addr0[8:2]`` and
+``addr1[6:2]`` on the side edges, ``addr1[1:0]`` on the top edge, and
+``addr0[1:0]`` with ``wmask0`` and, apart, ``addr1[8:7]`` on the bottom
+edge.
+``build/flow/reports/driver_pockets.txt`` lists each pocket with its pins.
+
+The drivers come in as an ECO after placement: for each listed pin, an
+inverter pair (``insert_buffer -load_pins`` with a named buffer cell and
+net, or two inverters, the second ``inv_16``) is put in the pocket, the
+pocket's soft blockage is removed, and ``detailed_placement`` legalizes the
+new cells. A pin that still misses 0.04 ns after routing is listed with its
+figure.
+
+Regions
+-------
+
+Regions guide global placement and are taken off before repair, because new
+buffers join no region and a region that holds cells is closed to all other
+cells. They are set from the instance names of the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Area
+   * - ``lane0`` to ``lane3``
+     - ``u_ingestN``, ``u_extractorN``
+     - West region, one band a lane, north to south, beside the ring row of
+       the lane. Bands meet at the channel middles and, for lanes 1 and 2,
+       at the middle of the angle row
+   * - ``ring0`` to ``ring3``
+     - ``u_ringN``
+     - The ring's row with half of each channel beside it, across the array
+       and 40 um beyond its west and east edges
+   * - ``output0`` to ``output3``
+     - ``u_rotatorN``, ``u_out_fifoN``
+     - East region, the band of the lane's ring row
+   * - ``clock_core``
+     - ``u_occ_core``, ``u_core_rst_sync``
+     - 100 by 100 um at the east end of the estimator slot, next to the die
+       centre
+   * - ``estimator``
+     - ``u_estimator``
+     - The estimator slot of the angle row, around ``clock_core``
+   * - ``stream``
+     - ``u_packer``, ``u_readout``, ``u_occ_out``, ``u_out_rst_sync``
+     - East region, the band of the angle row
+   * - ``registers``
+     - ``u_regs``, ``u_reg_clk_mux``, ``u_reg_rst_sync``
+     - South strip, below the middle of the ring 3 channel
+
+The array part of the angle row stays free for the sequencer, the angle
+stores and the cells of the top level. The crossings of the vertical gaps
+with the horizontal channels carry soft blockages, because the placer would
+fill them and routes to four macros meet there.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place
+   * - West
+     - ``smpN_data``, ``smpN_valid``, ``smpN_start``, ``smpN_txid``
+     - In order, beside the ring row of lane N
+   * - West
+     - ``core_clk``, ``core_rst_n``
+     - Middle of the angle row
+   * - East
+     - ``m_axis_*``
+     - In order, from the middle of ring row 2 to the middle of ring row 1
+   * - East
+     - ``out_clk``, ``out_rst_n``
+     - Middle of the angle row
+   * - South
+     - ``reg_clk``, ``reg_rst_n``, ``reg_*``
+     - From 400 um west of the die middle to 100 um east of it
+   * - South
+     - ``scan_clk``, ``test_mode``, ``scan_en``
+     - 100 to 200 um east of the die middle
+   * - South
+     - ``scan_in[k]``, ``scan_out[k]``
+     - Pair k at the middle of the k-th of 24 equal spans, 9.2 um apart
+
+Pins are on met3 on the west and east edges and on met2 on the south edge.
+
+Power grid
+----------
+
+Signals are routed on met1 to met4, and met5 carries only supply. The grid
+has met1 rails on the cell rows, met4 straps of 1.6 um at a pitch of 100 um
+in the cell rows, and met5 straps of 3.2 um at a pitch of 50 um over the
+whole die, macros included. met4 straps stop at the macro halos, because the
+macros block met4. Each met5 strap that crosses a macro meets the macro's
+met4 supply columns, and vias join them there (``vccd1`` to ``VDD``,
+``vssd1`` to ``VSS``). The met5 straps are the block's supply pins.
+
+The static drop is estimated for 320 mW (70 mW in the macros at 5 mW each,
+and 250 mW for the cells, which leaves margin over the expected figure) at
+1.8 V, 178 mA spread over 10.1 mm2, or 17.6 uA per 1,000 um2. The worst case
+feeds each met5 strap only at its two ends on the die edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Sheet resistance (ohm/sq)
+     - Span fed from both ends
+     - Drop
+   * - met5, 3.2 um every 50 um
+     - 0.0285
+     - 3443 um
+     - 12 mV
+   * - met4, 1.6 um every 100 um
+     - 0.047
+     - 50 um between met5 straps
+     - 0.02 mV
+   * - met1 rails, 0.48 um
+     - 0.125
+     - 100 um between met4 straps
+     - 0.02 mV
+
+A strap of resistance r per um that carries i per um over a span L fed at
+both ends drops i r L^2 / 8. The total, about 12 mV or 0.7% of 1.8 V, stays
+well below the specification's 3% and leaves most of it to the chip's own
+grid. Fed over the whole length of its met5 pins, as sign-off feeds a block,
+the drop is smaller still. Each macro draws 2.8 mA through 16 via arrays (8
+met5 straps over each of its two ``vccd1`` columns).
+
+Flow
+----
+
+``make`` runs the stages below, each reading the database of the one before
+and writing its own database and DEF to ``build/flow/results``. A stage runs
+again when the content of one of its inputs changes; file dates alone do not
+rerun it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Result
+   * - Synthesis
+     - see ``tools/``
+     - ``build/flow/synth/pnc.v``
+   * - Floorplan, macros, regions, pockets, pins
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan``
+   * - Taps and power grid
+     - ``flow/pdn.tcl``
+     - ``3_pdn``
+   * - Scan flop swap
+     - ``flow/scan_swap.tcl``
+     - ``4_scan``
+   * - Placement and repair at the slow corner
+     - ``flow/place.tcl``
+     - ``5_place``
+
+The scan swap replaces every flop by its scan twin (``sdfxtp``, ``sdfrtp``,
+``sedfxtp`` and their sizes) with ``SCE`` on ``scan_en`` and ``SCD`` on the
+flop's own output until the chains are stitched, so that no input is left
+open. Flops clocked straight from a clock port, which are the clock
+controllers' own, stay as they are because they must run while ``scan_en``
+moves.

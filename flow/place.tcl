@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 4_scan
+
+# conb_1 beside some cells breaks npc.2
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# global placement
+# the regions guide this step alone and go before repair, because new buffers join no region and
+# would find rows only outside them
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# read capture flops
+# a macro drives at most 28 fF, so the flop behind each dout1 pin goes to the row just outside that pin
+set moved 0
+foreach macro [find_insts *u_macro] {
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match dout1* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {[llength $loads] != 1} continue
+        set flop [[lindex $loads 0] getInst]
+        if {![[$flop getMaster] isSequential]} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$flop getMaster] getWidth] / 2}]
+        set y [expr {[$box yMax] + [dbu [expr {$macro_halo + 1.0}]]}]
+        $flop setLocation $x $y
+        incr moved
+    }
+}
+puts "place: $moved read capture flops moved next to their dout1 pins"
+estimate_parasitics -placement
+
+# electrical repair
+repair_tie_fanout -separation 5 $tie_master/LO
+repair_tie_fanout -separation 5 $tie_master/HI
+buffer_ports -inputs -outputs
+# scan_en is held low in this mode, and repair leaves the net of a port under case analysis unbuffered,
+# so the hold is lifted while the electrical repair builds its tree
+unset_case_analysis [get_ports $scan_enable_port]
+set_max_fanout $max_fanout [current_design]
+# buffers of every net are planned anew, because repair by slew alone chained the synchronized resets
+# through 30 buffers and missed recovery by 1 ns
+repair_design -pre_placement
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+
+# setup repair at the slow corner
+# the second round wins back what the slew buffers of the electrical cleanup cost
+repair_timing -setup
+repair_design -pre_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# timing
+estimate_parasitics -placement
+set report [open $reports_dir/place_slack.txt w]
+puts $report "clock\tperiod_ns\tworst_setup_slack_ns\tshare_of_period"
+foreach clock {core_clk out_clk reg_clk} {
+    set period [get_property [get_clocks $clock] period]
+    set paths [find_timing_paths -path_delay max -to [get_clocks $clock] -corner slow -group_path_count 1 -sort_by_slack]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    set share [expr {$slack eq "none" ? "-" : [format %.3f [expr {$slack / $period}]]}]
+    puts $report "$clock\t$period\t[expr {$slack eq "none" ? $slack : [format %.3f $slack]}]\t$share"
+}
+puts $report "tns_ns\t[format %.2f [total_negative_slack -max]]"
+close $report
+
+set worst {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -sort_by_slack] {
+    lappend worst [list [get_property $path slack] [get_property [get_property $path endpoint_clock] full_name] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+set report [open $reports_dir/place_paths.txt w]
+puts $report "slack_ns\tclock\tstartpoint\tendpoint"
+foreach row [lrange [lsort -real -index 0 $worst] 0 19] {
+    lassign $row slack clock start end
+    puts $report "[format %.3f $slack]\t$clock\t$start\t$end"
+}
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports_dir/place_checks.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/place_electrical.rpt
+report_design_area > $reports_dir/place_area.rpt
+
+save_stage 5_place

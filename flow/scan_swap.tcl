@@ -1,0 +1,62 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 3_pdn
+
+# scan flops
+# every flop on a branch of the clock controllers takes its scan twin, with SCE on the scan enable
+# and SCD on its own Q until the chains are stitched, so shift holds each flop and no input floats
+set block [ord::get_db_block]
+set enable_net [$block findNet $scan_enable_port]
+if {$enable_net eq "NULL"} { error "scan swap: no net on port $scan_enable_port" }
+set swapped {}
+set kept {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_master $master]
+    if {$twin eq ""} continue
+
+    # the controllers' own flops run on the port clocks and must keep running while scan_en moves
+    set clock_net NULL
+    foreach iterm [$inst getITerms] { if {[$iterm isClocked]} { set clock_net [$iterm getNet] } }
+    if {$clock_net ne "NULL" && [llength [$clock_net getBTerms]] > 0} {
+        dict incr kept [$master getName]
+        continue
+    }
+
+    set data_net [[$inst findITerm Q] getNet]
+    if {$data_net eq "NULL"} {
+        set data_net [odb::dbNet_create $block "[$inst getName]_q"]
+        [$inst findITerm Q] connect $data_net
+    }
+
+    # the twin has two more pins, so the cell is made anew under its name, nets and region group
+    set name [$inst getName]
+    set group [$inst getGroup]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend connections [[$iterm getMTerm] getName] $net }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections { [$inst findITerm $pin] connect $net }
+    [$inst findITerm SCE] connect $enable_net
+    [$inst findITerm SCD] connect $data_net
+    if {$group ne "NULL"} { $group addInst $inst }
+    dict incr swapped [$twin getName]
+}
+global_connect
+
+set report [open $reports_dir/scan_swap.txt w]
+puts $report "master\tcount"
+set total 0
+dict for {name count} $swapped {
+    puts $report "$name\t$count"
+    incr total $count
+}
+puts $report "swapped\t$total"
+dict for {name count} $kept { puts $report "kept $name\t$count" }
+close $report
+puts "scan swap: $total flops take their scan twins"
+
+save_stage 4_scan
