@@ -128,8 +128,7 @@ module pnc_out_fifo (
     end
 
     always @(posedge clk_rot) begin
-        if (wr_en && wr_open && wr_full)
-            $error("pnc_out_fifo: write while full");
+        assert (!(wr_en && wr_open && wr_full)) else $error("%m: write while full");
     end
 
     // write side state seen from the read side

@@ -115,8 +115,7 @@ module pnc_packer (
     end
 
     always @(posedge oclk_free) begin
-        if (!packet_open && |(rd_valid & ~rd_first))
-            $error("pnc_packer: FIFO head outside a packet is not first of a chirp");
+        assert (packet_open || !(|(rd_valid & ~rd_first))) else $error("%m: FIFO head outside a packet is not first of a chirp");
     end
 
 endmodule

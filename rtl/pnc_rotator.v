@@ -125,8 +125,14 @@ module pnc_rotator (
     if (pack_en) begin
       if (pack_close)
         wr_data <= 128'd0;
-      else
-        wr_data[pack_slot * 32 +: 32] <= rotated;
+      else begin
+        case (pack_slot)
+          2'd0: wr_data[31:0] <= rotated;
+          2'd1: wr_data[63:32] <= rotated;
+          2'd2: wr_data[95:64] <= rotated;
+          default: wr_data[127:96] <= rotated;
+        endcase
+      end
     end
     if (pack_en && pack_write) begin
       wr_first <= pack_first;
