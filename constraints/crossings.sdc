@@ -6,7 +6,7 @@ set_max_delay -ignore_clock_latency 9.0 -from [get_clocks out_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks out_clk] -to [get_clocks core_clk]
 
 # register file and core
-# settings and status words are held while a synchronized toggle announces them
+# settings and status words are held while a synchronized four-phase request announces them
 set_max_delay -ignore_clock_latency 9.0 -from [get_clocks $register_clock] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks $register_clock] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 9.0 -from [get_clocks core_clk] -to [get_clocks $register_clock]

@@ -12,7 +12,9 @@ set_clock_uncertainty -setup 0.30 [get_clocks out_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks out_clk]
 
 # scan shift
+# test_mode high puts every branch and the register file on scan_clk and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
+# scan_en stays high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 # the controllers' mux selects are registered copies of scan_en, which stays high for the whole shift
 set_case_analysis 1 [get_pins u_occ_core.u_mux.u_cell/S]

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/pnc.v"
-def = "build/layout/final.def"
-gds = "build/layout/pnc.gds"
+synth = "build/flow/synth/pnc.v"
+def = "build/flow/results/9_eco.def"
+gds = "build/flow/results/pnc.gds"
 
 [[mode]]
 name = "func"
@@ -29,8 +29,79 @@ name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# the tester drives and strobes the functional pins on scan_clk while the chains shift
+[[timing.port]]
+name = ["smp*", "m_axis_tready", "reg_req", "reg_we", "reg_addr", "reg_wdata"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["m_axis_tdata", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "reg_ack", "reg_rdata"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["u_ring*.u_bank*.u_macro/addr0*", "u_ring*.u_bank*.u_macro/wmask0*", "u_ring*.u_bank*.u_macro/addr1*",
+        "u_angle_store.u_store*.u_macro/addr0*", "u_angle_store.u_store*.u_macro/wmask0*", "u_angle_store.u_store*.u_macro/addr1*"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns, the edge of its own tables, which no sky130hd driver meets at the slow corner, so they are held to the SDC's 1.5 ns"
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "out_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer on its own domain's free branch"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "out_rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the synchronizers so that the tester drives the resets directly, holding them high while the chains shift and moving them only while every clock is stopped"
+
+# settings and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.set_req", "u_regs.status_req"]
+reason = "four-phase requests from the register clock into the core's free branch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.set_have", "u_regs.set_req_d", "u_regs.status_req_d"]
+reason = "acknowledges from the core's free branch back to the register clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.set_hold", "u_regs.status_hold"]
+reason = "each word is loaded before its request rises and held until the acknowledge returns, and the far side takes it on the rising edge of the synchronized request"
+
+# output fifos
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo*.wr_gray", "u_out_fifo*.rd_gray"]
+reason = "Gray pointers, in which one bit changes per write or read (the third flop after each synchronizer only waits for the reset level)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo*.wr_req", "u_out_fifo*.rd_up", "u_out_fifo*.rd_ack"]
+reason = "levels of the flush handshake between the write and read sides"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out_fifo*.entry"]
+reason = "entries written on clk_rot are read on the out side only once the synchronized write pointer has passed them, and are not rewritten until the read pointer returns"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide, so the byte offset in the two low address bits is ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a chain passes from one clock branch to the next"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -40,3 +111,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "the kit's model gives read data 3 ns after the falling edge and marks it unknown 1 ns after the rising edge, and those delays are its function"
