@@ -24,7 +24,7 @@ model checks the folder's ``expect.hex``, or prints the intermediate values of
 one chirp with ``--chirp N``.
 
 ``model/radar_signal.py`` makes the samples and ``model/make_cases.py`` writes
-the cases in ``tests/cases`` (described in ``tests/cases/README.rst``).
+the cases in ``tests/cases``, whose format the Test cases document describes.
 ``model/check_model.py`` measures the residual phase noise below.
 
 The model asserts the widths that the RTL relies on: ``y`` within 17 bits, the

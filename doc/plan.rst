@@ -12,7 +12,7 @@ computed.
 
 The block is one flat level, ``pnc``, in sky130hd at 110 MHz. It holds 14
 SRAM macros of type ``sky130_sram_2kbyte_1rw1r_32x512_8``. Ports and
-registers are specified in the interface specification (``interface.rst``).
+registers are specified in the Keithro-PNC interface document.
 
 Data flow
 ---------
@@ -571,3 +571,46 @@ the core domain and are not cleared by it.
 No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays low under ``reg_rst_n``, tvalid stays low under
 ``out_rst_n``, and sample words are ignored under ``core_rst_n``.
+
+Size
+----
+
+The filter length ``REF_TAPS`` is 16, its lower bound. At the first
+syntheses (slow corner, real clocks) the block gave 141,991 cells at 48 taps
+and 109,614 at 16, so each tap costs about 1,000 cells over the four lanes,
+and the rest of the block is about 93,000 cells. The first placement at 16
+taps held 115,702 cells without taps, 29% above the planned 90,000. The
+excess is storage: two estimate banks of 3,072 flops in every extractor and
+four FIFOs of 1,136 flops. The runs are recorded in the run record on sizing.
+
+At 16 taps the extractor's flush is 6 sample periods, and its last estimate
+is ready 50 cycles after the chirp's last sample, against 114 at 48 taps.
+The readout therefore starts about 73 cycles after the chirp's last word,
+which leaves about 439 of the 512 cycles as margin for a run of
+back-to-back chirps.
+
+Clock budgets
+-------------
+
+.. list-table:: core_clk insertion at the slow corner
+   :header-rows: 1
+
+   * - Part
+     - Budget (ns)
+   * - Port to the mux near the die centre, buffered trunk
+     - 0.6
+   * - Clock mux and branch gate
+     - 0.85
+   * - Gate to the farthest sink, about 3.1 mm
+     - 1.3
+   * - Two local levels
+     - 0.8
+   * - Total, against the limit of 4.0
+     - 3.55
+
+out_clk has a shorter path (pin to its OCC in the east region) and a budget
+of 3.5 ns. Skew is at most 0.6 ns in each domain, counted over every sink
+that a branch gate drives, the macro clock pins and the enable flops
+included. The controllers' own flops on the raw port clock are not sinks of
+the tree and are reported apart. The floorplan, the outline derived from
+55% utilization and the power grid are specified in the Floorplan document.
