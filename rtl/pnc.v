@@ -77,7 +77,7 @@ module pnc #(
     .scan_clk  (scan_clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .rst_n     (core_rst_n_s),
+    .rst_in_n  (core_rst_n),
     .idle_en   (core_idle_en),
     .gclk      (core_gclk)
   );
@@ -90,7 +90,7 @@ module pnc #(
     .scan_clk  (scan_clk),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .rst_n     (out_rst_n_s),
+    .rst_in_n  (out_rst_n),
     .idle_en   ({1'b1, packer_busy}),
     .gclk      (out_gclk)
   );

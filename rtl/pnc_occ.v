@@ -6,7 +6,7 @@ module pnc_occ #(
     input  wire                scan_clk,
     input  wire                test_mode,
     input  wire                scan_en,
-    input  wire                rst_n,
+    input  wire                rst_in_n,
     input  wire [BRANCHES-1:0] idle_en,
     output wire [BRANCHES-1:0] gclk
 );
@@ -31,6 +31,17 @@ module pnc_occ #(
     reg  [1:0]          step_q;
     reg                 pulse_q;
     reg  [BRANCHES-2:0] en_q;
+    wire                rst_n;
+
+    // controller reset
+    // Released on fclk itself, because the domain's own synchronizer sits
+    // behind this controller's mux and would clock its own reset.
+    pnc_reset_sync u_rst_sync (
+        .clk(fclk),
+        .rst_in_n(rst_in_n),
+        .test_mode(test_mode),
+        .rst_out_n(rst_n)
+    );
 
     // scan_en into the fclk domain
     pnc_sync u_scan_en_sync (

@@ -2,6 +2,11 @@ include = "signoff/pnc.limits.toml"
 design = "design.json"
 patience = 3
 
+# the workload window for power, the load by default and the idle tail with -D
+[vars]
+power_from = "load_start_ns"
+power_to = "load_end_ns"
+
 [files]
 synth = "build/flow/synth/pnc.v"
 def = "build/flow/results/9_eco.def"
@@ -111,6 +116,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[mutants.keep]]
 module = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -54,12 +54,12 @@ module tb_atspeed;
     // clock structure as in the top
     pnc_occ #(.BRANCHES(7), .FREE(6)) u_occ_core (
         .fclk(core_clk), .scan_clk(scan_clk), .test_mode(test_mode), .scan_en(scan_en),
-        .rst_n(core_rst_n_s), .idle_en(core_idle), .gclk(core_gclk)
+        .rst_in_n(core_rst_n), .idle_en(core_idle), .gclk(core_gclk)
     );
 
     pnc_occ #(.BRANCHES(2), .FREE(1)) u_occ_out (
         .fclk(out_clk), .scan_clk(scan_clk), .test_mode(test_mode), .scan_en(scan_en),
-        .rst_n(out_rst_n_s), .idle_en(out_idle), .gclk(out_gclk)
+        .rst_in_n(out_rst_n), .idle_en(out_idle), .gclk(out_gclk)
     );
 
     pnc_clock_mux u_reg_clk_mux (.a0(reg_clk), .a1(scan_clk), .sel(test_mode), .y(rclk));

@@ -17,9 +17,9 @@ module tb_atspeed_top;
     reg scan_clk = 1'b0;
     reg test_mode = 1'b0;
     reg scan_en = 1'b0;
-    reg core_rst_n = 1'b0;
-    reg out_rst_n = 1'b0;
-    reg reg_rst_n = 1'b0;
+    reg core_rst_n = 1'b1;
+    reg out_rst_n = 1'b1;
+    reg reg_rst_n = 1'b1;
     reg reg_req = 1'b0;
     reg reg_we = 1'b0;
     reg [15:0] reg_addr = 16'd0;
@@ -52,7 +52,7 @@ module tb_atspeed_top;
         forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
     end
 
-    pnc #(.REF_TAPS(48)) dut (
+    pnc dut (
         .core_clk(core_clk), .core_rst_n(core_rst_n),
         .smp0_data(32'd0), .smp0_valid(1'b0), .smp0_start(1'b0), .smp0_txid(2'd0),
         .smp1_data(32'd0), .smp1_valid(1'b0), .smp1_start(1'b0), .smp1_txid(2'd0),
@@ -185,7 +185,7 @@ module tb_atspeed_top;
         expect_bit("register reset sync_meta", dut.u_reg_rst_sync.sync_meta, 1'b1);
         expect_bit("register reset sync_q", dut.u_reg_rst_sync.sync_q, 1'b0);
         expect_bit("reg_ack", reg_ack, 1'b1);
-        if (reg_rdata !== 32'h504E_3001) fail($sformatf("reg_rdata captured %h", reg_rdata));
+        if (reg_rdata !== 32'h504E_1001) fail($sformatf("reg_rdata captured %h", reg_rdata));
     endtask
 
     initial begin : main
@@ -194,8 +194,14 @@ module tb_atspeed_top;
         real fall_offset;
         real rise_offset;
 
+        // resets fall after time zero, so that every flop with a reset sees the edge
+        #1;
+        core_rst_n = 1'b0;
+        out_rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+
         // func mode: program a tuning word
-        #50;
+        #49;
         core_rst_n = 1'b1;
         out_rst_n = 1'b1;
         reg_rst_n = 1'b1;
