@@ -81,15 +81,15 @@
    "+test=workload",
    "+test=profiles",
    "+test=separate",
-   "+test=pm200k",
-   "+test=pm500k",
+   "+test=modulation",
    "+test=lane3",
    "+test=settings",
    "+test=tready_ok",
    "+test=tready_over",
    "+test=registers",
    "+test=resets",
-   "+test=out_resets"
+   "+test=out_resets",
+   "+test=shift"
   ],
   "timescale": "1ns/1ps"
  },

@@ -312,7 +312,7 @@ and ignores writes, and is still acknowledged. Under ``reg_rst_n``
      - ``LOST_WORDS``
      - RO
      - 0
-     - words of all lanes not delivered because of overflow or a reset
+     - words of the member lanes not delivered because of overflow or a reset
    * - 0x004C
      - ``OVERFLOWS``
      - RO

@@ -16,6 +16,9 @@ PERIOD = 1024
 WRITE_DELAY = 200
 WRITE_SPACING = 24
 
+# a beat of this fraction of the sample rate turns 0.484 turn between estimates
+UNWRAP_EDGE = 0.121
+
 
 @dataclass
 class LanePlan:
@@ -175,6 +178,35 @@ def settings(scene, rng):
     return Case("settings", chirps, WORKLOAD_PRIVATE, WORKLOAD_COMMON, busy_idle=True)
 
 
+def channels(scene, rng):
+    designated = ((3, 3, 2, 3), (0, 1, 0, 2), (2, 0, 3, 0), (1, 3, 1, 3))
+    txids = (2, 3, 0, 1)
+    chirps = []
+    for index in range(4):
+        tunes = scene_tunes(scene)
+
+        # lane 0 keeps a beat just short of half a turn per estimate, in both directions
+        if index in (1, 3):
+            beat = scene.reflection[0] + scene.offset[txids[index], 0]
+            residual = UNWRAP_EDGE * radar.SAMPLE_RATE * (1 if index == 1 else -1)
+            tunes[0] = radar.tune_word(beat - residual)
+        values = registers(0xF, designated[index], 0x22, tunes)
+        start = LEAD + index * PERIOD
+        lanes = [LanePlan(start + offset) for offset in (0, 2, 1, 3)]
+        chirps.append(ChirpPlan(txids[index], start, lanes, values, 0xF))
+    return Case("channels", chirps, WORKLOAD_PRIVATE, WORKLOAD_COMMON)
+
+
+def single(scene, rng):
+    values = registers(0xF, (2, 0, 0, 0), 0x22, scene_tunes(scene))
+    chirps = []
+    for index in range(4):
+        start = LEAD + index * PERIOD
+        lanes = [LanePlan(start)] + [LanePlan(None) for _ in range(1, model.LANES)]
+        chirps.append(ChirpPlan(index % 4, start, lanes, values, 0x1))
+    return Case("single", chirps, WORKLOAD_PRIVATE, WORKLOAD_COMMON)
+
+
 CASES = {
     "workload": (1, workload),
     "profiles": (2, profiles),
@@ -183,6 +215,8 @@ CASES = {
     "pm500k": (5, modulation("pm500k", 500e3)),
     "lane3": (6, lane3),
     "settings": (7, settings),
+    "channels": (8, channels),
+    "single": (9, single),
 }
 
 

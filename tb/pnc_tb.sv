@@ -68,6 +68,13 @@ module pnc_tb;
   logic [23:0] scan_in = '0;
   logic [23:0] scan_out;
 
+  // in shift every port is driven and sampled on scan_clk, and the testbench
+  // moves its own processes over only while all clocks are stopped low
+  bit shift_mode = 1'b0;
+  wire lane_clock = shift_mode ? scan_clk : core_clk;
+  wire stream_clock = shift_mode ? scan_clk : out_clk;
+  wire register_clock = shift_mode ? scan_clk : reg_clk;
+
   pnc dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
@@ -117,7 +124,7 @@ module pnc_tb;
   int beat_index;
 
   pnc_axis_monitor u_axis_monitor (
-    .clk         (out_clk),
+    .clk         (stream_clock),
     .rst_n       (out_rst_n),
     .tvalid      (m_axis_tvalid),
     .tready      (m_axis_tready),
@@ -135,7 +142,7 @@ module pnc_tb;
   int register_port_errors;
 
   pnc_reg_monitor u_reg_monitor (
-    .clk    (reg_clk),
+    .clk    (register_clock),
     .rst_n  (reg_rst_n),
     .req    (reg_req),
     .ack    (reg_ack),
@@ -212,30 +219,36 @@ module pnc_tb;
   realtime core_tick_time = -1.0;
   realtime reg_tick_time = -1.0;
 
+  // a stopped clock stays low
+  bit core_running = 1'b1;
+  bit out_running = 1'b1;
+  bit reg_running = 1'b1;
+  bit scan_running = 1'b1;
+
   task automatic run_clocks();
     fork
       forever begin
-        #(core_period / 2.0) core_clk = 1'b1;
+        #(core_period / 2.0) core_clk = core_running;
         #(core_period / 2.0) core_clk = 1'b0;
       end
       begin
         #3.3;
         forever begin
-          #(OUT_PERIOD / 2.0) out_clk = 1'b1;
+          #(OUT_PERIOD / 2.0) out_clk = out_running;
           #(OUT_PERIOD / 2.0) out_clk = 1'b0;
         end
       end
       begin
         #7.1;
         forever begin
-          #(REG_PERIOD / 2.0) reg_clk = 1'b1;
+          #(REG_PERIOD / 2.0) reg_clk = reg_running;
           #(REG_PERIOD / 2.0) reg_clk = 1'b0;
         end
       end
       begin
         #1.7;
         forever begin
-          #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
+          #(SCAN_PERIOD / 2.0) scan_clk = scan_running;
           #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
         end
       end
@@ -583,7 +596,7 @@ module pnc_tb;
     end
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(posedge lane_clock) begin
     #1;
     core_tick_time = $realtime;
     drive_lanes();
@@ -630,7 +643,7 @@ module pnc_tb;
   bit ready_state = 1'b1;
   realtime ready_low_time = 0.0;
 
-  always @(posedge out_clk) begin
+  always @(posedge stream_clock) begin
     #1;
     case (ready_mode)
       READY_HIGH: m_axis_tready = 1'b1;
@@ -664,7 +677,7 @@ module pnc_tb;
   // register model and driver
   logic [31:0] shadow [12];
 
-  always @(posedge reg_clk) begin
+  always @(posedge register_clock) begin
     #1;
     reg_tick_time = $realtime;
     -> reg_tick;
@@ -816,6 +829,7 @@ module pnc_tb;
   realtime sent_time [MAX_SENT];
   realtime sent_last_time [MAX_SENT];
   bit sent_done [MAX_SENT];
+  int sent_prefix [MAX_SENT];
 
   int epoch = 0;
   int epoch_order = 0;
@@ -841,6 +855,7 @@ module pnc_tb;
     sent_last_time[index] = $realtime + (chirp_last_line[chirp] - chirp_first_line[chirp]) * core_period;
     sent_epoch[index] = epoch;
     sent_done[index] = 1'b0;
+    sent_prefix[index] = 0;
     kind = EXACT;
     if (!core_rst_n || chirps_disabled)
       kind = UNOPENED;
@@ -917,7 +932,7 @@ module pnc_tb;
 
   bit trace = 1'b0;
 
-  always @(posedge out_clk) begin
+  always @(posedge stream_clock) begin
     #3;
     if (beat_taken) begin
       if (trace)
@@ -940,6 +955,11 @@ module pnc_tb;
     return $sformatf("tdata lane %0d channel %0d got %h expected %h (%0d of 8 words differ)",
                      2 * (beat % 2) + first / 4, first % 4, got[32 * first +: 32], expected[32 * first +: 32],
                      differing);
+  endfunction
+
+  // words of the member lanes that a packet with this many data beats leaves out
+  function automatic int lost_words_of(int index, int data_beats);
+    return $countones(chirp_mask[sent_case[index]]) * (1024 - 4 * (data_beats / 2));
   endfunction
 
   function automatic string packet_name(int index);
@@ -1008,7 +1028,7 @@ module pnc_tb;
               $display("%t %s gave no packet", $realtime, packet_name(index));
             end
             if (sent_kind[index] == CUT_OK || sent_kind[index] == WHOLE_OR_NONE)
-              lost_observed += 4096;
+              lost_observed += lost_words_of(index, 0);
             sent_done[index] = 1'b1;
           end
         free = epoch_free[sent_epoch[packet_chirp]];
@@ -1071,7 +1091,7 @@ module pnc_tb;
       // one beat pair for every 4 core cycles when nothing holds the stream
       if (packet_beats % 2 == 1) begin
         if (check_stalls && ready_low_time < packet_pair_time && packet_beats > 1
-            && $realtime - packet_pair_time > 200.0)
+            && $realtime - packet_pair_time > 22.0 * core_period)
           fail($sformatf("%s: %0.1f ns between beat pairs %0d and %0d with tready high",
                          packet_name(packet_chirp), $realtime - packet_pair_time, packet_beats / 2 - 1,
                          packet_beats / 2));
@@ -1091,6 +1111,7 @@ module pnc_tb;
     if (index < 0)
       return;
     sent_done[index] = 1'b1;
+    sent_prefix[index] = packet_prefix;
     case (sent_kind[index])
       EXACT, WHOLE_OR_NONE: begin
         if (packet_beats != 512)
@@ -1102,9 +1123,9 @@ module pnc_tb;
       CUT_OK: begin
         if (packet_suffix || packet_beats < 512) begin
           cut_packets++;
-          lost_observed += 4096 - 16 * (packet_prefix / 2);
+          lost_observed += lost_words_of(index, packet_prefix);
           $display("%t %s cut after %0d beats of data, %0d beats in all, %0d words lost", $realtime,
-                   packet_name(index), packet_prefix, packet_beats, 4096 - 16 * (packet_prefix / 2));
+                   packet_name(index), packet_prefix, packet_beats, lost_words_of(index, packet_prefix));
           if (user[3] !== 1'b1)
             fail($sformatf("%s cut after %0d beats without tuser[3] on its last beat", packet_name(index),
                            packet_prefix));
@@ -1152,7 +1173,7 @@ module pnc_tb;
           $display("%t %s gave no packet", $realtime, packet_name(index));
         end
         if (sent_kind[index] == CUT_OK || sent_kind[index] == WHOLE_OR_NONE)
-          lost_observed += 4096;
+          lost_observed += lost_words_of(index, 0);
         sent_done[index] = 1'b1;
       end
     last_matched = sent_count - 1;
@@ -1385,6 +1406,74 @@ module pnc_tb;
     for (int index = sent_count - 4; index < sent_count; index++)
       if (sent_kind[index] != EXACT)
         fail($sformatf("%s is not among the intact chirps after the pause", packet_name(index)));
+    run_refused_start();
+  endtask
+
+  // lane 0 alone completes the newest chirp and its next start is refused while the readout is
+  // held two chirps behind. The chirp before the newest must then be abandoned at once, because
+  // the newest chirp has overwritten half of it.
+  task automatic run_refused_start();
+    logic [31:0] chirps;
+    logic [31:0] lost_words;
+    logic [31:0] overflows;
+    logic [31:0] dropped;
+    logic [31:0] status;
+    logic [31:0] chirps_before;
+    logic [31:0] lost_before;
+    logic [31:0] overflows_before;
+    longint observed_before;
+    int first;
+    int cut_before;
+    int missing_before;
+
+    read_counters(chirps_before, lost_before, overflows_before, dropped, status);
+    observed_before = lost_observed;
+    cut_before = cut_packets;
+    missing_before = missing_chirps;
+    load_case("single");
+    if (finished)
+      return;
+    write_case_settings();
+    #500.0;
+
+    // tready low before the first chirp's readout begins
+    first = sent_count;
+    overflow_window = 1'b1;
+    set_ready(READY_LOW);
+    @(core_tick);
+    play_chirps(0, 4);
+    while (play_line < chirp_first_line[2])
+      @(core_tick);
+    overflow_window = 1'b0;
+    register_write(ADDR_CTRL, shadow[ADDR_CTRL >> 2] & ~32'h1);
+    chirps_disabled = 1'b1;
+    if (play_line > chirp_first_line[3] - 100)
+      fail("ENABLE cleared too late for the refused start");
+
+    // the stream resumes a few cycles after the refused start word
+    while (play_line < chirp_first_line[3] + 4)
+      @(core_tick);
+    set_ready(READY_HIGH);
+    wait_playing_done();
+    drain();
+    chirps_disabled = 1'b0;
+
+    if (sent_kind[first + 1] != CUT_OK || sent_kind[first + 2] != EXACT || sent_kind[first + 3] != UNOPENED)
+      fail("chirps of the refused start not recorded as planned");
+    else if (sent_prefix[first + 1] != 0)
+      fail($sformatf("%s gave %0d beats of data after the newest chirp was complete", packet_name(first + 1),
+                     sent_prefix[first + 1]));
+
+    read_counters(chirps, lost_words, overflows, dropped, status);
+    if (chirps - chirps_before !== 3)
+      fail($sformatf("CHIRPS went from %0d to %0d, expected 3 more", chirps_before, chirps));
+    if (lost_words - lost_before !== lost_observed - observed_before)
+      fail($sformatf("LOST_WORDS grew by %0d, but %0d words were not delivered", lost_words - lost_before,
+                     lost_observed - observed_before));
+    if (overflows - overflows_before < cut_packets - cut_before
+        || overflows - overflows_before > cut_packets - cut_before + missing_chirps - missing_before)
+      fail($sformatf("OVERFLOWS grew by %0d with %0d packets cut and %0d chirps missing",
+                     overflows - overflows_before, cut_packets - cut_before, missing_chirps - missing_before));
   endtask
 
   // reset values, access types, decoding and back-to-back transfers
@@ -1718,18 +1807,75 @@ module pnc_tb;
     check_counters(opened_in_epoch(), 0, 0, 0, last_absent());
   endtask
 
+  // shift mode: every domain on scan_clk through the clock controllers
+  task automatic run_shift();
+    write_case_settings();
+    check_settings(" after the case settings");
+
+    // test mode is entered under all three resets with scan_en high and scan_clk held low
+    scan_running = 1'b0;
+    #(SCAN_PERIOD);
+    core_rst_n = 1'b0;
+    out_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_shadow();
+    scan_en = 1'b1;
+    #20.0;
+    test_mode = 1'b1;
+    #100.0;
+    core_rst_n = 1'b1;
+    out_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+
+    // the controllers need a few edges of their own clocks to reach shift, then only scan_clk runs
+    #200.0;
+    core_running = 1'b0;
+    out_running = 1'b0;
+    reg_running = 1'b0;
+    #(2.0 * REG_PERIOD);
+    shift_mode = 1'b1;
+    core_period = SCAN_PERIOD;
+    scan_running = 1'b1;
+
+    // register port on scan_clk: reset values, then the case settings once more
+    check_register(ADDR_ID, id_value(), " (ID in shift)");
+    check_settings(" after reg_rst_n in shift");
+    write_case_settings();
+    check_settings(" after the case settings in shift");
+
+    wait_core_cycles(40);
+    check_stalls = 1'b1;
+    check_deadline = 1'b1;
+    play_chirps(0, 2);
+    drain();
+
+    // the status copy is refreshed in register cycles, which are slower here
+    #3000.0;
+    check_counters(sent_count, 0, 0, 0, last_absent());
+  endtask
+
   function automatic bit known_test(string test);
-    return test inside {"workload", "profiles", "separate", "pm200k", "pm500k", "lane3", "settings", "tready_ok",
-                        "tready_over", "registers", "resets", "out_resets"};
+    return test inside {"workload", "profiles", "separate", "modulation", "pm200k", "pm500k", "lane3", "settings",
+                        "tready_ok", "tready_over", "registers", "resets", "out_resets", "shift"};
   endfunction
 
   function automatic string case_of(string test);
     case (test)
-      "tready_ok", "tready_over": return "workload";
+      "tready_ok", "tready_over", "shift": return "workload";
       "registers", "resets", "out_resets": return "profiles";
+      "modulation": return "pm200k";
       default: return test;
     endcase
   endfunction
+
+  // a run of several cases plays them one after the other, with no reset between them
+  task automatic run_next_case(string name);
+    if (finished)
+      return;
+    load_case(name);
+    if (!finished)
+      run_case();
+  endtask
 
   // watchdog
   real watchdog_us = 2000.0;
@@ -1809,15 +1955,16 @@ module pnc_tb;
 
   initial begin
     @(tests_start);
-    if (test_name == "pm200k") begin
+    if (test_name == "modulation") begin
       run_case();
+      run_next_case("pm500k");
       finish_run();
     end
   end
 
   initial begin
     @(tests_start);
-    if (test_name == "pm500k") begin
+    if (test_name == "pm200k" || test_name == "pm500k") begin
       run_case();
       finish_run();
     end
@@ -1835,6 +1982,7 @@ module pnc_tb;
     @(tests_start);
     if (test_name == "settings") begin
       run_case();
+      run_next_case("channels");
       finish_run();
     end
   end
@@ -1875,6 +2023,14 @@ module pnc_tb;
     @(tests_start);
     if (test_name == "out_resets") begin
       run_out_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "shift") begin
+      run_shift();
       finish_run();
     end
   end
