@@ -16,7 +16,7 @@ sim:
 BENCH_TOP = pnc_tb
 BENCH_DIR = build/bench
 BENCH_SOURCES = tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv
-BENCH_RUNS = workload profiles separate pm200k pm500k lane3 settings tready_ok tready_over registers resets out_resets
+BENCH_RUNS = workload profiles separate modulation lane3 settings tready_ok tready_over registers resets out_resets shift
 BENCH_PLUSARGS = +period_ns=9.091
 BENCH_KIT = $(PDK_ROOT)/sky130A/libs.ref
 BENCH_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
