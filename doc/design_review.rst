@@ -88,8 +88,8 @@ First review
      - Medium
      - Estimate positions and the interpolation weights (2j+1)/8 are fixed
        in the specification.
-     - Model check at 200 kHz and 500 kHz, bench runs ``pm200k`` and
-       ``pm500k``
+     - Model check at 200 kHz and 500 kHz, bench run ``modulation``
+       (cases ``pm200k`` and ``pm500k``)
    * - 9
      - A silent or late transceiver stopped all lanes.
      - Medium
@@ -116,7 +116,8 @@ Second review
      - High
      - The controller drives ``SCE`` from its own shift enable, which rises
        only after the mux has selected scan_clk with the gates closed.
-     - At-speed simulation with cell delays at several ``scan_en`` phases
+     - At-speed simulation with cell delays at several ``scan_en`` phases,
+       bench run ``shift``
    * - 2
      - A core reset while tready is low left the read pointer at 5, so a
        new chirp overwrote the first-of-chirp entry and the packer waited
