@@ -130,3 +130,7 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+include mk/backend.mk
+include mk/ci.mk
+-include tools/equiv.mk

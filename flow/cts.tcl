@@ -1,0 +1,327 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] timing_report.tcl]
+
+load_stage 5_1_stitch
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# clock cells at full drive
+# placement repair shrank the gates and muxes while their outputs were ideal
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_mux_master sky130_fd_sc_hd__mux2_8
+foreach pattern {u_occ_core.u_gate* u_occ_out.u_gate*} {
+    foreach inst [find_insts $pattern] { $inst swapMaster [$db findMaster $clock_gate_master] }
+}
+foreach name {u_occ_core.u_mux.u_cell u_occ_out.u_mux.u_cell u_reg_clk_mux.u_cell} {
+    [$block findInst $name] swapMaster [$db findMaster $clock_mux_master]
+}
+
+# trunks
+# each clock port feeds its controller or mux over a chain of large inverters placed by this
+# script along a path clear of the macros; the tree builder and repair leave these nets alone
+set trunk_cell_master sky130_fd_sc_hd__clkinv_16
+set trunk_spacing 800.0
+set trunk_group_span 150.0
+set trunk_macro_clearance 5.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {round($trunk_macro_clearance * $dbu)}]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+proc blocked_length {x0 y0 x1 y1} {
+    set length 0
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$y0 == $y1 && $y0 > $by0 && $y0 < $by1} {
+            set length [expr {$length + max(0, min(max($x0, $x1), $bx1) - max(min($x0, $x1), $bx0))}]
+        } elseif {$x0 == $x1 && $x0 > $bx0 && $x0 < $bx1} {
+            set length [expr {$length + max(0, min(max($y0, $y1), $by1) - max(min($y0, $y1), $by0))}]
+        }
+    }
+    return $length
+}
+
+proc inside_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} { return 1 }
+    }
+    return 0
+}
+
+# a path is an L, or runs through the middle of a gap or channel between macros,
+# whichever crosses the least macro area and then the least length
+proc trunk_path {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set lanes_x {}
+    set lanes_y {}
+    foreach a $::macro_boxes {
+        lappend lanes_x [expr {[lindex $a 0] - 1000}] [expr {[lindex $a 2] + 1000}]
+        lappend lanes_y [expr {[lindex $a 1] - 1000}] [expr {[lindex $a 3] + 1000}]
+        foreach b $::macro_boxes {
+            if {[lindex $b 0] >= [lindex $a 2]} { lappend lanes_x [expr {([lindex $a 2] + [lindex $b 0]) / 2}] }
+            if {[lindex $b 1] >= [lindex $a 3]} { lappend lanes_y [expr {([lindex $a 3] + [lindex $b 1]) / 2}] }
+        }
+    }
+    set candidates [list [list $from [list $x1 $y0] $to] [list $from [list $x0 $y1] $to]]
+    foreach x [lsort -unique -integer $lanes_x] { lappend candidates [list $from [list $x $y0] [list $x $y1] $to] }
+    foreach y [lsort -unique -integer $lanes_y] { lappend candidates [list $from [list $x0 $y] [list $x1 $y] $to] }
+    set best ""
+    foreach path $candidates {
+        set blocked 0
+        set length 0
+        foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+            set blocked [expr {$blocked + [blocked_length {*}$a {*}$b]}]
+            set length [expr {$length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+        }
+        if {$best eq "" || $blocked < [lindex $best 0] || ($blocked == [lindex $best 0] && $length < [lindex $best 1])} {
+            set best [list $blocked $length $path]
+        }
+    }
+    return [lindex $best 2]
+}
+
+# the first cell stands at the port, the last next to the loads and the rest evenly between,
+# an even count of them since they invert; a cell that would land in a macro moves on past it
+proc trunk_points {path spacing} {
+    set length 0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    }
+    set count [expr {max(2, 2 * int(ceil($length / (2.0 * $spacing))))}]
+    set points {}
+    for {set i 0} {$i < $count} {incr i} {
+        set distance [expr {$spacing / 80.0 + $i * ($length - $spacing / 20.0) / ($count - 1)}]
+        while 1 {
+            set point [path_point $path $distance]
+            if {![inside_macro {*}$point] || $distance >= $length} break
+            set distance [expr {$distance + $spacing / 20.0}]
+        }
+        lappend points $point
+    }
+    return $points
+}
+
+proc path_point {path distance} {
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        lassign $a x0 y0
+        lassign $b x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length && $length > 0} {
+            return [list [expr {$x0 + ($x1 - $x0) * $distance / $length}] [expr {$y0 + ($y1 - $y0) * $distance / $length}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+    return [lindex $path end]
+}
+
+# loads of a port's net, looking through buffers and inverter pairs that earlier repair put there
+proc port_loads {net} {
+    set loads {}
+    set cells {}
+    set nets [list [list $net 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry current inverted
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(clk)?(buf|bufbuf)_} $master]} {
+                lappend cells $inst
+                lappend nets [list [[$inst getFirstOutput] getNet] $inverted]
+            } elseif {[regexp {__(clk)?inv_} $master]} {
+                lappend cells $inst
+                lappend nets [list [[$inst getFirstOutput] getNet] [expr {!$inverted}]]
+            } elseif {$inverted} {
+                error "cts: [$inst getName] takes the inverted port clock"
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return [list $loads $cells]
+}
+
+proc iterm_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc build_trunk {port_name} {
+    global block db dbu trunk_cell_master trunk_spacing trunk_group_span
+    set port [$block findBTerm $port_name]
+    set port_net [$port getNet]
+    lassign [port_loads $port_net] loads cells
+    foreach iterm $loads { $iterm disconnect }
+    foreach inst $cells {
+        set out_net [[$inst getFirstOutput] getNet]
+        odb::dbInst_destroy $inst
+        if {$out_net ne "NULL" && $out_net ne $port_net} { odb::dbNet_destroy $out_net }
+    }
+
+    # loads within a group span share the last cell of one branch
+    set groups {}
+    foreach iterm $loads {
+        set point [iterm_point $iterm]
+        set placed 0
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+            set first [lindex $groups $g 0]
+            if {abs([lindex $first 0] - [lindex $point 0]) + abs([lindex $first 1] - [lindex $point 1]) < $trunk_group_span * $dbu} {
+                lset groups $g [concat [lindex $groups $g] [list [list {*}$point $iterm]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list [list {*}$point $iterm]] }
+    }
+
+    set box [$port getBBox]
+    set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set master [$db findMaster $trunk_cell_master]
+    set output_pin [expr {[$master findMTerm Y] eq "NULL" ? "X" : "Y"}]
+    set count 0
+    set branch 0
+    foreach group $groups {
+        set x 0.0
+        set y 0.0
+        foreach load $group {
+            set x [expr {$x + [lindex $load 0]}]
+            set y [expr {$y + [lindex $load 1]}]
+        }
+        set target [list [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]]
+        set net $port_net
+        set index 0
+        foreach point [trunk_points [trunk_path $start $target] [expr {$trunk_spacing * $dbu}]] {
+            set name "${port_name}_trunk_${branch}_$index"
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setLocation [expr {round([lindex $point 0])}] [expr {round([lindex $point 1])}]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $net
+            set net [odb::dbNet_create $block "${name}_net"]
+            [$inst findITerm $output_pin] connect $net
+            $net setSigType CLOCK
+            incr index
+            incr count
+        }
+        foreach load $group { [lindex $load 2] connect $net }
+        incr branch
+    }
+    puts "cts: trunk of $port_name has $count cells in $branch branches"
+}
+
+foreach port_name {core_clk out_clk reg_clk scan_clk} { build_trunk $port_name }
+global_connect
+detailed_placement
+set trunk_cells [find_insts *_trunk_*]
+foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
+set trunk_nets [lmap inst $trunk_cells { [[$inst getFirstOutput] getNet] getName }]
+set_dont_touch [get_nets $trunk_nets]
+set_dont_touch [get_cells [lmap inst $trunk_cells { $inst getName }]]
+set_dont_touch [get_cells -hierarchical {*u_gate*.u_cell *u_mux.u_cell}]
+set_dont_touch [get_cells u_reg_clk_mux.u_cell]
+estimate_parasitics -placement
+
+# tree
+set cts_options {}
+set repair_options {}
+if {[info exists ::env(PNR_OPTIONS)]} { source $::env(PNR_OPTIONS) }
+clock_tree_synthesis -sink_clustering_size 24 {*}$cts_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# scan clock balance
+# in shift every flop runs on scan_clk behind one of the three muxes, and functional paths
+# between the domains are timed there too, so the scan trunk's branches get delay cells until
+# the domains' arrivals centre on each other
+set balance_master [$db findMaster sky130_fd_sc_hd__clkbuf_2]
+set balance_step 0.15
+set scan_muxes {
+    core_clk u_occ_core.u_mux.u_cell
+    out_clk u_occ_out.u_mux.u_cell
+    reg_clk u_reg_clk_mux.u_cell
+}
+
+proc pin_time {pin} { expr {[sta::Pin_arrival [get_pins $pin] rise max] * 1e9} }
+
+# the middle of a domain's arrivals, so that domains of unlike spread centre on each other
+proc tree_middle {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [get_full_name [get_cells -of_objects $pin]]
+        if {[regexp {^u_occ_(core|out)\.} $inst] && ![string match *en_q* $inst]} continue
+        lappend times [expr {[sta::Pin_arrival $pin rise max] * 1e9}]
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+set after_mux [dict create]
+dict for {clock mux} $scan_muxes {
+    dict set after_mux $clock [expr {[tree_middle $clock] - [pin_time "$mux/A0"]}]
+}
+create_clock -name scan_balance -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_balance]
+set balance_cells {}
+for {set round 0} {$round < 40} {incr round} {
+    estimate_parasitics -placement
+    set totals [dict create]
+    dict for {clock mux} $scan_muxes {
+        dict set totals $clock [expr {[pin_time "$mux/A1"] + [dict get $after_mux $clock]}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $totals]]
+    set added 0
+    dict for {clock mux} $scan_muxes {
+        if {$latest - [dict get $totals $clock] < $balance_step} continue
+        set inst [$block findInst $mux]
+        set pin [$inst findITerm A1]
+        set net [$pin getNet]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        set name "scan_balance_[regsub -all {_clk$} $clock {}]_$round"
+        set cell [odb::dbInst_create $block $balance_master $name]
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        $pin disconnect
+        [$cell findITerm A] connect $net
+        set new_net [odb::dbNet_create $block "${name}_net"]
+        [$cell findITerm X] connect $new_net
+        $pin connect $new_net
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        lappend balance_cells $name
+        incr added
+    }
+    if {$added == 0} break
+}
+dict for {clock total} $totals { puts "cts: scan_clk reaches the middle of the $clock tree at [format %.3f $total] ns" }
+delete_clock [get_clocks scan_balance]
+global_connect
+if {[llength $balance_cells]} {
+    detailed_placement
+    set_dont_touch [get_cells $balance_cells]
+    set_dont_touch [get_nets $balance_cells]
+}
+
+# timing after the tree
+# the port budgets follow the tree once it is built, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set setup_margin 0.0
+set hold_margin 0.05
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 6_cts
+save_stage 6_cts

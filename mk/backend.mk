@@ -1,0 +1,162 @@
+# stages after placement
+# each reads the database of the stage before and writes its own, with a DEF beside it; a stage
+# that fails leaves no DEF behind, so the next call runs it again
+STAGE_INPUTS = $(FLOW_COMMON) $(SDC) $(MACRO_VIEWS)
+BACKEND_COMMON = $(STAGE_INPUTS) flow/timing_report.tcl
+PNR_OPTIONS_SCRIPT = tools/pnr_options.tcl
+VIEWS_DIR = $(BUILD_DIR)/views
+CHECKS_DIR = $(REPORTS_DIR)/checks
+SCAN_DIR = $(BUILD_DIR)/scan
+PYTHON ?= python3
+
+export PNR_OPTIONS = $(abspath $(PNR_OPTIONS_SCRIPT))
+export VIEWS_DIR
+
+.PHONY: stitch cts route finish eco gds views clock_trial clock_report scan_sim backend
+
+$(STAMP_DIR)/stitch: $(RESULTS_DIR)/5_place.def $(STAGE_INPUTS) flow/scan_stitch.tcl FORCE
+	$(call update_stamp,$(PNR_VERSION))
+
+$(RESULTS_DIR)/5_1_stitch.def: $(STAMP_DIR)/stitch
+	@mkdir -p $(LOG_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/5_1_stitch.log flow/scan_stitch.tcl || { rm -f $@; exit 1; }
+
+$(RESULTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/5_1_stitch.def
+	@test -s $@
+
+$(STAMP_DIR)/cts: $(RESULTS_DIR)/5_1_stitch.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/cts.tcl FORCE
+	$(call update_stamp,$(PNR_VERSION))
+
+$(RESULTS_DIR)/6_cts.def: $(STAMP_DIR)/cts
+	@mkdir -p $(LOG_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/6_cts.log flow/cts.tcl || { rm -f $@; exit 1; }
+
+$(STAMP_DIR)/route: $(RESULTS_DIR)/6_cts.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/route.tcl FORCE
+	$(call update_stamp,$(PNR_VERSION))
+
+$(RESULTS_DIR)/7_route.def: $(STAMP_DIR)/route
+	@mkdir -p $(LOG_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/7_route.log flow/route.tcl || { rm -f $@; exit 1; }
+
+$(STAMP_DIR)/finish: $(RESULTS_DIR)/7_route.def $(BACKEND_COMMON) flow/finish.tcl FORCE
+	$(call update_stamp,$(PNR_VERSION))
+
+$(RESULTS_DIR)/8_final.def: $(STAMP_DIR)/finish
+	@mkdir -p $(LOG_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/8_final.log flow/finish.tcl || { rm -f $@; exit 1; }
+
+$(STAMP_DIR)/eco: $(RESULTS_DIR)/8_final.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/eco.tcl FORCE
+	$(call update_stamp,$(PNR_VERSION))
+
+$(RESULTS_DIR)/9_eco.def: $(STAMP_DIR)/eco
+	@mkdir -p $(LOG_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/9_eco.log flow/eco.tcl || { rm -f $@; exit 1; }
+
+$(RESULTS_DIR)/9_eco_netlist.v: $(RESULTS_DIR)/9_eco.def
+	@test -s $@
+
+stitch: $(RESULTS_DIR)/5_1_stitch.def
+cts: $(RESULTS_DIR)/6_cts.def
+route: $(RESULTS_DIR)/7_route.def
+finish: $(RESULTS_DIR)/8_final.def
+eco: $(RESULTS_DIR)/9_eco.def
+
+# GDS
+# the kit's cell layouts and the SRAM's are merged into the routed DEF
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(MACRO_DIR)/$(SRAM).lef
+CELL_GDS = $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+
+$(STAMP_DIR)/gds: $(RESULTS_DIR)/9_eco.def flow/gds.py $(MACRO_DIR)/$(SRAM).lef FORCE
+	$(call update_stamp,$(shell $(PYTHON) -c 'import klayout; print(klayout.__version__)' 2>/dev/null))
+
+$(RESULTS_DIR)/$(DESIGN).gds: $(STAMP_DIR)/gds
+	@mkdir -p $(LOG_DIR)
+	DESIGN=$(DESIGN) LAYOUT_DEF=$(RESULTS_DIR)/9_eco.def LAYOUT_GDS=$@ LAYOUT_LYT=$(PLATFORM_DIR)/sky130hd.lyt \
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" CELL_GDS="$(CELL_GDS)" $(PYTHON) flow/gds.py 2>&1 | tee $(LOG_DIR)/gds.log || { rm -f $@; exit 1; }
+
+gds: $(RESULTS_DIR)/$(DESIGN).gds
+
+# hand-off views
+# each corner's Liberty comes from a session of its own
+VIEW_FILES = $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(DESIGN)_func.sdc
+
+$(STAMP_DIR)/views: $(RESULTS_DIR)/9_eco.def $(SDC) $(MACRO_VIEWS) flow/views.tcl flow/settings.tcl FORCE
+	$(call update_stamp,$(PNR_VERSION))
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/views
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	VIEW_CORNER=$* VIEW_STAGE=9_eco $(PNR_RUN) -log $(LOG_DIR)/views_$*.log flow/views.tcl || { rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(STAMP_DIR)/views
+	@mkdir -p $(VIEWS_DIR)
+	cp $(SDC) $@
+
+views: $(VIEW_FILES)
+
+# clock insertion and skew
+# the trial reads the tree on estimated wires, the report the finished layout extracted at each corner
+CLOCK_CORNERS = ss tt ff
+CLOCK_MODES = func shift
+MODE_SDC_func = constraints/func.sdc constraints/electrical.sdc constraints/ports.sdc constraints/crossings.sdc
+MODE_SDC_shift = constraints/shift.sdc constraints/electrical.sdc constraints/scan.sdc
+CLOCK_INPUTS = checks/clock_report.tcl flow/settings.tcl $(MODE_SDC_func) $(MODE_SDC_shift)
+clock_mode = $(word 1,$(subst _, ,$(1)))
+clock_corner = $(word 2,$(subst _, ,$(1)))
+
+define clock_check
+	@mkdir -p $(CHECKS_DIR) $(LOG_DIR)
+	LAYOUT_DB=$(RESULTS_DIR)/$(2).odb PARASITICS=$(3) CLOCK_CORNER=$(call clock_corner,$*) \
+	CLOCK_SDC="$(MODE_SDC_$(call clock_mode,$*))" CLOCK_REPORT=$(CHECKS_DIR)/$(1)_$*.txt PENDING=signoff/pending \
+	$(PNR_RUN) -log $(LOG_DIR)/$(1)_$*.log checks/clock_report.tcl
+	@touch $@
+endef
+
+$(STAMP_DIR)/clock_trial_%: $(RESULTS_DIR)/6_cts.def $(CLOCK_INPUTS) FORCE
+	$(call update_stamp,$(PNR_VERSION))
+
+$(CHECKS_DIR)/clock_trial_%.pass: $(STAMP_DIR)/clock_trial_%
+	$(call clock_check,clock_trial,6_cts,placement)
+
+$(STAMP_DIR)/clock_%: $(RESULTS_DIR)/9_eco.def $(CLOCK_INPUTS) FORCE
+	$(call update_stamp,$(PNR_VERSION))
+
+$(CHECKS_DIR)/clock_%.pass: $(STAMP_DIR)/clock_%
+	$(call clock_check,clock,9_eco,extract)
+
+# the stamps of pattern rules would count as intermediate files and be deleted
+.PRECIOUS: $(STAMP_DIR)/clock_% $(STAMP_DIR)/clock_trial_%
+
+clock_trial: $(foreach mode,$(CLOCK_MODES),$(CHECKS_DIR)/clock_trial_$(mode)_ss.pass)
+clock_report: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS_DIR)/clock_$(mode)_$(corner).pass))
+
+# scan shift simulation
+# the simulator runs the routed netlist on the kit's functional cell models, with a unit delay on
+# every register so that a zero-delay clock tree cannot race the data
+SCAN_NETLIST = $(RESULTS_DIR)/9_eco_netlist.v
+SCAN_ORDER = $(RESULTS_DIR)/scan_chains.txt
+
+$(SCAN_DIR)/scan_chains.vh: $(SCAN_ORDER) tests/scan/chain_lengths.awk
+	@mkdir -p $(@D)
+	awk -f tests/scan/chain_lengths.awk $< > $@
+
+# the kit's SRAM model prints every access, which a shift does thousands of times
+$(SCAN_DIR)/$(SRAM).v: $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+$(SCAN_DIR)/scan_shift.f: $(SCAN_DIR)/scan_chains.vh $(SCAN_DIR)/$(SRAM).v $(SCAN_NETLIST) tests/scan/tb_scan_shift.sv
+	@mkdir -p $(@D)
+	{ echo '-DFUNCTIONAL'; echo '-DUNIT_DELAY=#1'; echo '+incdir+$(abspath $(SCAN_DIR))'; \
+	  echo '$(KIT)/sky130_fd_sc_hd/verilog/primitives.v'; echo '$(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v'; \
+	  echo '$(abspath $(SCAN_DIR))/$(SRAM).v'; echo '$(abspath $(SCAN_NETLIST))'; \
+	  echo '$(abspath tests/scan/tb_scan_shift.sv)'; } > $@
+
+$(SCAN_DIR)/scan_shift.pass: $(SCAN_DIR)/scan_shift.f
+	$(MAKE) --no-print-directory -f tools/sim.mk sim_netlist SIM_TOP=tb_scan_shift SIM_FILES=$< SIM_LOG=$(SCAN_DIR)/scan_shift.log
+	@grep -q '^scan shift: passed' $(SCAN_DIR)/scan_shift.log
+	@touch $@
+
+scan_sim: $(SCAN_DIR)/scan_shift.pass
+
+backend: gds views clock_report scan_sim

@@ -1,0 +1,31 @@
+# continuous integration and the project's own checks
+CHECK_DIR = build/checks
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+EARLY_DEF = $(RESULTS_DIR)/5_place.def
+
+.PHONY: ci ci-function ci-model ci-flow ci-early ci-atspeed check-floorplan
+
+# function: lock, design, bench, coverage and mutants, each in its own output folder
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(CHECK_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CHECK_DIR)/mutants
+
+ci-model:
+	$(PYTHON) model/check_model.py
+
+# the flow at full size through detailed routing, the ECO round and the GDS
+ci-flow: gds picture
+	$(PYTHON) checks/flow_check.py $(REPORTS_DIR) signoff/pending
+
+check-floorplan: $(RESULTS_DIR)/2_floorplan.def $(RESULTS_DIR)/9_eco.def
+	@mkdir -p $(CHECK_DIR)
+	FLOORPLAN_DEF=$(abspath $(RESULTS_DIR)/2_floorplan.def) PLACED_DEF=$(abspath $(RESULTS_DIR)/9_eco.def) PENDING=$(abspath signoff/pending) \
+	    $(OPENROAD) -log $(CHECK_DIR)/floorplan_check.log checks/floorplan_check.tcl
+
+ci-early: $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+
+ci-atspeed:
+	tests/atspeed/run.sh
+
+ci: ci-function ci-model ci-flow check-floorplan ci-early ci-equiv ci-atspeed
