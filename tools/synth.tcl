@@ -54,7 +54,7 @@ set_dont_touch [get_cells -hierarchical *u_gate*.u_cell]
 set_dont_touch [get_cells -hierarchical *u_mux.u_cell]
 set_dont_touch [get_cells u_reg_clk_mux.u_cell]
 
-synthesize -effort $synth_effort
+synthesize -effort $synth_effort -stages $out_dir/stages
 
 # results
 write_netlist -flat -paths $out_dir/$design_top.v
