@@ -29,3 +29,16 @@ ci-atspeed:
 	tests/atspeed/run.sh
 
 ci: ci-function ci-model ci-flow check-floorplan ci-early ci-equiv ci-atspeed
+
+# whole sign-off: the flow to GDS and views, the sign-off command, then the project's own checks
+IDLE_DIR = build/signoff/idle
+
+.PHONY: signoff signoff-own
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory signoff-own
+
+signoff-own: clock_report scan_sim check-floorplan ci-atspeed
+	$(PYTHON) checks/flow_check.py $(REPORTS_DIR) signoff/pending
+	signoff run $(SIGNOFF_CONFIG) --only power -D power_from=idle_start_ns -D power_to=idle_end_ns --out $(IDLE_DIR)
+	$(PYTHON) checks/idle_power.py build/signoff/$(DESIGN)/report.json $(IDLE_DIR)/report.json

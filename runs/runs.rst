@@ -1,0 +1,55 @@
+Layout runs
+===========
+
+Every run is the whole flow at full size (REF_TAPS 16) at the
+specification's clocks. Slack is the flow's own figure at the slow corner
+(setup, core_clk) and the fast corner (hold), with 5% OCV and the locked
+uncertainties, in func mode. Area is the design area of placed cells and
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router DRC
+     - Cells
+     - Area (mm2)
+   * - P1
+     - 942a8db
+     - placement
+     - +0.521
+     - 0
+     - +0.04 (ideal clocks)
+     - not routed
+     - not routed
+     - 115,702
+     - 5.70
+   * - R1
+     - 57d77ee
+     - ECO round, GDS
+     - +0.113
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 122,641
+     - 5.72
+   * - R2
+     - ed5610b
+     - ECO round, GDS, views
+     - +0.388
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 122,312
+     - 5.72
+
+Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
+at the first synthesis, First routed layout and sign-off (R1, R2).
