@@ -614,3 +614,14 @@ that a branch gate drives, the macro clock pins and the enable flops
 included. The controllers' own flops on the raw port clock are not sinks of
 the tree and are reported apart. The floorplan, the outline derived from
 55% utilization and the power grid are specified in the Floorplan document.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a74a98a. The first whole sign-off run on the
+routed layout (run R2) called for no further RTL change: every miss it
+showed lies in the layout, the constraints of the test modes or the bench.
+The standard-cell area of that run is 1.73 mm2 on a core of
+3425.6 x 2934.9 um (die 3443.1 x 2956.6 um), and the utilization is 54.95%
+at the floorplan and 57% once placed. A later RTL change needs a reason from
+a report, a review or a failing test, written in its commit.
