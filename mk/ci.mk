@@ -3,7 +3,7 @@ CHECK_DIR = build/checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 EARLY_DEF = $(RESULTS_DIR)/5_place.def
 
-.PHONY: ci ci-function ci-model ci-flow ci-early ci-atspeed check-floorplan
+.PHONY: ci ci-function ci-model ci-flow ci-early ci-atspeed ci-xprop check-floorplan
 
 # function: lock, design, bench, coverage and mutants, each in its own output folder
 ci-function:
@@ -28,7 +28,10 @@ ci-early: $(EARLY_DEF)
 ci-atspeed:
 	tests/atspeed/run.sh
 
-ci: ci-function ci-model ci-flow check-floorplan ci-early ci-equiv ci-atspeed
+ci-xprop:
+	tests/xprop/run.sh
+
+ci: ci-function ci-model ci-flow check-floorplan ci-early ci-equiv ci-atspeed ci-xprop
 
 # whole sign-off: the flow to GDS and views, the sign-off command, then the project's own checks
 IDLE_DIR = build/signoff/idle
@@ -38,7 +41,7 @@ signoff: gds views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory signoff-own
 
-signoff-own: clock_report scan_sim check-floorplan ci-atspeed
+signoff-own: clock_report scan_sim check-floorplan ci-atspeed ci-xprop
 	$(PYTHON) checks/flow_check.py $(REPORTS_DIR) signoff/pending
 	signoff run $(SIGNOFF_CONFIG) --only power -D power_from=idle_start_ns -D power_to=idle_end_ns --out $(IDLE_DIR)
 	$(PYTHON) checks/idle_power.py build/signoff/$(DESIGN)/report.json $(IDLE_DIR)/report.json
