@@ -69,3 +69,54 @@ branch is the next step. The item stands in ``signoff/pending`` as
 The equivalence check proved R2's routed netlist equal to the RTL in 82 s
 with the synthesis stages as hints, and 1,068 s without them ended
 undecided on 9 points. The scan shift simulation passed on all 24 chains.
+
+Sign-off on R2
+--------------
+
+The whole ``signoff run`` on R2 (configuration as committed, pointed at the
+run's build folder) gave these verdicts, quoted from its output::
+
+    PASS  bench        18 of 18 items passed
+    PASS  size         2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  mutants      3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    FAIL  gatesim      23 of 24 items passed
+            fail final/test=shift: fails from seed1, seed2, seed3, ones
+    PASS  crossings    12 of 12 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  power        6 of 6 items passed
+    FAIL  slack        58 of 63 items passed
+            fail hold/shift/ss_100C_1v60: -0.31346 ns, scan_in[1] to
+                 u_extractor3.parked_data[6]/SCD; 9 of 79003 endpoints miss
+            fail recovery/capture/ss_100C_1v60: -0.47812 ns, core_rst_n to
+                 u_ingest3.act_tune[23]/RESET_B; 54 of 1219 endpoints miss
+            fail hold/capture/ff_n40C_1v95: -0.013631 ns, reg_req to
+                 u_regs.reg_ack/D; 2 of 78734 endpoints miss
+    PASS  corners      15 of 15 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  exceptions   3 of 3 items passed
+    FAIL  clocks       21 of 24 items passed
+            fail slew/func/tt_025C_1v80: 184.93 ps (at most 150)
+    PASS  sdc          32 of 32 items passed
+    FAIL  constrained  19 of 26 items passed
+            fail input_delay/func: 24 inputs have no set_input_delay: scan_in[0] ...
+
+Setup passes in every mode at every corner except the capture-mode
+recovery above, and hold passes in func mode at every corner. The misses
+come from three causes. The flow repairs timing in func mode only, so the
+scan inputs' hold in shift and the bypassed reset's recovery in capture were
+never repaired. The scan ports have budgets in shift mode only. The tree's
+slew bound was left loose to keep the insertion delay near its limit. The
+fixes for the next run are hold repair with the shift constraints, reset
+repair with the capture constraints, scan-port budgets in every mode, and a
+hand-built upper clock tree that meets both the insertion and the slew
+limit. The IR figure (0.09%) rests on ideal supplies at all 351 met5 pin
+shapes and on the macros' stated 5 mW each, so it is an estimate.
+
+DRC, routing, electrical, macros, goals and faults had not reported when
+this record was written.
