@@ -68,13 +68,6 @@ module pnc_tb;
   logic [23:0] scan_in = '0;
   logic [23:0] scan_out;
 
-  // in shift every port is driven and sampled on scan_clk, and the testbench
-  // moves its own processes over only while all clocks are stopped low
-  bit shift_mode = 1'b0;
-  wire lane_clock = shift_mode ? scan_clk : core_clk;
-  wire stream_clock = shift_mode ? scan_clk : out_clk;
-  wire register_clock = shift_mode ? scan_clk : reg_clk;
-
   pnc dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
@@ -124,7 +117,7 @@ module pnc_tb;
   int beat_index;
 
   pnc_axis_monitor u_axis_monitor (
-    .clk         (stream_clock),
+    .clk         (out_clk),
     .rst_n       (out_rst_n),
     .tvalid      (m_axis_tvalid),
     .tready      (m_axis_tready),
@@ -142,7 +135,7 @@ module pnc_tb;
   int register_port_errors;
 
   pnc_reg_monitor u_reg_monitor (
-    .clk    (register_clock),
+    .clk    (reg_clk),
     .rst_n  (reg_rst_n),
     .req    (reg_req),
     .ack    (reg_ack),
@@ -596,7 +589,7 @@ module pnc_tb;
     end
   endfunction
 
-  always @(posedge lane_clock) begin
+  always @(posedge core_clk) begin
     #1;
     core_tick_time = $realtime;
     drive_lanes();
@@ -643,7 +636,7 @@ module pnc_tb;
   bit ready_state = 1'b1;
   realtime ready_low_time = 0.0;
 
-  always @(posedge stream_clock) begin
+  always @(posedge out_clk) begin
     #1;
     case (ready_mode)
       READY_HIGH: m_axis_tready = 1'b1;
@@ -677,7 +670,7 @@ module pnc_tb;
   // register model and driver
   logic [31:0] shadow [12];
 
-  always @(posedge register_clock) begin
+  always @(posedge reg_clk) begin
     #1;
     reg_tick_time = $realtime;
     -> reg_tick;
@@ -932,7 +925,7 @@ module pnc_tb;
 
   bit trace = 1'b0;
 
-  always @(posedge stream_clock) begin
+  always @(posedge out_clk) begin
     #3;
     if (beat_taken) begin
       if (trace)
@@ -1807,10 +1800,17 @@ module pnc_tb;
     check_counters(opened_in_epoch(), 0, 0, 0, last_absent());
   endtask
 
-  // shift mode: every domain on scan_clk through the clock controllers
+  // shift mode entered and left as the tester does, then normal operation after a reset
   task automatic run_shift();
     write_case_settings();
     check_settings(" after the case settings");
+    #500.0;
+    check_stalls = 1'b1;
+    check_deadline = 1'b1;
+    @(core_tick);
+    play_chirps(0, 2);
+    drain();
+    check_counters(sent_count, 0, 0, 0, last_absent());
 
     // test mode is entered under all three resets with scan_en high and scan_clk held low
     scan_running = 1'b0;
@@ -1833,25 +1833,64 @@ module pnc_tb;
     out_running = 1'b0;
     reg_running = 1'b0;
     #(2.0 * REG_PERIOD);
-    shift_mode = 1'b1;
-    core_period = SCAN_PERIOD;
     scan_running = 1'b1;
 
-    // register port on scan_clk: reset values, then the case settings once more
-    check_register(ADDR_ID, id_value(), " (ID in shift)");
-    check_settings(" after reg_rst_n in shift");
-    write_case_settings();
-    check_settings(" after the case settings in shift");
+    // Nothing is judged while the chains shift. In the netlist every flop takes its scan input, so
+    // the outputs carry chain contents, and the testbench's own processes stay on the stopped clocks.
+    repeat (500) @(posedge scan_clk);
 
-    wait_core_cycles(40);
-    check_stalls = 1'b1;
-    check_deadline = 1'b1;
+    // back to func mode
+    @(negedge scan_clk);
+    scan_running = 1'b0;
+    #10.0;
+    scan_en = 1'b0;
+    #200.0;
+    test_mode = 1'b0;
+    #(SCAN_PERIOD);
+
+    // The resets are asserted before the clocks restart, because until then the outputs may still
+    // hold chain contents. Each is released after its minimum length on its own running clock.
+    core_rst_n = 1'b0;
+    out_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_shadow();
+    core_reset_time = $realtime;
+    start_epoch();
+    #(SCAN_PERIOD);
+    core_running = 1'b1;
+    out_running = 1'b1;
+    reg_running = 1'b1;
+    scan_running = 1'b1;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(core_tick);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (OUT_RESET_CYCLES) @(out_tick);
+        out_rst_n = 1'b1;
+      end
+      begin
+        repeat (REG_RESET_CYCLES) @(reg_tick);
+        reg_rst_n = 1'b1;
+      end
+    join
+
+    // reset values, with the status copy settled
+    check_register(ADDR_ID, id_value(), " (ID after test mode)");
+    check_settings(" after test mode");
+    #700.0;
+    for (logic [15:0] address = ADDR_STATUS; address <= ADDR_DROPPED; address += 4)
+      check_register(address, 32'h0, " after test mode");
+
+    // the case again
+    write_case_settings();
+    check_settings(" after the case settings");
+    #500.0;
+    @(core_tick);
     play_chirps(0, 2);
     drain();
-
-    // the status copy is refreshed in register cycles, which are slower here
-    #3000.0;
-    check_counters(sent_count, 0, 0, 0, last_absent());
+    check_counters(opened_in_epoch(), 0, 0, 0, last_absent());
   endtask
 
   function automatic bit known_test(string test);
