@@ -24,3 +24,8 @@ set_case_analysis 0 [get_pins u_occ_out.u_mux.u_cell/S]
 
 # register file clock for the shared port and crossing files
 set register_clock scan_clk
+
+# resets
+# the synchronizers are bypassed, and the tester moves a reset only while scan_clk is low and no capture
+# pulse is due, so half a scan_clk period bounds the release in place of the faster functional period
+set reset_bound 20.0

@@ -14,5 +14,5 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $register_clock
 
 # resets
 # each reset is asserted asynchronously and released through its own synchronizer
-set_max_delay -ignore_clock_latency 9.0 -from [get_ports {core_rst_n out_rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {core_rst_n out_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n out_rst_n reg_rst_n}]

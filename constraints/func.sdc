@@ -21,3 +21,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # register file clock for the shared port and crossing files
 set register_clock reg_clk
+
+# resets
+# released within the faster period
+set reset_bound 9.0

@@ -23,3 +23,13 @@ set_input_delay {*}$register_edge -min 0.0 $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_edge -max 20.0 $register_outputs
 set_output_delay {*}$register_edge -min 0.0 $register_outputs
+
+# scan pins
+# the chains stand still outside shift and the tester holds scan_in, so the scan pins get a short budget
+# on core_clk that bounds every path to and from them, the longest being from the south edge to the east
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$core_edge -max 2.0 $scan_inputs
+set_input_delay {*}$core_edge -min 0.0 $scan_inputs
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$core_edge -max 2.0 $scan_outputs
+set_output_delay {*}$core_edge -min 0.0 $scan_outputs

@@ -187,6 +187,17 @@ is driven by a ``sky130_fd_sc_hd__buf_4`` and every output sees 10 fF.
    * - ``scan_out``
      - scan_clk
      - output delay 10 ns in shift mode
+   * - ``scan_in``, ``scan_out``
+     - core_clk
+     - 2 ns in and out in func and capture mode
+
+In func and capture mode the chains stand still and the tester holds
+``scan_in``, but the scan flops' ``SCD`` inputs are still timed, so the scan
+pins get a short budget on core_clk that bounds every path from the south
+edge. The resets are bounded at 9 ns in func mode. In capture mode their
+synchronizers are bypassed and the tester moves a reset only while
+``scan_clk`` is low and no capture pulse is due, so the bound is 20 ns, half
+a ``scan_clk`` period.
 
 Sample input
 ------------
