@@ -3,6 +3,9 @@ BUILD_DIR = build/flow
 RTL_LIST = rtl/files.f
 # the func mode: its clocks and case analysis, port budgets, crossings and electrical rules, read as one file
 SDC_FILES = constraints/func.sdc constraints/electrical.sdc constraints/ports.sdc constraints/crossings.sdc
+# the test modes, which the layout repairs beside func once the tree is built
+SHIFT_SDC_FILES = constraints/shift.sdc constraints/electrical.sdc constraints/scan.sdc
+CAPTURE_SDC_FILES = constraints/capture.sdc constraints/electrical.sdc constraints/ports.sdc constraints/crossings.sdc
 KIT = $(PDK_ROOT)/sky130A/libs.ref
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 
@@ -20,6 +23,8 @@ REPORTS_DIR = $(BUILD_DIR)/reports
 LOG_DIR = $(BUILD_DIR)/logs
 STAMP_DIR = $(BUILD_DIR)/stamps
 SDC = $(BUILD_DIR)/$(DESIGN)_func.sdc
+SHIFT_SDC = $(BUILD_DIR)/$(DESIGN)_shift.sdc
+CAPTURE_SDC = $(BUILD_DIR)/$(DESIGN)_capture.sdc
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 
 # paths in the file list count from the folder above the list's own
@@ -29,6 +34,8 @@ RTL_INCLUDES = $(wildcard $(dir $(abspath $(RTL_LIST)))*.vh)
 
 export RESULTS_DIR REPORTS_DIR MACRO_DIR THREADS NETLIST
 export SDC_FILE = $(abspath $(SDC))
+export SHIFT_SDC_FILE = $(abspath $(SHIFT_SDC))
+export CAPTURE_SDC_FILE = $(abspath $(CAPTURE_SDC))
 
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl
 MACRO_VIEWS = $(MACRO_DIR)/$(SRAM).lib $(MACRO_DIR)/$(SRAM).lef
@@ -51,6 +58,20 @@ $(STAMP_DIR)/sdc: $(SDC_FILES) FORCE
 $(SDC): $(STAMP_DIR)/sdc
 	@mkdir -p $(@D)
 	cat $(SDC_FILES) > $@
+
+$(STAMP_DIR)/sdc_shift: $(SHIFT_SDC_FILES) FORCE
+	$(call update_stamp)
+
+$(SHIFT_SDC): $(STAMP_DIR)/sdc_shift
+	@mkdir -p $(@D)
+	cat $(SHIFT_SDC_FILES) > $@
+
+$(STAMP_DIR)/sdc_capture: $(CAPTURE_SDC_FILES) FORCE
+	$(call update_stamp)
+
+$(CAPTURE_SDC): $(STAMP_DIR)/sdc_capture
+	@mkdir -p $(@D)
+	cat $(CAPTURE_SDC_FILES) > $@
 
 # run-time macro views
 # the Liberty copy drops the 0.04 ns pin limit, which stops repair, and the LEF copy gives each input an antenna gate area

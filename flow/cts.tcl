@@ -309,7 +309,8 @@ if {[llength $balance_cells]} {
 }
 
 # timing after the tree
-# the port budgets follow the tree once it is built, so the constraints are read again
+# the port budgets follow the tree once it is built, so the constraints are read again; setup is
+# repaired in func, whose paths the test modes share, and hold in every mode
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -317,6 +318,8 @@ estimate_parasitics -placement
 set setup_margin 0.0
 set hold_margin 0.05
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+read_modes
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 detailed_placement
 improve_placement

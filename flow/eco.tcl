@@ -3,10 +3,11 @@ source [file join [file dirname [info script]] timing_report.tcl]
 
 set ::clock_tree_built 1
 load_stage 8_final
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # parasitics of the finished layout
+# every mode is timed from here on, since the round only touches what misses
+read_modes $results_dir/8_final_%s.spef
 foreach corner {slow fast} { read_spef -corner $corner $results_dir/8_final_$corner.spef }
 set repair_options {}
 if {[info exists ::env(PNR_OPTIONS)]} { source $::env(PNR_OPTIONS) }
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
-repair_design -slew_margin 5
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 
@@ -87,7 +88,10 @@ foreach {corner rule} {slow max fast min} {
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rule.calibre
     write_spef $results_dir/9_eco_$corner.spef
 }
-foreach corner {slow fast} { read_spef -corner $corner $results_dir/9_eco_$corner.spef }
+foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/9_eco_$corner.spef
+    read_spef -name ${corner}_rc $results_dir/9_eco_$corner.spef
+}
 report_stage 9_eco
 
 set report [open $reports_dir/eco.txt w]

@@ -27,6 +27,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+# hold repair can size down a driver that a setup path shares, so setup gets a second pass
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing

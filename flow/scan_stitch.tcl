@@ -299,6 +299,8 @@ foreach c [lsort -integer [dict keys $port_of]] {
     [$buffer findITerm A] connect $in_net
     set previous_net [odb::dbNet_create $block "scan_in_${index}_buffered"]
     [$buffer findITerm X] connect $previous_net
+    # later repair would take the port's buffer out again
+    $buffer setDoNotTouch 1
 
     set position 0
     set segments [lindex $plan $c]

@@ -31,6 +31,30 @@ proc read_constraints {} {
     set_dont_use $dont_use
 }
 
+# test modes
+# once the tree is built the shift and capture constraints are timed beside func, each mode at both corners;
+# capture is read ahead of shift, because a port budget counts from the mean arrival over every scene that
+# has its clock, and in shift scan_clk reaches every register
+proc read_modes {{parasitics ""}} {
+    global sdc_file slow_lib fast_lib sram_lib_layout
+    set_mode func
+    read_sdc -mode func $sdc_file
+    set_propagated_clock [all_clocks]
+    if {$parasitics ne ""} {
+        foreach corner {slow fast} { read_spef -name ${corner}_rc [format $parasitics $corner] }
+    }
+    foreach {mode file} [list capture $::env(CAPTURE_SDC_FILE) shift $::env(SHIFT_SDC_FILE)] {
+        set_mode $mode
+        foreach {corner lib} [list slow $slow_lib fast $fast_lib] {
+            set spef [expr {$parasitics eq "" ? {} : [list -spef ${corner}_rc]}]
+            define_scene ${mode}_$corner -mode $mode -liberty [list $lib $sram_lib_layout] {*}$spef
+        }
+        read_sdc -mode $mode $file
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+
 proc set_layers {} {
     global min_routing_layer max_routing_layer
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer

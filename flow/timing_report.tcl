@@ -10,6 +10,10 @@ proc report_stage {stage} {
         }
         puts $report [join $row \t]
     }
+    foreach scene [lmap scene [sta::scenes] { get_name $scene }] {
+        puts $report "setup_slack_${scene}_ns\t[format %.3f [worst_slack -max -scene $scene]]"
+        puts $report "hold_slack_${scene}_ns\t[format %.3f [worst_slack -min -scene $scene]]"
+    }
     puts $report "setup_tns_ns\t[format %.2f [total_negative_slack -max]]"
     puts $report "hold_tns_ns\t[format %.2f [total_negative_slack -min]]"
     puts $report "setup_violators\t[sta::endpoint_violation_count max]"

@@ -2,6 +2,7 @@
 # each reads the database of the stage before and writes its own, with a DEF beside it; a stage
 # that fails leaves no DEF behind, so the next call runs it again
 STAGE_INPUTS = $(FLOW_COMMON) $(SDC) $(MACRO_VIEWS)
+MODE_INPUTS = $(SHIFT_SDC) $(CAPTURE_SDC)
 BACKEND_COMMON = $(STAGE_INPUTS) flow/timing_report.tcl
 PNR_OPTIONS_SCRIPT = tools/pnr_options.tcl
 VIEWS_DIR = $(BUILD_DIR)/views
@@ -24,7 +25,7 @@ $(RESULTS_DIR)/5_1_stitch.def: $(STAMP_DIR)/stitch
 $(RESULTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/5_1_stitch.def
 	@test -s $@
 
-$(STAMP_DIR)/cts: $(RESULTS_DIR)/5_1_stitch.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/cts.tcl FORCE
+$(STAMP_DIR)/cts: $(RESULTS_DIR)/5_1_stitch.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/cts.tcl $(MODE_INPUTS) FORCE
 	$(call update_stamp,$(PNR_VERSION))
 
 $(RESULTS_DIR)/6_cts.def: $(STAMP_DIR)/cts
@@ -45,7 +46,7 @@ $(RESULTS_DIR)/8_final.def: $(STAMP_DIR)/finish
 	@mkdir -p $(LOG_DIR)
 	$(PNR_RUN) -log $(LOG_DIR)/8_final.log flow/finish.tcl || { rm -f $@; exit 1; }
 
-$(STAMP_DIR)/eco: $(RESULTS_DIR)/8_final.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/eco.tcl FORCE
+$(STAMP_DIR)/eco: $(RESULTS_DIR)/8_final.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/eco.tcl $(MODE_INPUTS) FORCE
 	$(call update_stamp,$(PNR_VERSION))
 
 $(RESULTS_DIR)/9_eco.def: $(STAMP_DIR)/eco
