@@ -5,7 +5,7 @@ load_stage 5_1_stitch
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # clock cells at full drive
 # placement repair shrank the gates and muxes while their outputs were ideal

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 4_scan
 
 # conb_1 beside some cells breaks npc.2
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # global placement
 # the regions guide this step alone and go before repair, because new buffers join no region and

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] timing_report.tcl]
 set ::clock_tree_built 1
 load_stage 6_cts
 set_propagated_clock [all_clocks]
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # global route
 # capacity cuts keep room on met1 and met2, which carry the rails and the pin access, and leave the

@@ -373,7 +373,7 @@ global_connect
 
 # repair and legalization
 # the new cells sit on top of placed ones, and long hops between strips need buffers
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 repair_design

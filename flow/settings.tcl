@@ -18,6 +18,9 @@ set sram_lib $kit_lib/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
+# the tie cell beside some cells, and and2_0 beside o21ai, put nitride poly cuts closer than npc.2 allows,
+# so both get a site of room on either side at every legalization
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
