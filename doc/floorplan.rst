@@ -137,23 +137,30 @@ placement, because the macro drives at most 28 fF.
 Drivers of the address and mask pins
 ------------------------------------
 
-The macro's address and mask pins have a slew limit of 0.04 ns, which at the
-slow corner only a strong inverter (``inv_12`` or ``inv_16``) within about
-30 um of the pin meets. The floorplan keeps a pocket of 30 um beside each
-group of such pins, found from the LEF pin shapes of each placed macro, as a
-soft placement blockage. Pins further than 50 um apart along an edge get
-pockets of their own, which makes five pockets a macro: ``addr0[8:2]`` and
-``addr1[6:2]`` on the side edges, ``addr1[1:0]`` on the top edge, and
-``addr0[1:0]`` with ``wmask0`` and, apart, ``addr1[8:7]`` on the bottom
-edge.
+The macro's address and mask pins have a slew limit of 0.04 ns, measured
+from 10% to 90%, which at the slow corner only the strongest inverter of the
+library right beside the pin approaches. ``clkinv_16`` gives 0.039 to 0.042 ns
+into a pin there, while ``inv_12`` and ``inv_16`` give 0.045 to 0.049 ns. The
+floorplan keeps a pocket of 30 um beside each group of such pins, found from
+the LEF pin shapes of each placed macro, as a soft placement blockage. Pins
+further than 50 um apart along an edge get pockets of their own, which makes
+five pockets a macro: ``addr0[8:2]`` and ``addr1[6:2]`` on the side edges,
+``addr1[1:0]`` on the top edge, and ``addr0[1:0]`` with ``wmask0`` and, apart,
+``addr1[8:7]`` on the bottom edge.
 ``build/flow/reports/driver_pockets.txt`` lists each pocket with its pins.
 
-The drivers come in as an ECO after placement: for each listed pin, an
-inverter pair (``insert_buffer -load_pins`` with a named buffer cell and
-net, or two inverters, the second ``inv_16``) is put in the pocket, the
-pocket's soft blockage is removed, and ``detailed_placement`` legalizes the
-new cells. A pin that still misses 0.04 ns after routing is listed with its
-figure.
+The drivers are placed by their own stage after the clock tree
+(``flow/sram_drivers.tcl``, database ``6_1_drivers``). Each switching address
+pin is cut from its net and driven by a ``clkinv_16`` at the macro's edge,
+just outside the halo, and a ``bufinv_16`` at the far side of the pocket takes
+the old net and restores the polarity. Its input presents 6.8 fF to the old
+net, and its output edge hardly depends on the slow edges of that net. The new
+cells are fixed and kept from later repair. ``wmask0[3:0]`` is tied on every
+macro and never switches, so those 56 pins get no driver. The stage fails if
+a driver stands over 30 um from its pin, and
+``build/flow/reports/sram_drivers.txt`` gives each pin's distance and slew.
+Pins that still miss 0.04 ns after routing are listed in ``signoff/pending``
+with their figure.
 
 Regions
 -------
@@ -304,6 +311,24 @@ rerun it.
    * - Placement and repair at the slow corner
      - ``flow/place.tcl``
      - ``5_place``
+   * - Scan stitching by location
+     - ``flow/scan_stitch.tcl``
+     - ``5_1_stitch``
+   * - Trunks, clock tree, repair
+     - ``flow/cts.tcl``
+     - ``6_cts``
+   * - Drivers of the SRAM address pins
+     - ``flow/sram_drivers.tcl``
+     - ``6_1_drivers``
+   * - Global route, repair, antennas, detailed route
+     - ``flow/route.tcl``
+     - ``7_route``
+   * - Fill, checks, extraction
+     - ``flow/finish.tcl``
+     - ``8_final``
+   * - ECO round on extracted parasitics
+     - ``flow/eco.tcl``
+     - ``9_eco``
 
 The scan swap replaces every flop by its scan twin (``sdfxtp``, ``sdfrtp``,
 ``sedfxtp`` and their sizes) with ``SCE`` on ``scan_en`` and ``SCD`` on the
@@ -311,3 +336,18 @@ flop's own output until the chains are stitched, so that no input is left
 open. Flops clocked straight from a clock port, which are the clock
 controllers' own, stay as they are because they must run while ``scan_en``
 moves.
+
+From the clock tree on, the shift and capture constraints are timed beside
+func, each mode at the slow and the fast corner. After the tree, setup is
+repaired in func mode, whose paths the test modes share, and hold in all
+three modes, which gives the scan inputs their hold buffers and the register
+port its margin in capture mode. Repair on global routes keeps to func mode,
+because the test modes' hold on those estimates cost 0.7 ns of func setup in
+run R4's first attempt. The ECO round times and repairs all three modes on the
+extracted parasitics. The capture mode is read ahead of shift, because a port
+budget counts from the mean arrival over every timed view that has its clock,
+and in shift ``scan_clk`` reaches every register.
+
+Placement keeps a site free on either side of ``conb_1`` and ``and2_0``,
+because each of them beside some cells (``o21ai_0`` and ``o21ai_1`` for
+``and2_0``) puts nitride poly cuts closer than rule npc.2 allows.

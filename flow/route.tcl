@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
 
 set ::clock_tree_built 1
-load_stage 6_cts
+load_stage 6_1_drivers
 set_propagated_clock [all_clocks]
 set_placement_padding -masters $padded_masters -left 1 -right 1
 

@@ -13,7 +13,7 @@ PYTHON ?= python3
 export PNR_OPTIONS = $(abspath $(PNR_OPTIONS_SCRIPT))
 export VIEWS_DIR
 
-.PHONY: stitch cts route finish eco gds views clock_trial clock_report scan_sim backend
+.PHONY: stitch cts drivers route finish eco gds views clock_trial clock_report scan_sim backend
 
 $(STAMP_DIR)/stitch: $(RESULTS_DIR)/5_place.def $(STAGE_INPUTS) flow/scan_stitch.tcl FORCE
 	$(call update_stamp,$(PNR_VERSION))
@@ -32,7 +32,14 @@ $(RESULTS_DIR)/6_cts.def: $(STAMP_DIR)/cts
 	@mkdir -p $(LOG_DIR)
 	$(PNR_RUN) -log $(LOG_DIR)/6_cts.log flow/cts.tcl || { rm -f $@; exit 1; }
 
-$(STAMP_DIR)/route: $(RESULTS_DIR)/6_cts.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/route.tcl FORCE
+$(STAMP_DIR)/drivers: $(RESULTS_DIR)/6_cts.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/sram_drivers.tcl FORCE
+	$(call update_stamp,$(PNR_VERSION))
+
+$(RESULTS_DIR)/6_1_drivers.def: $(STAMP_DIR)/drivers
+	@mkdir -p $(LOG_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/6_1_drivers.log flow/sram_drivers.tcl || { rm -f $@; exit 1; }
+
+$(STAMP_DIR)/route: $(RESULTS_DIR)/6_1_drivers.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/route.tcl FORCE
 	$(call update_stamp,$(PNR_VERSION))
 
 $(RESULTS_DIR)/7_route.def: $(STAMP_DIR)/route
@@ -58,6 +65,7 @@ $(RESULTS_DIR)/9_eco_netlist.v: $(RESULTS_DIR)/9_eco.def
 
 stitch: $(RESULTS_DIR)/5_1_stitch.def
 cts: $(RESULTS_DIR)/6_cts.def
+drivers: $(RESULTS_DIR)/6_1_drivers.def
 route: $(RESULTS_DIR)/7_route.def
 finish: $(RESULTS_DIR)/8_final.def
 eco: $(RESULTS_DIR)/9_eco.def
