@@ -45,6 +45,13 @@ name = ["m_axis_tdata", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "reg_ac
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# every clock domain on scan_clk with scan_en high, which only the RTL can run, because a netlist then shifts its chains
+[[extra_bench]]
+top = "pnc_tb"
+files = ["tb/pnc_axis_monitor.sv", "tb/pnc_reg_monitor.sv", "tb/pnc_tb.sv"]
+plusargs = ["+test=scan_clock"]
+timescale = "1ns/1ps"
+
 [[timing.macro_pin]]
 name = ["u_ring*.u_bank*.u_macro/addr0*", "u_ring*.u_bank*.u_macro/wmask0*", "u_ring*.u_bank*.u_macro/addr1*",
         "u_angle_store.u_store*.u_macro/addr0*", "u_angle_store.u_store*.u_macro/wmask0*", "u_angle_store.u_store*.u_macro/addr1*"]

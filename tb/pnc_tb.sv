@@ -68,6 +68,14 @@ module pnc_tb;
   logic [23:0] scan_in = '0;
   logic [23:0] scan_out;
 
+  // The testbench's own processes run on copies of the clocks, which the clock generator sets right
+  // after each clock to avoid an extra delta. Only the scan_clock run moves them to scan_clk, and
+  // only while every clock is stopped low.
+  bit shift_mode = 1'b0;
+  logic lane_clock = 1'b0;
+  logic stream_clock = 1'b0;
+  logic register_clock = 1'b0;
+
   pnc dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
@@ -117,7 +125,7 @@ module pnc_tb;
   int beat_index;
 
   pnc_axis_monitor u_axis_monitor (
-    .clk         (out_clk),
+    .clk         (stream_clock),
     .rst_n       (out_rst_n),
     .tvalid      (m_axis_tvalid),
     .tready      (m_axis_tready),
@@ -135,7 +143,7 @@ module pnc_tb;
   int register_port_errors;
 
   pnc_reg_monitor u_reg_monitor (
-    .clk    (reg_clk),
+    .clk    (register_clock),
     .rst_n  (reg_rst_n),
     .req    (reg_req),
     .ack    (reg_ack),
@@ -222,27 +230,43 @@ module pnc_tb;
     fork
       forever begin
         #(core_period / 2.0) core_clk = core_running;
+        if (!shift_mode)
+          lane_clock = core_clk;
         #(core_period / 2.0) core_clk = 1'b0;
+        if (!shift_mode)
+          lane_clock = 1'b0;
       end
       begin
         #3.3;
         forever begin
           #(OUT_PERIOD / 2.0) out_clk = out_running;
+          if (!shift_mode)
+            stream_clock = out_clk;
           #(OUT_PERIOD / 2.0) out_clk = 1'b0;
+          if (!shift_mode)
+            stream_clock = 1'b0;
         end
       end
       begin
         #7.1;
         forever begin
           #(REG_PERIOD / 2.0) reg_clk = reg_running;
+          if (!shift_mode)
+            register_clock = reg_clk;
           #(REG_PERIOD / 2.0) reg_clk = 1'b0;
+          if (!shift_mode)
+            register_clock = 1'b0;
         end
       end
       begin
         #1.7;
         forever begin
           #(SCAN_PERIOD / 2.0) scan_clk = scan_running;
+          if (shift_mode)
+            {lane_clock, stream_clock, register_clock} = {3{scan_clk}};
           #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
+          if (shift_mode)
+            {lane_clock, stream_clock, register_clock} = 3'b000;
         end
       end
     join_none
@@ -589,7 +613,7 @@ module pnc_tb;
     end
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(posedge lane_clock) begin
     #1;
     core_tick_time = $realtime;
     drive_lanes();
@@ -636,7 +660,7 @@ module pnc_tb;
   bit ready_state = 1'b1;
   realtime ready_low_time = 0.0;
 
-  always @(posedge out_clk) begin
+  always @(posedge stream_clock) begin
     #1;
     case (ready_mode)
       READY_HIGH: m_axis_tready = 1'b1;
@@ -670,7 +694,7 @@ module pnc_tb;
   // register model and driver
   logic [31:0] shadow [12];
 
-  always @(posedge reg_clk) begin
+  always @(posedge register_clock) begin
     #1;
     reg_tick_time = $realtime;
     -> reg_tick;
@@ -925,7 +949,7 @@ module pnc_tb;
 
   bit trace = 1'b0;
 
-  always @(posedge out_clk) begin
+  always @(posedge stream_clock) begin
     #3;
     if (beat_taken) begin
       if (trace)
@@ -1800,19 +1824,8 @@ module pnc_tb;
     check_counters(opened_in_epoch(), 0, 0, 0, last_absent());
   endtask
 
-  // shift mode entered and left as the tester does, then normal operation after a reset
-  task automatic run_shift();
-    write_case_settings();
-    check_settings(" after the case settings");
-    #500.0;
-    check_stalls = 1'b1;
-    check_deadline = 1'b1;
-    @(core_tick);
-    play_chirps(0, 2);
-    drain();
-    check_counters(sent_count, 0, 0, 0, last_absent());
-
-    // test mode is entered under all three resets with scan_en high and scan_clk held low
+  // test mode is entered under all three resets with scan_en high and scan_clk held low
+  task automatic enter_shift();
     scan_running = 1'b0;
     #(SCAN_PERIOD);
     core_rst_n = 1'b0;
@@ -1833,6 +1846,21 @@ module pnc_tb;
     out_running = 1'b0;
     reg_running = 1'b0;
     #(2.0 * REG_PERIOD);
+  endtask
+
+  // shift mode entered and left as the tester does, then normal operation after a reset
+  task automatic run_shift();
+    write_case_settings();
+    check_settings(" after the case settings");
+    #500.0;
+    check_stalls = 1'b1;
+    check_deadline = 1'b1;
+    @(core_tick);
+    play_chirps(0, 2);
+    drain();
+    check_counters(sent_count, 0, 0, 0, last_absent());
+
+    enter_shift();
     scan_running = 1'b1;
 
     // Nothing is judged while the chains shift. In the netlist every flop takes its scan input, so
@@ -1893,14 +1921,42 @@ module pnc_tb;
     check_counters(opened_in_epoch(), 0, 0, 0, last_absent());
   endtask
 
+  // Every domain on scan_clk through the clock controllers and the register clock mux, with scan_en
+  // high. Only the RTL can run this, because a netlist shifts its chains while scan_en is high.
+  task automatic run_scan_clock();
+    write_case_settings();
+    check_settings(" after the case settings");
+
+    enter_shift();
+    shift_mode = 1'b1;
+    core_period = SCAN_PERIOD;
+    scan_running = 1'b1;
+
+    // register port on scan_clk: reset values, then the case settings once more
+    check_register(ADDR_ID, id_value(), " (ID in shift)");
+    check_settings(" after reg_rst_n in shift");
+    write_case_settings();
+    check_settings(" after the case settings in shift");
+
+    wait_core_cycles(40);
+    check_stalls = 1'b1;
+    check_deadline = 1'b1;
+    play_chirps(0, 2);
+    drain();
+
+    // the status copy is refreshed in register cycles, which are slower here
+    #3000.0;
+    check_counters(sent_count, 0, 0, 0, last_absent());
+  endtask
+
   function automatic bit known_test(string test);
     return test inside {"workload", "profiles", "separate", "modulation", "pm200k", "pm500k", "lane3", "settings",
-                        "tready_ok", "tready_over", "registers", "resets", "out_resets", "shift"};
+                        "tready_ok", "tready_over", "registers", "resets", "out_resets", "shift", "scan_clock"};
   endfunction
 
   function automatic string case_of(string test);
     case (test)
-      "tready_ok", "tready_over", "shift": return "workload";
+      "tready_ok", "tready_over", "shift", "scan_clock": return "workload";
       "registers", "resets", "out_resets": return "profiles";
       "modulation": return "pm200k";
       default: return test;
@@ -2070,6 +2126,14 @@ module pnc_tb;
     @(tests_start);
     if (test_name == "shift") begin
       run_shift();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "scan_clock") begin
+      run_scan_clock();
       finish_run();
     end
   end
