@@ -45,6 +45,17 @@ name = ["m_axis_tdata", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "reg_ac
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# the chains stand still outside shift, and the scan pins get a short budget on core_clk there
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func", "capture"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func", "capture"]
+output_ns = [0.0, 2.0]
+
 # every clock domain on scan_clk with scan_en high, which only the RTL can run, because a netlist then shifts its chains
 [[extra_bench]]
 top = "pnc_tb"
