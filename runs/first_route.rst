@@ -118,5 +118,21 @@ hand-built upper clock tree that meets both the insertion and the slew
 limit. The IR figure (0.09%) rests on ideal supplies at all 351 met5 pin
 shapes and on the macros' stated 5 mW each, so it is an estimate.
 
-DRC, routing, electrical, macros, goals and faults had not reported when
-this record was written.
+The rest of that run and a second run of the remaining checks on the same
+layout (``--only drc,goals,faults,record``) gave::
+
+    FAIL  electrical   24 of 28 items passed
+            fail slew/func/ss_100C_1v60: 1 pins over; worst antbuf81394/A
+                 1.518 ns (at most 1.5)
+            fail port_buffers: 12 ports meet logic with no buffer or pad
+                 between: scan_in[0], scan_in[1], scan_in[20] ...
+    PASS  macros       7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  drc          3 of 4 items passed, 4872 s
+            fail rule/npc.2: 6 of 'npc.2 : min. npc spacing ...' at
+                 (649.90, 705.60) in pnc, (318.70, 498.92) in pnc ...
+
+Each npc.2 error is an ``and2_0`` abutting an ``o21ai_0`` or ``o21ai_1``.
+The scan inputs had lost the buffer that the stitching put behind each
+port, because later repair took it out. Goals and record had no figures in
+a run of those checks alone, which is expected of them.

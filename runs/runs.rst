@@ -50,6 +50,20 @@ macros.
      - 0
      - 122,312
      - 5.72
+   * - R4
+     - 8de357f
+     - ECO round, GDS, views
+     - +0.110
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 122,900
+     - 5.68
+
+R3 stopped at global route and is described with R4. From R4 on, WNS and
+hold are the worst over func, shift and capture.
 
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
-at the first synthesis, First routed layout and sign-off (R1, R2).
+at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
+every mode, SRAM drivers and DRC (R3, R4).
