@@ -1,6 +1,6 @@
 SYNTH = gatesyn
 PNR = laypnr
-THREADS = 8
+THREADS = 4
 
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
