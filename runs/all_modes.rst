@@ -101,3 +101,43 @@ pins. The strongest inverter of the library beside the pin gives 0.039 to
 0.042 ns into the pin's 6.9 fF, and pins whose driver stands 10 to 22 um
 away, where earlier placement had filled the pocket's first rows, miss most
 often.
+
+Whole sign-off of R4
+--------------------
+
+``make signoff`` on a clean clone of commit 8de357f rebuilt R4 (its
+placement, tree and routed DEF byte-identical to R4's) in 15 minutes on
+four threads, ran the whole sign-off in 87 minutes and then the project's
+own checks, two hours in all. The verdicts, quoted from its output::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design, size, bench, coverage, structure, mutants, equiv,
+          placement, antenna, grid, gatesim (24 of 24), power, macros
+    FAIL  crossings    10 of 12 items passed
+            fail unlisted/func: 1 crossings with no [[crossing]] entry:
+                 u_regs.tune1[8] (reg_clk) to scan_out[16] (core_clk)
+    PASS  rtl, ir, parasitics, electrical (28 of 28), corners,
+          slack (63 of 63), lvs, exceptions
+    OPEN  clocks       24 of 27 items passed
+            fail slew/func/tt_025C_1v80: 178.66 ps (at most 150)
+    PASS  sdc, constrained, routing, drc (3 of 3), goals
+    N/A   record       18 figures were written to runs/signoff.csv
+    figures: ... power_mw=404.99 period_ns=9.091 setup_slack_ns=0.33256
+             hold_slack_ns=0.074582
+    SIGNOFF FAIL pnc (not signed off): 26 passed; failed: crossings;
+          open: clocks
+
+The clone had no copy of the locked files beside it, so the lock check had
+nothing to compare; CI compares them. The one failure comes from the scan
+pins' new budgets: the chain that ends in the register file drives
+``scan_out[16]`` from a register-clock flop, which the crossing check saw as
+an unlisted crossing into core_clk. It is now listed (scheme other, with its
+reason), and ``signoff run --only crossings`` on R4 then passed 13 of 13.
+The whole run has not been repeated since that entry was added.
+
+The own checks on the same build: core_clk insertion 4.005 ns at ss (open),
+skew within 0.6 ns for every domain at ss, tt and ff (core 0.493 ns at ss),
+scan shift simulation passed on all 24 chains, floorplan and scan checks
+passed, the SRAM pin slew open at 91 of 252 pins, at-speed and four-state
+simulations passed, flow report check clean, and idle cell power 7.3% of
+load (18.9 mW against 259.0 mW).
