@@ -110,7 +110,7 @@ placement, tree and routed DEF byte-identical to R4's) in 15 minutes on
 four threads, ran the whole sign-off in 87 minutes and then the project's
 own checks, two hours in all. The verdicts, quoted from its output::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked copy beside the clone, so nothing was compared)
     PASS  design, size, bench, coverage, structure, mutants, equiv,
           placement, antenna, grid, gatesim (24 of 24), power, macros
     FAIL  crossings    10 of 12 items passed
