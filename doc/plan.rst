@@ -583,6 +583,14 @@ taps held 115,702 cells without taps, 29% above the planned 90,000. The
 excess is storage: two estimate banks of 3,072 flops in every extractor and
 four FIFOs of 1,136 flops. The runs are recorded in the run record on sizing.
 
+The planned size stays at 90,000 cells, and the size check holds the
+synthesized netlist to 1.5 times that figure. Layout R4 has 103,571
+synthesized cells (the sign-off count) and 122,900 placed cells. The placed
+count is above the estimate by the storage above, about 30,000 flops with
+their scan muxes, and by the cells that the layout adds: the clock trees,
+the hold buffers of three modes, the scan lock-up latches and the SRAM
+address drivers.
+
 At 16 taps the extractor's flush is 6 sample periods, and its last estimate
 is ready 50 cycles after the chirp's last sample, against 114 at 48 taps.
 The readout therefore starts about 73 cycles after the chirp's last word,

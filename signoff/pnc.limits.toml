@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 180000
+cells = 90000
 
 [limits]
 ir_drop_pct = 3
@@ -81,3 +81,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10300000
