@@ -214,6 +214,27 @@ foreach inst [$block getInsts] {
 }
 verdict floorplan-scan-flops [expr {$plain_flops == 0 && $scan_flops > 0}] \
     "$scan_flops scan flops, $plain_flops plain flops, $controller_flops controller flops kept plain"
+# the enable flops of the branch gates must not shift, or a shifted 1 opens a gate while a mux changes
+set scanned_enables {}
+foreach inst [$block getInsts] {
+    if {![string match *__*lclkp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GATE] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} break
+        set driver_master [[$driver getMaster] getName]
+        if {[regexp {__(clk)?(buf|inv)_} $driver_master]} {
+            set net [[$driver findITerm A] getNet]
+            continue
+        }
+        if {[regexp {__s(e?df)[a-z]+_[0-9]+$} $driver_master]} { lappend scanned_enables [$driver getName] }
+        break
+    }
+}
+verdict floorplan-scan-enables [expr {[llength $scanned_enables] == 0}] \
+    "[llength $scanned_enables] branch gate enables driven by scan flops[expr {[llength $scanned_enables] ? ": [join $scanned_enables {, }]" : ""}]"
+
 set chains 0
 foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue

@@ -26,7 +26,8 @@ set_output_delay {*}$register_edge -min 0.0 $register_outputs
 
 # scan pins
 # the chains stand still outside shift and the tester holds scan_in, so the scan pins get a short budget
-# on core_clk that bounds every path to and from them, the longest being from the south edge to the east
+# on core_clk that bounds every path to and from them, the longest being from the south edge to the east;
+# the stitch ends every chain on a core_clk flop, so each scan output is timed on its own clock
 set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$core_edge -max 2.0 $scan_inputs
 set_input_delay {*}$core_edge -min 0.0 $scan_inputs

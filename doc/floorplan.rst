@@ -335,7 +335,20 @@ The scan swap replaces every flop by its scan twin (``sdfxtp``, ``sdfrtp``,
 flop's own output until the chains are stitched, so that no input is left
 open. Flops clocked straight from a clock port, which are the clock
 controllers' own, stay as they are because they must run while ``scan_en``
-moves.
+moves. The enable flops of the branch gates, found as the flops that drive a
+gate's ``GATE`` pin, stay plain as well. They hold 0 in both test modes, and a
+1 shifted into one would open its gate while the mux changes. The floorplan
+check fails if a scan flop drives a gate's enable.
+
+The chains are stitched by location after global placement
+(``flow/scan_stitch.tcl``). Each of the 24 chains takes an equal share of the
+scan flops. The out_clk flops open one chain and the reg_clk flops another,
+and both chains go on in core_clk behind a lock-up latch on the launching
+clock, so every chain ends on a core_clk flop. Outside shift the scan outputs
+are timed on core_clk, which is then the clock of every flop that drives
+them, and both joins are crossings into core_clk that the func constraints
+already bound. A synchronizer's first flop is always followed by its second,
+so no chain ends on it.
 
 From the clock tree on, the shift and capture constraints are timed beside
 func, each mode at the slow and the fast corner. After the tree, setup is

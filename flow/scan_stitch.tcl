@@ -12,7 +12,10 @@ set domain_roots {
     u_occ_core.u_gate* core_clk
     u_reg_clk_mux.* reg_clk
 }
-set domain_order {out_clk core_clk reg_clk}
+# the smaller domains lead and core_clk follows, see the chain plan
+set lead_domains {out_clk reg_clk}
+set main_domain core_clk
+set domain_order [list {*}$lead_domains $main_domain]
 
 proc clock_root {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -93,9 +96,10 @@ proc unit_size {units} {
 }
 
 # chain plan
-# chains take equal shares of the scan cells, and a chain that runs out of one domain goes on
-# in the next behind a lock-up latch; the domain order keeps those joins on crossings that the
-# constraints already bound
+# chains take equal shares of the scan cells, and each smaller domain opens a chain of its own
+# that goes on in core_clk behind a lock-up latch, so every chain ends on a core_clk flop, the
+# clock that the scan outputs are timed on outside shift, and every join is a crossing into
+# core_clk that the constraints already bound
 set chain_ports {}
 foreach port [$block getBTerms] {
     if {[regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} { lappend chain_ports $index }
@@ -104,24 +108,22 @@ set chain_ports [lsort -integer $chain_ports]
 set chain_count [llength $chain_ports]
 set total 0
 foreach domain $domain_order { incr total [unit_size [dict get $units_of $domain]] }
+if {$chain_count < [llength $lead_domains]} { error "scan stitch: $chain_count chains for [llength $lead_domains] leading domains" }
 set plan {}
-set domain_index 0
-set left [unit_size [dict get $units_of [lindex $domain_order 0]]]
+set main_left [unit_size [dict get $units_of $main_domain]]
 for {set c 0} {$c < $chain_count} {incr c} {
     set need [expr {$total / $chain_count + ($c < $total % $chain_count ? 1 : 0)}]
     set segments {}
-    while {$need > 0 && $domain_index < [llength $domain_order]} {
-        set take [expr {min($need, $left)}]
-        if {$take > 0} { lappend segments [list [lindex $domain_order $domain_index] $take] }
-        incr need -$take
-        incr left -$take
-        if {$left == 0} {
-            incr domain_index
-            if {$domain_index < [llength $domain_order]} {
-                set left [unit_size [dict get $units_of [lindex $domain_order $domain_index]]]
-            }
-        }
+    if {$c < [llength $lead_domains]} {
+        set domain [lindex $lead_domains $c]
+        set size [unit_size [dict get $units_of $domain]]
+        if {$size >= $need} { error "scan stitch: $domain has $size scan cells, more than a chain of $need" }
+        if {$size > 0} { lappend segments [list $domain $size] }
+        incr need -$size
     }
+    set take [expr {$c == $chain_count - 1 ? $main_left : min($need, $main_left)}]
+    if {$take > 0} { lappend segments [list $main_domain $take] }
+    incr main_left -$take
     lappend plan $segments
 }
 
@@ -191,7 +193,7 @@ proc segment_order {units} {
 # the part of a domain that follows a lock-up latch is taken next to it, the part that leads
 # into the next domain next to that domain, and full chains are strips of equal count along x
 set segment_units [dict create]
-set last_point ""
+set chain_end [dict create]
 for {set d 0} {$d < [llength $domain_order]} {incr d} {
     set domain [lindex $domain_order $d]
     set units [dict get $units_of $domain]
@@ -211,10 +213,10 @@ for {set d 0} {$d < [llength $domain_order]} {incr d} {
             dict set segment_units $c,$s $units
             set units {}
         } elseif {$s > 0} {
-            lassign [nearest $units $size $last_point] taken units
+            lassign [nearest $units $size [dict get $chain_end $c]] taken units
             dict set segment_units $c,$s $taken
         } elseif {$count > 1} {
-            set next [dict get $units_of [lindex $domain_order [expr {$d + 1}]]]
+            set next [dict get $units_of [lindex $plan $c [expr {$s + 1}] 0]]
             lassign [nearest $units $size [centroid $next]] taken units
             dict set segment_units $c,$s $taken
         } else {
@@ -242,7 +244,7 @@ for {set d 0} {$d < [llength $domain_order]} {incr d} {
         lassign $piece c s size count
         set ordered [segment_order [dict get $segment_units $c,$s]]
         dict set segment_units $c,$s $ordered
-        if {$s < $count - 1} { set last_point [lrange [lindex $ordered end] 0 1] }
+        if {$s < $count - 1} { dict set chain_end $c [lrange [lindex $ordered end] 0 1] }
     }
 }
 

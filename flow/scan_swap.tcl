@@ -23,6 +23,20 @@ foreach inst [$block getInsts] {
         continue
     }
 
+    # the enable flops of the branch gates stay out of the chains too, because a shifted 1 there
+    # would open a gate while the controller's mux changes
+    set output_net [[$inst findITerm Q] getNet]
+    set drives_gate 0
+    if {$output_net ne "NULL"} {
+        foreach iterm [$output_net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "GATE" && [string match *__*lclkp_* [[[$iterm getInst] getMaster] getName]]} { set drives_gate 1 }
+        }
+    }
+    if {$drives_gate} {
+        dict incr kept [$master getName]
+        continue
+    }
+
     set data_net [[$inst findITerm Q] getNet]
     if {$data_net eq "NULL"} {
         set data_net [odb::dbNet_create $block "[$inst getName]_q"]

@@ -119,13 +119,6 @@ from = ["u_out_fifo*.entry"]
 reason = "entries written on clk_rot are read on the out side only once the synchronized write pointer has passed them, and are not rewritten until the read pointer returns"
 
 # scan outputs
-[[crossing]]
-scheme = "other"
-from = ["u_regs.*"]
-to = ["scan_out"]
-modes = ["func", "capture"]
-reason = "a chain that ends in the register file drives its scan output from a register-clock flop; outside shift the port is timed on core_clk only to bound the path, and the tester reads it in shift alone, where every chain runs on scan_clk"
-
 [[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
