@@ -1,0 +1,633 @@
+Keithro-PNC integration
+=======================
+
+Keithro-PNC is placed in the chip as one hard block, ``pnc``, in sky130hd.
+Its 14 SRAM macros and 122,900 placed standard cells (run R4) run from one
+1.8 V supply, VDD and VSS. Signals are routed on met1 to met4, and met5
+carries only the supply. The four sample lanes and core_clk enter on the west
+edge, the output stream and out_clk leave on the east edge, and the register
+port and the test pins are on the south edge. The north edge has no pins.
+The block works in three modes (func, shift and capture). The protocols at
+its ports are specified in the Keithro-PNC interface document, and the
+function, clocking and resets in the Keithro-PNC specification.
+
+Figures that are read from the layout name the run that gave them. They are
+those of the reference layout, run R4 (commit 8de357f). The block is not
+signed off, and its open items are listed under Known misses.
+
+Outline and pins
+----------------
+
+The die is 3445.86 by 2956.64 um (run R4). The core lies 10.12 um inside
+the west and east edges and 10.88 um inside the south and north edges. Every
+signal pin is one rectangle that touches the die edge. The pins on the west
+and east edges are on met3 (0.8 by 0.3 um), and those on the south edge on
+met2 (0.14 by 0.49 um). Pins of one group stand at a pitch of 1.36 um on
+met3 and 0.92 um on met2.
+
+Positions in the table are pin centres, measured in um from the die's lower
+left corner along the edge (y on the west and east edges, x on the south
+edge). A bus runs from bit 0 at the lower position to its top bit at the
+higher one. Each sample lane is one group in the order data, valid, start
+and txid.
+
+.. list-table:: Signal pins (run R4, commit 8de357f)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position (um)
+   * - West
+     - met3
+     - ``smp0_data[31:0]``, ``smp0_valid``, ``smp0_start``,
+       ``smp0_txid[1:0]``
+     - y = 2472.82 to 2520.42
+   * - West
+     - met3
+     - ``smp1_data[31:0]``, ``smp1_valid``, ``smp1_start``,
+       ``smp1_txid[1:0]``
+     - y = 1888.02 to 1935.62
+   * - West
+     - met3
+     - ``core_clk``, ``core_rst_n``
+     - y = 1484.10, 1485.46
+   * - West
+     - met3
+     - ``smp2_data[31:0]``, ``smp2_valid``, ``smp2_start``,
+       ``smp2_txid[1:0]``
+     - y = 730.66 to 778.26
+   * - West
+     - met3
+     - ``smp3_data[31:0]``, ``smp3_valid``, ``smp3_start``,
+       ``smp3_txid[1:0]``
+     - y = 164.90 to 212.50
+   * - East
+     - met3
+     - ``out_clk``, ``out_rst_n``
+     - y = 1484.10, 1485.46
+   * - East
+     - met3
+     - ``m_axis_tdata[255:0]``
+     - y = 1486.82 to 1833.62
+   * - East
+     - met3
+     - ``m_axis_tvalid``, ``m_axis_tlast``
+     - y = 1834.98, 1836.34
+   * - East
+     - met3
+     - ``m_axis_tuser[13:0]``
+     - y = 1837.70 to 1855.38
+   * - East
+     - met3
+     - ``m_axis_tready``
+     - y = 1856.74
+   * - South
+     - met2
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``
+     - x = 1519.15 to 1521.91
+   * - South
+     - met2
+     - ``reg_addr[15:0]``
+     - x = 1522.83 to 1536.63
+   * - South
+     - met2
+     - ``reg_wdata[31:0]``
+     - x = 1537.55 to 1566.07
+   * - South
+     - met2
+     - ``reg_ack``
+     - x = 1566.99
+   * - South
+     - met2
+     - ``reg_rdata[31:0]``
+     - x = 1567.91 to 1596.43
+   * - South
+     - met2
+     - ``scan_clk``, ``test_mode``, ``scan_en``
+     - x = 1920.27, 1921.19, 1922.11
+   * - South
+     - met2
+     - ``scan_in[k]``, k = 0 to 23
+     - x = 81.65 to 3364.67, in index order, 142.60 or 143.06 apart
+   * - South
+     - met2
+     - ``scan_out[k]``, k = 0 to 23
+     - 9.20 um east of ``scan_in[k]``
+
+Each scan pair stands at the middle of one of 24 equal spans of the core
+width, and the chains are joined to the pairs in the order of the mean x
+position of their cells. The pin placement and its reasons are given in the
+Floorplan document, section Pins.
+
+Clocks
+------
+
+.. list-table:: Clock ports
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Hold uncertainty (ns)
+     - Drives
+   * - ``core_clk``
+     - west
+     - 9.091 (110 MHz)
+     - 0.27
+     - 0.05
+     - every unit except those below, through the controller ``u_occ_core``
+   * - ``out_clk``
+     - east
+     - 10.0 (100 MHz)
+     - 0.30
+     - 0.05
+     - FIFO read sides and packer, through the controller ``u_occ_out``
+   * - ``reg_clk``
+     - south
+     - 40.0 (25 MHz)
+     - 1.0
+     - 0.05
+     - register file in func mode, through ``u_reg_clk_mux``
+   * - ``scan_clk``
+     - south
+     - 40.0 (25 MHz)
+     - 1.0
+     - 0.05
+     - every flop in shift mode, the register file in capture mode
+
+The three functional clocks are asynchronous to each other and to
+scan_clk. The jitter of each clock at its pin must fit within the
+uncertainty that the block is timed with. core_clk and out_clk must run at
+their functional periods in shift and capture mode as well, because each
+clock controller steps on its own port clock and makes the capture pulses
+from it.
+
+The insertion delay and skew at each corner are measured by
+``checks/clock_report.tcl`` (``make clock_report``) on the routed layout.
+It extracts the layout at the corner (the kit's maximum RC rules at ss,
+nominal at tt and minimum at ff), propagates the mode's clocks from the port
+at time zero, and takes the late arrival of the rising edge at every register
+clock pin behind a branch gate or the register clock mux, without the 5% OCV
+derates of timing. The 28 SRAM clock pins and the seven enable flops of the
+controllers count among those sinks. Insertion is the latest arrival, and
+skew is the latest less the earliest arrival over the whole domain. The
+corners are ss (100 C, 1.60 V), tt (25 C, 1.80 V) and ff (-40 C, 1.95 V).
+
+.. list-table:: Insertion delay and skew (run R4, commit 8de357f)
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Corner
+     - Sinks
+     - Earliest (ns)
+     - Mean (ns)
+     - Insertion (ns)
+     - Skew (ns)
+   * - core_clk
+     - func
+     - ss
+     - 29,346
+     - 3.512
+     - 3.807
+     - 4.005
+     - 0.493
+   * - core_clk
+     - func
+     - tt
+     - 29,346
+     - 1.956
+     - 2.118
+     - 2.225
+     - 0.269
+   * - core_clk
+     - func
+     - ff
+     - 29,346
+     - 1.313
+     - 1.424
+     - 1.501
+     - 0.188
+   * - out_clk
+     - func
+     - ss
+     - 647
+     - 2.042
+     - 2.075
+     - 2.103
+     - 0.061
+   * - out_clk
+     - func
+     - tt
+     - 647
+     - 1.115
+     - 1.139
+     - 1.156
+     - 0.041
+   * - out_clk
+     - func
+     - ff
+     - 647
+     - 0.749
+     - 0.770
+     - 0.786
+     - 0.037
+   * - reg_clk
+     - func
+     - ss
+     - 495
+     - 1.407
+     - 1.435
+     - 1.450
+     - 0.043
+   * - reg_clk
+     - func
+     - tt
+     - 495
+     - 0.798
+     - 0.815
+     - 0.826
+     - 0.028
+   * - reg_clk
+     - func
+     - ff
+     - 495
+     - 0.546
+     - 0.560
+     - 0.567
+     - 0.021
+   * - scan_clk
+     - shift
+     - ss
+     - 30,488
+     - 4.135
+     - 4.427
+     - 4.628
+     - 0.493
+   * - scan_clk
+     - shift
+     - tt
+     - 30,488
+     - 2.318
+     - 2.476
+     - 2.587
+     - 0.269
+   * - scan_clk
+     - shift
+     - ff
+     - 30,488
+     - 1.548
+     - 1.657
+     - 1.735
+     - 0.188
+
+The specification limits insertion at ss to 4.0 ns on core_clk and 3.5 ns
+on out_clk, and skew to 0.6 ns in every domain at every corner. In capture
+mode core_clk and out_clk reach their flops through the same trees as in
+func mode, and scan_clk reaches the register file through the branch of
+``u_reg_clk_mux`` that it takes in shift. Each functional clock pin also
+drives the ten flops of its controller directly, which are not sinks of the
+balanced tree. At ss they see core_clk at 0.672 ns and out_clk at 0.434 ns
+(run R4). In shift mode core_clk and out_clk reach only these flops.
+
+Port budgets
+------------
+
+A port budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. At each corner the timer takes the mean
+over the rising-edge registers of the clock (the macros and clock gates left
+out), midway between early and late arrival, and the constraints refer every
+input and output delay to a register whose arrival lies nearest that mean
+(``at_mean_arrival`` in ``constraints/ports.sdc`` and
+``constraints/scan.sdc``). The mean column of the clock table, which takes
+the late arrival without derates, gives that arrival to within 0.03 ns at ss
+(run R4). An input delay of 4.1 ns on core_clk thus lets the data reach the
+pin 4.1 ns after the clock edge reaches the block's average register, which
+at ss is about 3.8 ns after the edge at the core_clk pin. A neighbour whose
+tree matches the block's insertion launches near that mean, so its
+clock-to-output delay and its wire to the pin must fit within 4.1 ns. The
+minimum delays of 0.0 ns mean that an input may change from that mean
+arrival on, and that an output holds its value at least until it.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Modes
+     - Input delay, min and max (ns)
+     - Output delay, min and max (ns)
+   * - ``smpN_data``, ``smpN_valid``, ``smpN_start``, ``smpN_txid``
+     - core_clk
+     - func, capture
+     - 0.0, 4.1
+     -
+   * - ``m_axis_tready``
+     - out_clk
+     - func, capture
+     - 0.0, 4.5
+     -
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser``
+     - out_clk
+     - func, capture
+     -
+     - 0.0, 4.5
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - reg_clk in func, scan_clk in capture
+     - func, capture
+     - 0.0, 20.0
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - reg_clk in func, scan_clk in capture
+     - func, capture
+     -
+     - 0.0, 20.0
+   * - ``scan_in``
+     - core_clk
+     - func, capture
+     - 0.0, 2.0
+     -
+   * - ``scan_out``
+     - core_clk
+     - func, capture
+     -
+     - 0.0, 2.0
+   * - ``scan_in`` and every other input above
+     - scan_clk
+     - shift
+     - 0.0, 10.0
+     -
+   * - ``scan_out`` and every other output above
+     - scan_clk
+     - shift
+     -
+     - 0.0, 10.0
+
+In func and capture mode the chains stand still, and the short budget of the
+scan pins on core_clk only bounds the paths from and to the south edge. In
+shift mode the tester drives and strobes every data pin on scan_clk.
+``test_mode`` and ``scan_en`` have no budget. Each is constant within a
+mode, and ``scan_en`` changes only as the test sequence below allows.
+
+Every input is timed with a ``sky130_fd_sc_hd__buf_4`` driving it, every
+output into 10 fF, and every net within a transition of 1.5 ns. A weaker
+driver or a larger load at the chip level must be timed at that level. The
+budgets and these electrical settings are the limits that sign-off judges
+(``signoff/pnc.limits.toml`` and ``signoff/pnc.toml``).
+
+Resets
+------
+
+``core_rst_n``, ``out_rst_n`` and ``reg_rst_n`` are active low. Each is
+asserted asynchronously and released through a two-flop synchronizer on
+the always-enabled branch of its own domain, and each clock controller
+releases its own flops through a synchronizer of the same reset on its port
+clock. The chip can therefore drive a reset from any source, with no timing
+relation to the clocks. The path from each reset pin to its synchronizers is
+bounded at 9 ns in func mode.
+
+.. list-table:: Reset ports
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Domain
+     - Minimum low time
+     - Clears
+   * - ``core_rst_n``
+     - west
+     - core_clk
+     - 16 core_clk cycles (145.5 ns)
+     - ingest lanes, extractors, estimator, rotators, FIFO write sides,
+       sequencer, settings copy and status counters
+   * - ``out_rst_n``
+     - east
+     - out_clk
+     - 16 out_clk cycles (160 ns)
+     - FIFO read sides, packer
+   * - ``reg_rst_n``
+     - south
+     - reg_clk
+     - 4 reg_clk cycles (160 ns)
+     - register file, whose settings return to their reset values
+
+The minimum low time counts cycles of a running clock, so the domain's
+clock must run while its reset is low and when it is released. A reset of
+one domain alone is completed by handshakes with the other stream side, as
+the specification describes in its section Resets, so the other clocks must
+run as well. What the ports show during a reset is specified in the
+Keithro-PNC interface document.
+
+With ``test_mode`` high the synchronizers are bypassed, and a reset acts on
+its flops directly. The tester holds all three resets high during shift.
+In capture it moves a reset only while ``scan_clk`` is low and no capture
+pulse is due, and the path from the pin is then bounded at 20 ns. After a
+test every flop holds pattern data, so ``test_mode`` must be low and all
+three resets applied at their minimum lengths before the block is used.
+
+Supply and power grid
+---------------------
+
+VDD and VSS are brought out on met5 only, as horizontal straps 3.2 um wide
+that cross the whole die from the west edge to the east edge. The straps of
+one net are 50 um apart, and VDD and VSS alternate every 25 um. The SRAM
+supplies (``vccd1``, ``vssd1``) are joined to VDD and VSS inside the block.
+Within the block, met4 straps join met5 to the met1 rails of the cell rows,
+and met5 meets each macro's met4 supply columns through vias. The Floorplan
+document, section Power grid, derives the grid.
+
+.. list-table:: Supply straps on met5 (run R4, commit 8de357f)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Lowest centre (um)
+     - Highest centre (um)
+     - Pitch (um)
+   * - VDD
+     - 58
+     - y = 60.88
+     - y = 2910.88
+     - 50.0
+   * - VSS
+     - 59
+     - y = 35.88
+     - y = 2935.88
+     - 50.0
+
+met5 is the top metal of the kit, and the straps cover the block, so the
+chip's grid cannot reach them from above. It must join every strap at both
+its west and its east end, with met5 of the same net that continues the
+strap beyond the die edge onto the chip's grid.
+
+Sign-off judges the static drop with the supply taken as ideal over the
+whole length of every met5 strap, since a block is fed over its pins on
+their highest layer. It uses the power of the sustained workload at the
+typical corner, with 5 mW added for each SRAM macro as the specification
+assumes (``signoff/pnc.limits.toml``). On run R4 this gave 0.088% on VDD and
+0.099% on VSS, against a limit of 3% per rail. The whole sign-off of run R4
+gave 405.0 mW for the sustained workload, 259.0 mW of it in the standard
+cells, and 18.9 mW of standard-cell power between frames.
+
+In the chip each strap is fed at its two ends only. The Floorplan document
+estimates that case, for a strap of resistance r per um that carries i per
+um over its length L, as i r L^2 / 8. With the 405.0 mW of run R4 spread
+over the core it gives about 15 mV (0.8%) along a met5 strap of 3445.86 um,
+and the met4 straps and met1 rails add less than 0.1 mV. The chip's own
+drop up to the strap ends adds to this, and the two levels share the
+IR-drop limit.
+
+Routing and keep-outs
+---------------------
+
+The block's signals use met1 to met4 over its whole area, and met5 holds
+only the supply straps, as the Floorplan document specifies in its section
+Power grid. No chip wire can therefore cross the block on any layer. The
+chip's wires reach each pin from outside the die edge on the pin's own
+layer, met3 on the west and east edges and met2 on the south edge.
+
+The keep-outs around the SRAM macros lie inside the block, and they concern
+the chip team only for an ECO in the block. Each macro has a halo of 2 um
+in which no cell, tap or met4 strap is placed. Beside each group of its
+address and mask pins, a pocket reaching 30 um from the macro edge holds the
+pin drivers (a ``clkinv_16`` at the macro edge and a ``bufinv_16`` at the
+far side of the pocket for each of the 252 switching pins), which are fixed
+and must not be moved or resized. There are five pockets a macro, 70 in all,
+listed with their pins in ``build/flow/reports/driver_pockets.txt``. The
+crossings of the macro array's vertical gaps with its horizontal channels
+carry soft placement blockages as well. The pockets and crossings are
+placement blockages only, and the router uses the space above them. The
+macro array and the pockets are given in the Floorplan document, sections
+Macro array and Drivers of the address and mask pins.
+
+Test interface
+--------------
+
+The block has 24 scan chains, which hold all 30,458 scan flops of the
+core_clk, out_clk and reg_clk domains (run R4). The chains were stitched
+by location after placement, and chain k runs from ``scan_in[k]`` to
+``scan_out[k]``.
+The 20 flops that the two clock controllers run straight from the port
+clocks are not scan flops. The order of the flops in every chain (chain,
+position counted from ``scan_in``, instance and functional clock) is written
+by the stitching stage to ``build/flow/results/scan_chains.txt``, from which
+the patterns are made.
+
+.. list-table:: Scan chains (run R4, commit 8de357f)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Functional clocks, from scan_in
+   * - 0
+     - 1,270
+     - core_clk
+   * - 1 to 15, 17 to 20, 22, 23
+     - 1,269 each
+     - core_clk
+   * - 16
+     - 1,269
+     - core_clk (774 flops), lock-up latch ``scan_lockup_16``, reg_clk
+       (495 flops)
+   * - 21
+     - 1,270
+     - out_clk (646 flops), lock-up latch ``scan_lockup_21``, core_clk
+       (624 flops)
+
+In shift mode every chain runs on scan_clk, and one load and unload of all
+chains takes 1,270 scan_clk cycles (50.8 us at 25 MHz). The two lock-up
+latches are ``sky130_fd_sc_hd__dlxtn_1`` cells, transparent while their
+clock is low, on the clock of the flop before them. Each holds that flop's
+bit for half a cycle, so that a later clock edge in the next domain cannot
+take the new bit, and neither adds a shift cycle. In run R4
+``scan_lockup_16`` lies between positions 773 and 774 of chain 16, and
+``scan_lockup_21`` between positions 645 and 646 of chain 21. Chain 16
+ends in the register file, so ``scan_out[16]`` is driven by a reg_clk
+flop.
+
+Each clock controller contains a clock mux that selects its port clock or
+scan_clk and a clock gate for each branch after the mux. It keeps every
+gate closed while the mux changes, as the specification describes in its
+section Clock controllers. The tester supplies only the slow clock,
+scan_clk, and the controllers make the capture pulses from core_clk and
+out_clk, which must run throughout. ``scan_en`` may change at any phase of
+those clocks, because each controller synchronizes it. The tester applies a
+pattern as follows:
+
+1. Enter test mode with all three resets low and ``scan_en`` high. Raise
+   ``test_mode``, release the resets, and hold ``scan_clk`` low for 200 ns
+   while the controllers move their muxes to scan_clk.
+2. Shift with ``test_mode`` and ``scan_en`` high and the resets high, for
+   1,270 cycles of scan_clk. ``scan_in`` is driven and ``scan_out`` strobed
+   within the shift budgets of Port budgets, which load the next pattern and
+   unload the last result.
+3. With ``scan_clk`` low, lower ``scan_en`` and hold ``scan_clk`` low for
+   200 ns. In that time each controller closes its gates, moves its mux to
+   the port clock and passes one launch and one capture edge to every
+   branch, one functional period apart. Capture ends within 73 ns on
+   core_clk and 80 ns on out_clk.
+4. Give one ``scan_clk`` pulse, which captures the register file, and
+   return ``scan_clk`` low. The register file thus captures after the
+   functional pulses.
+5. With ``scan_clk`` low, raise ``scan_en`` and hold ``scan_clk`` low for
+   200 ns, while each controller moves its mux back to scan_clk with the
+   gates closed and then opens them for shift. Continue at step 2.
+
+The pulses of the two controllers are not aligned with each other, since
+their clocks are asynchronous. The at-speed simulation (``tests/atspeed``)
+runs this sequence and checks the pulse counts, the launch to capture
+period of every branch and the captured values at several phases of
+``scan_en``.
+
+Known misses
+------------
+
+The design is not signed off. The items below are open on run R4, and each
+that has a limit is listed in ``signoff/pending`` with its figure.
+
+.. list-table:: Open items (run R4, commit 8de357f)
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Result
+     - Source
+   * - core_clk insertion at ss
+     - at most 4.0 ns
+     - 4.005 ns
+     - ``checks/clock_report.tcl``
+   * - Clock-pin slew at tt
+     - at most 150 ps
+     - 179 ps in func on 563 of 30,480 pins, 169 ps in shift and capture
+     - sign-off ``clocks``
+   * - Slew at the SRAM address pins at ss
+     - 0.04 ns
+     - 91 of 252 switching pins at 0.040 to 0.044 ns
+     - ``checks/sram_pin_slew.tcl``
+   * - Enable flops out of the scan chains
+     - kept out, as the specification states in its section Clock
+       controllers
+     - ``u_occ_core.en_q[0]`` to ``en_q[5]`` are in chain 17 (positions
+       482, 483, 594, 595, 596 and 613) and ``u_occ_out.en_q`` in chain 21
+       (position 72)
+     - ``build/flow/results/scan_chains.txt``
+   * - Whole sign-off
+     - SIGNOFF PASS
+     - failed the crossing check on ``scan_out[16]``, which has been listed
+       since and passes alone, and left the clock-pin slew open
+     - ``make signoff``
+   * - At-speed simulation
+     - on the routed netlist at ss and ff
+     - run on the RTL and the kit's cell models only
+     - ``tests/atspeed``
+
+A 1 shifted into an enable flop keeps its branch gate open from the end of
+shift until the launch pulse, so that branch takes two extra edges of its
+port clock ahead of the launch edge and captures wrong values. Until the
+enable flops leave the chains, every pattern must load 0 into those seven
+positions. The block has
+no metal fill. The chip's fill step fills it, and the block's timing counts
+no fill capacitance.
