@@ -181,10 +181,10 @@ is driven by a ``sky130_fd_sc_hd__buf_4`` and every output sees 10 fF.
    * - ``reg_*``
      - reg_clk
      - 20 ns in and out
-   * - ``scan_in``, ``scan_en``
+   * - ``scan_in`` and every functional input
      - scan_clk
      - input delay 10 ns in shift mode
-   * - ``scan_out``
+   * - ``scan_out`` and every functional output
      - scan_clk
      - output delay 10 ns in shift mode
    * - ``scan_in``, ``scan_out``
@@ -194,7 +194,9 @@ is driven by a ``sky130_fd_sc_hd__buf_4`` and every output sees 10 fF.
 In func and capture mode the chains stand still and the tester holds
 ``scan_in``, but the scan flops' ``SCD`` inputs are still timed, so the scan
 pins get a short budget on core_clk that bounds every path from the south
-edge. The resets are bounded at 9 ns in func mode. In capture mode their
+edge. In shift mode the tester drives and strobes every pin on scan_clk.
+``test_mode`` and ``scan_en`` are held constant within each mode and have no
+budget. The resets are bounded at 9 ns in func mode. In capture mode their
 synchronizers are bypassed and the tester moves a reset only while
 ``scan_clk`` is low and no capture pulse is due, so the bound is 20 ns, half
 a ``scan_clk`` period.
