@@ -60,10 +60,21 @@ macros.
      - 0
      - 122,900
      - 5.68
+   * - R5
+     - 2fe83d2
+     - ECO round, GDS
+     - +0.342
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 124,480
+     - 5.69
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture.
 
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
-every mode, SRAM drivers and DRC (R3, R4).
+every mode, SRAM drivers and DRC (R3, R4), Scan chain ends and enable flops
+(R5).
