@@ -148,3 +148,31 @@ Second review
      - ``m_axis_tuser`` carries an 8-bit chirp number that advances at
        every opening.
      - Bench run ``tready_over`` (the gap in the chirp numbers)
+
+Layout findings
+---------------
+
+A finding of the layout that changes the RTL gets the same kind of row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The core reset left one synchronizer for about 30,000 flops. In
+       layout R4 its worst recovery path ran through 33 slew buffers laid
+       by repair and arrived 8.0 ns after the launching clock edge, and the
+       slack moved between +0.18 and +1.35 ns between builds that differed
+       only in scan order. A hand-built clock tree on R2's placement left
+       the same path 0.535 ns short.
+     - Medium
+     - The release is registered once more beside each of 15 unit groups
+       by a flop on the free branch, so each group's reset net is local
+       and every group leaves reset in the same cycle.
+     - Bench runs ``resets`` and ``out_resets``, an assertion in ``pnc``
+       that all groups leave reset together, flow recovery slack

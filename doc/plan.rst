@@ -86,10 +86,15 @@ sample ``s`` of lanes 2 and 3.
 Wrappers: ``pnc_sram`` (macro instance ``u_macro``), ``pnc_clock_gate``
 (cell instance ``u_cell``, ``sky130_fd_sc_hd__sdlclkp_4``),
 ``pnc_clock_mux`` (cell instance ``u_cell``, ``sky130_fd_sc_hd__mux2_2``),
-``pnc_sync`` (two-flop synchronizer) and ``pnc_reset_sync`` (asynchronous
-assertion, two-flop release, bypassed when ``test_mode`` is high). The
-reg_clk test mux is ``u_reg_clk_mux``, and the reset synchronizers are
-``u_core_rst_sync``, ``u_out_rst_sync`` and ``u_reg_rst_sync``.
+``pnc_sync`` (two-flop synchronizer), ``pnc_reset_sync`` (asynchronous
+assertion, two-flop release, bypassed when ``test_mode`` is high) and
+``pnc_reset_stage`` (one more release flop, bypassed the same way). The
+reg_clk test mux is ``u_reg_clk_mux``, the reset synchronizers are
+``u_core_rst_sync``, ``u_out_rst_sync`` and ``u_reg_rst_sync``, and the core
+release stages are ``u_lane0_release`` to ``u_lane3_release``,
+``u_ring0_release`` to ``u_ring3_release``, ``u_output0_release`` to
+``u_output3_release``, ``u_estimator_release``, ``u_readout_release`` and
+``u_control_release``.
 
 Number formats
 --------------
@@ -537,6 +542,19 @@ Resets
 ``core_rst_n``, ``out_rst_n`` and ``reg_rst_n`` are active low, asserted
 asynchronously and released through a two-flop synchronizer in their own
 domain. In test modes the synchronizer is bypassed.
+
+The core reset reaches about 30,000 flops across the die, so its release is
+registered once more beside each group of units, by a flop on the free
+branch of core_clk: each lane's ingest and extractor, each ring, each
+rotator with its FIFO's write side, the estimator, the readout, and the
+sequencer with the register file's core side. All 15 stage flops take the
+synchronizer's output in the same cycle, so every group leaves reset three
+core_clk edges after ``core_rst_n`` rises, one edge later than a two-flop
+synchronizer alone. The stage flops sit on the free branch because a gated
+branch may be stopped when the reset ends, and a stage behind it would hold
+its group in reset until the branch's first edge. Assertion stays
+asynchronous through every stage, and in test modes the stages are bypassed
+with the synchronizer.
 
 .. list-table::
    :header-rows: 1

@@ -109,6 +109,129 @@ module pnc #(
     .rst_out_n (core_rst_n_s)
   );
 
+  // core reset release per unit group
+  // the release from one synchronizer to about 30,000 flops across the die took most of a
+  // period through chains of slew buffers, so each group takes it a cycle later from its own
+  // flop on the free branch, and every group leaves reset in the same cycle
+  wire [3:0] rst_lane_n;
+  wire [3:0] rst_ring_n;
+  wire [3:0] rst_output_n;
+  wire       rst_estimator_n;
+  wire       rst_readout_n;
+  wire       rst_control_n;
+
+  pnc_reset_stage u_lane0_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_lane_n[0])
+  );
+
+  pnc_reset_stage u_lane1_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_lane_n[1])
+  );
+
+  pnc_reset_stage u_lane2_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_lane_n[2])
+  );
+
+  pnc_reset_stage u_lane3_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_lane_n[3])
+  );
+
+  pnc_reset_stage u_ring0_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_ring_n[0])
+  );
+
+  pnc_reset_stage u_ring1_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_ring_n[1])
+  );
+
+  pnc_reset_stage u_ring2_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_ring_n[2])
+  );
+
+  pnc_reset_stage u_ring3_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_ring_n[3])
+  );
+
+  pnc_reset_stage u_output0_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_output_n[0])
+  );
+
+  pnc_reset_stage u_output1_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_output_n[1])
+  );
+
+  pnc_reset_stage u_output2_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_output_n[2])
+  );
+
+  pnc_reset_stage u_output3_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_output_n[3])
+  );
+
+  pnc_reset_stage u_estimator_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_estimator_n)
+  );
+
+  pnc_reset_stage u_readout_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_readout_n)
+  );
+
+  pnc_reset_stage u_control_release (
+    .clk       (clk_free),
+    .rst_in_n  (core_rst_n_s),
+    .test_mode (test_mode),
+    .rst_out_n (rst_control_n)
+  );
+
+  always @(posedge clk_free) begin
+    if (core_rst_n_s && !test_mode)
+      assert (&{rst_lane_n, rst_ring_n, rst_output_n, rst_estimator_n, rst_readout_n, rst_control_n} ==
+              |{rst_lane_n, rst_ring_n, rst_output_n, rst_estimator_n, rst_readout_n, rst_control_n})
+        else $error("%m: core unit groups left reset in different cycles");
+  end
+
   pnc_reset_sync u_out_rst_sync (
     .clk       (oclk_free),
     .rst_in_n  (out_rst_n),
@@ -155,7 +278,7 @@ module pnc #(
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .clk_free      (clk_free),
-    .core_rst_n_s  (core_rst_n_s),
+    .core_rst_n_s  (rst_control_n),
     .set_update    (set_update),
     .set_enable    (set_enable),
     .set_lane_mask (set_lane_mask),
@@ -288,7 +411,7 @@ module pnc #(
   pnc_ingest u_ingest0 (
     .clk_free      (clk_free),
     .clk_lane      (clk_lane0),
-    .rst_n         (core_rst_n_s),
+    .rst_n         (rst_lane_n[0]),
     .smp_data      (smp0_data),
     .smp_valid     (smp0_valid),
     .smp_start     (smp0_start),
@@ -319,7 +442,7 @@ module pnc #(
   pnc_ingest u_ingest1 (
     .clk_free      (clk_free),
     .clk_lane      (clk_lane1),
-    .rst_n         (core_rst_n_s),
+    .rst_n         (rst_lane_n[1]),
     .smp_data      (smp1_data),
     .smp_valid     (smp1_valid),
     .smp_start     (smp1_start),
@@ -350,7 +473,7 @@ module pnc #(
   pnc_ingest u_ingest2 (
     .clk_free      (clk_free),
     .clk_lane      (clk_lane2),
-    .rst_n         (core_rst_n_s),
+    .rst_n         (rst_lane_n[2]),
     .smp_data      (smp2_data),
     .smp_valid     (smp2_valid),
     .smp_start     (smp2_start),
@@ -381,7 +504,7 @@ module pnc #(
   pnc_ingest u_ingest3 (
     .clk_free      (clk_free),
     .clk_lane      (clk_lane3),
-    .rst_n         (core_rst_n_s),
+    .rst_n         (rst_lane_n[3]),
     .smp_data      (smp3_data),
     .smp_valid     (smp3_valid),
     .smp_start     (smp3_start),
@@ -412,7 +535,7 @@ module pnc #(
   pnc_ring u_ring0 (
     .clk_lane     (clk_lane0),
     .clk_rot      (clk_rot),
-    .rst_n        (core_rst_n_s),
+    .rst_n        (rst_ring_n[0]),
     .ring_wr_en   (ring_wr_en[0]),
     .ring_wr_addr (ring_wr_addr[10:0]),
     .ring_wr_data (ring_wr_data[31:0]),
@@ -424,7 +547,7 @@ module pnc #(
   pnc_ring u_ring1 (
     .clk_lane     (clk_lane1),
     .clk_rot      (clk_rot),
-    .rst_n        (core_rst_n_s),
+    .rst_n        (rst_ring_n[1]),
     .ring_wr_en   (ring_wr_en[1]),
     .ring_wr_addr (ring_wr_addr[21:11]),
     .ring_wr_data (ring_wr_data[63:32]),
@@ -436,7 +559,7 @@ module pnc #(
   pnc_ring u_ring2 (
     .clk_lane     (clk_lane2),
     .clk_rot      (clk_rot),
-    .rst_n        (core_rst_n_s),
+    .rst_n        (rst_ring_n[2]),
     .ring_wr_en   (ring_wr_en[2]),
     .ring_wr_addr (ring_wr_addr[32:22]),
     .ring_wr_data (ring_wr_data[95:64]),
@@ -448,7 +571,7 @@ module pnc #(
   pnc_ring u_ring3 (
     .clk_lane     (clk_lane3),
     .clk_rot      (clk_rot),
-    .rst_n        (core_rst_n_s),
+    .rst_n        (rst_ring_n[3]),
     .ring_wr_en   (ring_wr_en[3]),
     .ring_wr_addr (ring_wr_addr[43:33]),
     .ring_wr_data (ring_wr_data[127:96]),
@@ -463,7 +586,7 @@ module pnc #(
     .REF_TAPS (REF_TAPS)
   ) u_extractor0 (
     .clk             (clk_lane0),
-    .rst_n           (core_rst_n_s),
+    .rst_n           (rst_lane_n[0]),
     .x_valid         (x_valid[0]),
     .x_data          (x_data[31:0]),
     .x_index         (x_index[7:0]),
@@ -486,7 +609,7 @@ module pnc #(
     .REF_TAPS (REF_TAPS)
   ) u_extractor1 (
     .clk             (clk_lane1),
-    .rst_n           (core_rst_n_s),
+    .rst_n           (rst_lane_n[1]),
     .x_valid         (x_valid[1]),
     .x_data          (x_data[63:32]),
     .x_index         (x_index[15:8]),
@@ -509,7 +632,7 @@ module pnc #(
     .REF_TAPS (REF_TAPS)
   ) u_extractor2 (
     .clk             (clk_lane2),
-    .rst_n           (core_rst_n_s),
+    .rst_n           (rst_lane_n[2]),
     .x_valid         (x_valid[2]),
     .x_data          (x_data[95:64]),
     .x_index         (x_index[23:16]),
@@ -532,7 +655,7 @@ module pnc #(
     .REF_TAPS (REF_TAPS)
   ) u_extractor3 (
     .clk             (clk_lane3),
-    .rst_n           (core_rst_n_s),
+    .rst_n           (rst_lane_n[3]),
     .x_valid         (x_valid[3]),
     .x_data          (x_data[127:96]),
     .x_index         (x_index[31:24]),
@@ -554,7 +677,7 @@ module pnc #(
   // chirp control
   pnc_sequencer u_sequencer (
     .clk             (clk_free),
-    .rst_n           (core_rst_n_s),
+    .rst_n           (rst_control_n),
     .set_enable      (set_enable),
     .set_lane_mask   (set_lane_mask),
     .set_desig       (set_desig),
@@ -612,7 +735,7 @@ module pnc #(
   // estimation
   pnc_estimator u_estimator (
     .clk           (clk_est),
-    .rst_n         (core_rst_n_s),
+    .rst_n         (rst_estimator_n),
     .est_start     (est_start),
     .est_parity    (est_parity),
     .est_members   (est_members),
@@ -649,7 +772,7 @@ module pnc #(
   // readout
   pnc_readout u_readout (
     .clk            (clk_rot),
-    .rst_n          (core_rst_n_s),
+    .rst_n          (rst_readout_n),
     .rd_start       (rd_start),
     .rd_parity      (rd_parity),
     .rd_base        (rd_base),
@@ -689,7 +812,7 @@ module pnc #(
 
   pnc_rotator u_rotator0 (
     .clk          (clk_rot),
-    .rst_n        (core_rst_n_s),
+    .rst_n        (rst_output_n[0]),
     .step         (step),
     .step_addr    (step_addr),
     .step_member  (step_members[0]),
@@ -719,7 +842,7 @@ module pnc #(
 
   pnc_rotator u_rotator1 (
     .clk          (clk_rot),
-    .rst_n        (core_rst_n_s),
+    .rst_n        (rst_output_n[1]),
     .step         (step),
     .step_addr    (step_addr),
     .step_member  (step_members[1]),
@@ -749,7 +872,7 @@ module pnc #(
 
   pnc_rotator u_rotator2 (
     .clk          (clk_rot),
-    .rst_n        (core_rst_n_s),
+    .rst_n        (rst_output_n[2]),
     .step         (step),
     .step_addr    (step_addr),
     .step_member  (step_members[2]),
@@ -779,7 +902,7 @@ module pnc #(
 
   pnc_rotator u_rotator3 (
     .clk          (clk_rot),
-    .rst_n        (core_rst_n_s),
+    .rst_n        (rst_output_n[3]),
     .step         (step),
     .step_addr    (step_addr),
     .step_member  (step_members[3]),
@@ -812,7 +935,7 @@ module pnc #(
   pnc_out_fifo u_out_fifo0 (
     .clk_rot      (clk_rot),
     .clk_free     (clk_free),
-    .core_rst_n_s (core_rst_n_s),
+    .core_rst_n_s (rst_output_n[0]),
     .wr_en        (fifo_wr_en[0]),
     .wr_data      (fifo_wr_data[127:0]),
     .wr_first     (fifo_wr_first[0]),
@@ -841,7 +964,7 @@ module pnc #(
   pnc_out_fifo u_out_fifo1 (
     .clk_rot      (clk_rot),
     .clk_free     (clk_free),
-    .core_rst_n_s (core_rst_n_s),
+    .core_rst_n_s (rst_output_n[1]),
     .wr_en        (fifo_wr_en[1]),
     .wr_data      (fifo_wr_data[255:128]),
     .wr_first     (fifo_wr_first[1]),
@@ -870,7 +993,7 @@ module pnc #(
   pnc_out_fifo u_out_fifo2 (
     .clk_rot      (clk_rot),
     .clk_free     (clk_free),
-    .core_rst_n_s (core_rst_n_s),
+    .core_rst_n_s (rst_output_n[2]),
     .wr_en        (fifo_wr_en[2]),
     .wr_data      (fifo_wr_data[383:256]),
     .wr_first     (fifo_wr_first[2]),
@@ -899,7 +1022,7 @@ module pnc #(
   pnc_out_fifo u_out_fifo3 (
     .clk_rot      (clk_rot),
     .clk_free     (clk_free),
-    .core_rst_n_s (core_rst_n_s),
+    .core_rst_n_s (rst_output_n[3]),
     .wr_en        (fifo_wr_en[3]),
     .wr_data      (fifo_wr_data[511:384]),
     .wr_first     (fifo_wr_first[3]),

@@ -78,7 +78,7 @@ lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 scheme = "reset"
 from = ["core_rst_n", "out_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer on its own domain's free branch"
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer on its own domain's free branch, and the core release is registered once more beside each unit group on the same branch"
 
 [[crossing]]
 scheme = "other"
