@@ -206,6 +206,15 @@ stores and the cells of the top level. The crossings of the vertical gaps
 with the horizontal channels carry soft blockages, because the placer would
 fill them and routes to four macros meet there.
 
+The 15 release stages of the core reset join no region. The placer put them
+beside the synchronizer that feeds them all, at the die centre, so after
+global placement each stage and its test bypass mux are moved to the centre
+of the flops that they release. Each stage is then fed from the synchronizer
+through its own chain of ``buf_12`` repeaters, one every 350 um along an L
+from the synchronizer, which repair leaves untouched. Repair had otherwise
+buffered that net again in every round over the buffers of the last one
+(run R6 trial, 45 buffers on a 2.4 mm route).
+
 Pins
 ----
 

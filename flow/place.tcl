@@ -37,6 +37,81 @@ foreach macro [find_insts *u_macro] {
     }
 }
 puts "place: $moved read capture flops moved next to their dout1 pins"
+
+# core reset release stages
+# the placer puts every stage beside the synchronizer that feeds them all, at the die centre, and the
+# group's reset then runs up to 2 mm through chains of slew buffers; each stage and its test bypass
+# mux go to the centre of the flops that they release
+set moved 0
+foreach stage [find_insts u_*_release.stage_q*] {
+    set mux ""
+    foreach load [[[$stage findITerm Q] getNet] getITerms] {
+        if {[$load isInputSignal] && [string match *mux2* [[[$load getInst] getMaster] getName]]} { set mux [$load getInst] }
+    }
+    if {$mux eq ""} { error "place: no bypass mux behind [$stage getName]" }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach load [[[$mux getFirstOutput] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
+    $stage setLocation $x $y
+    $mux setLocation $x $y
+    incr moved
+}
+if {$moved != 15} { error "place: $moved core reset release stages found, 15 expected" }
+puts "place: $moved core reset release stages moved to the centres of their groups"
+
+# release repeaters
+# each repair round buffered the synchronizer's net to the stages again over the last round's buffers,
+# until a 2.4 mm route took 45 buffers and 8.5 ns, so every stage gets its own fixed repeaters along
+# an L from the synchronizer, one a repeater_step
+set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_12]
+set repeater_step [dbu 350.0]
+set repeaters {}
+foreach stage [find_insts u_*_release.stage_q*] {
+    set pin [$stage findITerm RESET_B]
+    set source_net [$pin getNet]
+    set driver ""
+    foreach iterm [$source_net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { error "place: no driver on the release net of [$stage getName]" }
+    lassign [$driver getLocation] x0 y0
+    lassign [$stage getLocation] x1 y1
+    set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+    set count [expr {max(1, int(ceil(double($length) / $repeater_step)))}]
+    $pin disconnect
+    set net $source_net
+    for {set index 0} {$index < $count} {incr index} {
+        # the first repeater stands at the synchronizer, and the rest follow the vertical leg, then the horizontal one
+        set distance [expr {double($index) * $length / $count}]
+        set leg [expr {abs($y1 - $y0)}]
+        if {$distance <= $leg} {
+            set x $x0
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $distance}]
+        } else {
+            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($distance - $leg)}]
+            set y $y1
+        }
+        set name "[string map {. _} [lindex [split [$stage getName] .] 0]]_repeater_$index"
+        set repeater [odb::dbInst_create $block $repeater_master $name]
+        $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $net
+        set net [odb::dbNet_create $block "${name}_net"]
+        [$repeater findITerm X] connect $net
+        lappend repeaters $repeater
+    }
+    $pin connect $net
+}
+set_dont_touch [get_cells [lmap repeater $repeaters { $repeater getName }]]
+set_dont_touch [get_nets [lmap repeater $repeaters { [[$repeater findITerm X] getNet] getName }]]
+puts "place: [llength $repeaters] release repeaters"
 estimate_parasitics -placement
 
 # electrical repair
@@ -80,7 +155,10 @@ close $report
 
 set worst {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -sort_by_slack] {
-    lappend worst [list [get_property $path slack] [get_property [get_property $path endpoint_clock] full_name] \
+    # a path to a port under set_max_delay alone has no endpoint clock
+    set clock [get_property $path endpoint_clock]
+    set clock [expr {$clock eq "" ? "none" : [get_property $clock full_name]}]
+    lappend worst [list [get_property $path slack] $clock \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 set report [open $reports_dir/place_paths.txt w]
