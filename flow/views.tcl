@@ -2,42 +2,57 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set results_dir $::env(RESULTS_DIR)
 set views_dir $::env(VIEWS_DIR)
-set corner $::env(VIEW_CORNER)
-set stage $::env(VIEW_STAGE)
-file mkdir $views_dir
+set work_dir $::env(VIEWS_WORK)
+file mkdir $views_dir $work_dir
 set_thread_count $::env(THREADS)
 
-# one corner a session
-# with two corners loaded, the fast view would take the slow corner's clock-to-output
-set libraries [dict create ss $slow_lib ff $fast_lib]
-set rules [dict create ss max ff min]
-read_liberty [dict get $libraries $corner]
+read_liberty $kit_lib/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 read_liberty $::env(MACRO_DIR)/$sram_master.lib
-read_db $results_dir/$stage.odb
+read_db $results_dir/9_eco.odb
 
-# constraints
-# the driving cells name the slow library, which the fast view must not count into its arcs
-set ::clock_tree_built 1
-set view_sdc $views_dir/${design_top}_${corner}_view.sdc
-set input [open $::env(SDC_FILE)]
-set output [open $view_sdc w]
-foreach line [split [read $input] \n] {
-    if {![regexp {^\s*set_driving_cell\s} $line]} { puts $output $line }
+# met5 carries the supply straps alone
+# the abstract then leaves met5 open but for the supply pins, so the chip's grid can reach them
+set def [open $results_dir/9_eco.def]
+set in_nets 0
+set met5_wires 0
+while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1 } elseif {[regexp {^END NETS} $line]} { break }
+    if {$in_nets && [regexp {(ROUTED|NEW) met5 } $line]} { incr met5_wires }
+}
+close $def
+set sram [[ord::get_db] findMaster $sram_master]
+foreach obstruction [$sram getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq "met5"} { incr met5_wires }
+}
+if {$met5_wires} { error "views: $met5_wires signal wires or macro obstructions on met5" }
+
+# abstract
+# every layer in use is closed over the die, and the obstructions on met5 and the wells are dropped
+set raw_lef $work_dir/$design_top.raw.lef
+write_abstract_lef -bloat_occupied_layers $raw_lef
+set input [open $raw_lef]
+set output [open $views_dir/$design_top.lef w]
+set skip 0
+set in_obstruction 0
+foreach line [split [string trimright [read $input] \n] \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set skip [expr {$layer in {met5 nwell pwell}}]
+    } elseif {!$in_obstruction} {
+        set skip 0
+    }
+    if {!$skip} { puts $output $line }
 }
 close $input
 close $output
-read_sdc $view_sdc
-source $platform_dir/setRC.tcl
-set_propagated_clock [all_clocks]
 
-# parasitics and timing model
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rules $corner].calibre
-write_spef $views_dir/${design_top}_$corner.spef
-read_spef $views_dir/${design_top}_$corner.spef
-write_timing_model -library_name ${design_top}_$corner $views_dir/${design_top}_$corner.lib
+# routed netlists
+# the one with supplies keeps the tap cells, which join the wells to the rails
+write_verilog -remove_cells [concat $fill_masters $tap_master] $views_dir/$design_top.v
+write_verilog -include_pwr_gnd -remove_cells $fill_masters $views_dir/${design_top}_supplies.v
 
-# views that need no corner
-if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
-    write_verilog -remove_cells [concat $fill_masters $tap_master] $views_dir/$design_top.v
-}
+# typical parasitics
+# ss and ff are the flow's own extraction of this database, with the max and min rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+write_spef $views_dir/${design_top}_tt.spef

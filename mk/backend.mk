@@ -87,21 +87,114 @@ $(RESULTS_DIR)/$(DESIGN).gds: $(STAMP_DIR)/gds
 gds: $(RESULTS_DIR)/$(DESIGN).gds
 
 # hand-off views
-# each corner's Liberty comes from a session of its own
-VIEW_FILES = $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(DESIGN)_func.sdc
+# the layout's GDS, abstract, netlists and parasitics, the constraints of each mode as the timer holds them
+# after the tree, and a timing model of each model mode at ss and ff
+VIEWS_WORK = $(BUILD_DIR)/views_work
+VIEW_MODES = func shift capture
+MODEL_MODES = func capture
+MODEL_CORNERS = ss ff
+VIEW_LAYOUT = $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_supplies.v $(VIEWS_DIR)/$(DESIGN)_tt.spef
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEW_LAYOUT) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+    $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+SOURCE_SDC_func = $(SDC)
+SOURCE_SDC_shift = $(SHIFT_SDC)
+SOURCE_SDC_capture = $(CAPTURE_SDC)
+SPEF_CORNER_ss = slow
+SPEF_CORNER_ff = fast
 
-$(STAMP_DIR)/views: $(RESULTS_DIR)/9_eco.def $(SDC) $(MACRO_VIEWS) flow/views.tcl flow/settings.tcl FORCE
+export VIEWS_WORK
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract, netlists and typical parasitics
+$(STAMP_DIR)/views_layout: $(RESULTS_DIR)/9_eco.def $(MACRO_VIEWS) flow/settings.tcl flow/views.tcl FORCE
 	$(call update_stamp,$(PNR_VERSION))
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/views
-	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
-	VIEW_CORNER=$* VIEW_STAGE=9_eco $(PNR_RUN) -log $(LOG_DIR)/views_$*.log flow/views.tcl || { rm -f $@; exit 1; }
+$(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views_layout
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/views_layout.log flow/views.tcl || { rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN)_func.sdc: $(STAMP_DIR)/views
-	@mkdir -p $(VIEWS_DIR)
-	cp $(SDC) $@
+$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_supplies.v $(VIEWS_DIR)/$(DESIGN)_tt.spef: $(VIEWS_DIR)/$(DESIGN).lef
+	@test -s $@
+
+# ss and ff parasitics are the ECO round's own extraction
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(RESULTS_DIR)/9_eco.def
+	@mkdir -p $(@D)
+	cp $(RESULTS_DIR)/9_eco_$(SPEF_CORNER_$*).spef $@
+
+# constraints
+# written in one session with every mode, then each exception gets the comment of its source line back
+$(STAMP_DIR)/views_sdc: $(RESULTS_DIR)/9_eco.def $(BACKEND_COMMON) $(MODE_INPUTS) flow/views_sdc.tcl FORCE
+	$(call update_stamp,$(PNR_VERSION))
+
+$(VIEWS_WORK)/$(DESIGN)_func.written.sdc: $(STAMP_DIR)/views_sdc
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/views_sdc.log flow/views_sdc.tcl || { rm -f $@; exit 1; }
+
+$(VIEWS_WORK)/$(DESIGN)_shift.written.sdc $(VIEWS_WORK)/$(DESIGN)_capture.written.sdc $(VIEWS_WORK)/$(DESIGN)_written_timing.txt: \
+    $(VIEWS_WORK)/$(DESIGN)_func.written.sdc
+	@test -s $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_WORK)/$(DESIGN)_%.written.sdc flow/sdc_reasons.tcl
+	@mkdir -p $(@D)
+	tclsh flow/sdc_reasons.tcl $< $(SOURCE_SDC_$*) $@ || { rm -f $@; exit 1; }
+
+# timing models, one session a corner and mode
+define model_stamp
+$$(STAMP_DIR)/views_model_$(1)_$(2): $$(VIEWS_DIR)/$$(DESIGN)_$(1).sdc $$(VIEWS_DIR)/$$(DESIGN)_$(2).spef \
+    $$(RESULTS_DIR)/9_eco.def $$(MACRO_VIEWS) flow/settings.tcl flow/views_model.tcl FORCE
+	$$(call update_stamp,$$(PNR_VERSION))
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call model_stamp,$(mode),$(corner)))))
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/views_model_%
+	@mkdir -p $(@D) $(LOG_DIR)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(PNR_RUN) -log $(LOG_DIR)/views_model_$*.log flow/views_model.tcl || { rm -f $@; exit 1; }
+
+.PRECIOUS: $(STAMP_DIR)/views_model_% $(VIEWS_WORK)/$(DESIGN)_%.written.sdc
 
 views: $(VIEW_FILES)
+
+# checks of the views against the layout that made them
+# the abstract's pins against the GDS, and each model against the routed design timed through the same ports
+VIEW_CHECK_DIR = $(REPORTS_DIR)/views
+# a port's slack through the model may differ from the routed design's by table interpolation alone
+VIEW_TOLERANCE = 0.010
+VIEW_CHECKS = $(VIEW_CHECK_DIR)/pins.pass $(foreach mode,$(VIEW_MODES),$(VIEW_CHECK_DIR)/constraints_$(mode).pass) \
+    $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(VIEW_CHECK_DIR)/model_$(mode)_$(corner).pass))
+
+.PHONY: views-check
+$(VIEW_CHECK_DIR)/pins.pass: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).gds checks/view_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON) checks/view_pins.py $(DESIGN) $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).gds $(VIEW_CHECK_DIR)/pins.txt
+	@touch $@
+
+$(VIEW_CHECK_DIR)/constraints_%.pass: $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef \
+    $(VIEWS_WORK)/$(DESIGN)_%.written.sdc $(VIEWS_WORK)/$(DESIGN)_written_timing.txt $(SDC) $(MODE_INPUTS) checks/view_constraints.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	VIEW_MODE=$* VIEW_REPORT=$(VIEW_CHECK_DIR)/constraints_$*.txt \
+	    $(PNR_RUN) -log $(LOG_DIR)/views_check_constraints_$*.log checks/view_constraints.tcl
+	@touch $@
+
+$(VIEW_CHECK_DIR)/layout_%.txt: $(STAMP_DIR)/views_model_% checks/view_timing.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	VIEW_SIDE=layout VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_TABLE=$@.new \
+	    $(PNR_RUN) -log $(LOG_DIR)/views_check_layout_$*.log checks/view_timing.tcl
+	mv $@.new $@
+
+$(VIEW_CHECK_DIR)/model_%.pass: $(VIEW_CHECK_DIR)/layout_%.txt $(VIEWS_DIR)/$(DESIGN)_%.lib
+	VIEW_SIDE=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_TABLE=$< \
+	    VIEW_TOLERANCE=$(VIEW_TOLERANCE) VIEW_REPORT=$(VIEW_CHECK_DIR)/model_$*.txt \
+	    $(PNR_RUN) -log $(LOG_DIR)/views_check_model_$*.log checks/view_timing.tcl
+	@touch $@
+
+.PRECIOUS: $(VIEW_CHECK_DIR)/layout_%.txt
+
+views-check: $(VIEW_CHECKS)
 
 # clock insertion and skew
 # the trial reads the tree on estimated wires, the report the finished layout extracted at each corner

@@ -51,7 +51,7 @@ signoff: gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || status=$$?; \
 	$(MAKE) --no-print-directory signoff-own && exit $$status
 
-signoff-own: clock_report scan_sim check-floorplan check-sram-slew ci-atspeed ci-xprop
+signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed ci-xprop
 	$(PYTHON) checks/flow_check.py $(REPORTS_DIR) signoff/pending
 	signoff run $(SIGNOFF_CONFIG) --only power -D power_from=idle_start_ns -D power_to=idle_end_ns --out $(IDLE_DIR)
 	$(PYTHON) checks/idle_power.py build/signoff/$(DESIGN)/report.json $(IDLE_DIR)/report.json
