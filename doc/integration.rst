@@ -582,6 +582,138 @@ runs this sequence and checks the pulse counts, the launch to capture
 period of every branch and the captured values at several phases of
 ``scan_en``.
 
+Hand-off views
+--------------
+
+The block is delivered as the views that ``make views`` writes from the
+routed database into ``build/flow/views/``: the merged GDS, an abstract LEF,
+the routed netlist with and without supply connections, SPEF at ss, tt and
+ff, the constraints of func, shift and capture, and Liberty models of func
+and capture at ss and ff. The README lists the files. The figures below are
+those of run R5 (the scripts of commit 5f4ad99), whose views and checks
+were made from its routed database.
+
+The abstract holds every pin of the outline given under Outline and pins,
+the supply pins ``VDD`` and ``VSS`` as the met5 straps, and obstructions
+over the whole die on li1 to met4, so the chip's met5 straps can join the
+block's straps anywhere above it. The constraints are those of the timer
+after the clock tree, with propagated clocks. Each input and output delay
+is referred to a register clock pin inside the block (``-reference_pin``),
+as Port budgets describes, so the constraints serve flat timing with the
+routed netlist and its SPEF. They keep the ``set_driving_cell`` lines of
+the slow library, which a session with the fast library alone must leave
+out.
+
+Each model is one cell, ``pnc``, written in a session that loaded only its
+corner's library and the SRAM's typical view, from its mode's constraints
+without the driving cells. It holds setup and hold arcs from each input to
+its clock, clock-to-output arcs, and the earliest and latest clock
+insertion at each clock pin, all without on-chip variation. The chip must
+apply its own derates to it. The SRAM paths in the models rest on the
+macro's typical view and are estimates. No typical-corner model is written.
+
+Paths that the block bounds by an exception, rather than by a clock, reach
+the models only as plain setup arcs against the port's clock. These are the
+three reset releases, which the block bounds at 9 ns in func and 20 ns in
+capture, and ``scan_in[16]`` and ``scan_in[21]``, whose chains start on
+another clock than core_clk. Their model slacks are up to 3.73 ns looser
+than the block's own (see the table below), so these ports must be timed
+with the block's constraints, flat, and not through the models. The falling
+edge of ``core_rst_n``, which asserts the reset, has no arc in the models.
+
+Checks
+~~~~~~
+
+``make views-check`` runs three checks on the views, and each was seen to
+fail on a changed input.
+
+.. list-table:: View checks (run R5)
+   :header-rows: 1
+
+   * - Check
+     - Compares
+     - Result
+   * - ``checks/view_pins.py``
+     - The abstract's pin names, layers and rectangles, its size and the
+       layer of its supply pins against the pin shapes, labels, drawn metal
+       and boundary of the GDS
+     - 559 pins and 908 shapes in both, no difference
+   * - ``checks/view_constraints.tcl``
+     - Each mode's constraints read alone on the routed database at ss and
+       ff: no file sourced, every clock propagated, every exception under
+       a reason of its source, written back unchanged, and the same worst
+       setup and hold slacks as in the session with every mode loaded
+     - 10, 10 and 12 exceptions (func, shift, capture), no line changed,
+       slacks equal to 0.1 ps
+   * - ``checks/view_timing.tcl``
+     - Setup and hold slack of the rising and the falling edge at every
+       data port, and the earliest and latest insertion at every clock pin,
+       timed through the model and through the routed design with the
+       corner's SPEF, under the same constraints and derates, with each
+       budget counted from the clock at the port
+     - 2,176 port checks and 12 insertion values a model within 10 ps,
+       the tolerance being a fifth of the 50 ps hold uncertainty
+
+The model check times both sides without driving cells and with the budgets
+moved to the clock pin, because the model has no register pin to refer to.
+Its slacks are therefore not the block's sign-off slacks. The differences
+below are the model's slack less the routed design's, worst over both edges
+of every port in the group. Ports that have no timed path on either side
+(``reg_addr[0]``, ``reg_addr[1]``, ``test_mode`` and ``scan_en``) are not
+compared.
+
+.. list-table:: Model against routed design, worst difference in ps (run R5)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - func ss
+     - func ff
+     - capture ss
+     - capture ff
+   * - ``smpN_*`` (144)
+     - setup, hold
+     - -0.1, -0.1
+     - +0.1, +0.1
+     - -0.1, -0.1
+     - +0.1, +0.1
+   * - ``m_axis_*`` (273)
+     - setup, hold
+     - -2.9, -4.9
+     - -1.8, -1.8
+     - -2.9, -4.9
+     - -1.8, -1.8
+   * - ``reg_*`` (81)
+     - setup, hold
+     - -2.3, -4.3
+     - -0.9, -1.8
+     - -3.5, -8.3
+     - -1.8, -2.1
+   * - ``scan_in``, ``scan_out`` on core_clk (46)
+     - setup, hold
+     - -4.9, -8.1
+     - -3.5, -2.6
+     - -4.9, -8.1
+     - -3.5, -2.6
+   * - Clock pins
+     - early, late insertion
+     - 0.0, 0.0
+     - 0.0, 0.0
+     - 0.0, -0.1
+     - 0.0, 0.0
+   * - Resets (3)
+     - setup, by exception
+     - +1,931
+     - +701
+     - +3,721
+     - +1,363
+   * - ``scan_in[16]``, ``scan_in[21]``
+     - setup, by exception
+     - +1,748
+     - +630
+     - +3,733
+     - +1,373
+
 Known misses
 ------------
 
