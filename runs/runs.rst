@@ -77,4 +77,4 @@ hold are the worst over func, shift and capture.
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
 every mode, SRAM drivers and DRC (R3, R4), Scan chain ends and enable flops
-(R5).
+(R5), Hand-off views of R5.
