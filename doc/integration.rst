@@ -644,7 +644,7 @@ fail on a changed input.
        a reason of its source, written back unchanged, and the same worst
        setup and hold slacks as in the session with every mode loaded
      - 10, 10 and 12 exceptions (func, shift, capture), no line changed,
-       slacks equal to 0.1 ps
+       slacks equal within 0.1 ps
    * - ``checks/view_timing.tcl``
      - Setup and hold slack of the rising and the falling edge at every
        data port, and the earliest and latest insertion at every clock pin,
