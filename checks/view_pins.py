@@ -12,6 +12,7 @@ PIN_DATATYPE = 16
 LABEL_DATATYPE = 5
 DRAWN_DATATYPE = 20
 BOUNDARY = (235, 4)
+SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 
 
 def fail(message):
@@ -20,8 +21,10 @@ def fail(message):
 
 
 def read_lef(path, design):
-    """Pins as {(name, layer, box)} in nanometres, the macro's size, and the pins' uses."""
+    """Pins as {(name, layer, box)} in nanometres, the macro's size, the pins' uses and the obstructions."""
     shapes = set()
+    obstructions = defaultdict(set)
+    in_obstruction = False
     uses = {}
     size = None
     macro = pin = layer = None
@@ -45,6 +48,15 @@ def read_lef(path, design):
                 uses[pin] = words[1]
             elif words[0] == "PORT":
                 in_port = True
+            elif words[0] == "OBS":
+                in_obstruction = True
+            elif in_obstruction and words[0] == "LAYER":
+                layer = words[1]
+            elif in_obstruction and words[0] == "RECT":
+                box = tuple(round(float(word) * 1000) for word in words[1:5])
+                obstructions[layer].add(box)
+            elif in_obstruction and words[0] == "END":
+                in_obstruction = False
             elif words[0] == "LAYER" and in_port:
                 layer = words[1]
             elif words[0] == "RECT" and in_port:
@@ -61,7 +73,7 @@ def read_lef(path, design):
                 macro = None
     if size is None:
         fail(f"{path} has no macro {design}")
-    return shapes, size, uses
+    return shapes, size, uses, obstructions
 
 
 def read_gds(path, design):
@@ -126,7 +138,7 @@ def main():
     if len(sys.argv) != 5:
         sys.exit(__doc__)
     design, lef_path, gds_path, report_path = sys.argv[1:]
-    lef_shapes, size, uses = read_lef(lef_path, design)
+    lef_shapes, size, uses, obstructions = read_lef(lef_path, design)
     gds_shapes, faults, die = read_gds(gds_path, design)
 
     # shapes of one pin may overlap in either file, so each side's shapes are compared as sets
@@ -149,12 +161,20 @@ def main():
     signal_layers = sorted({layer for pin, layer, _ in lef_shapes if uses.get(pin) not in ("POWER", "GROUND")})
     if supply_layers != ["met5"]:
         problems.append(f"supply pins on {' '.join(supply_layers) or 'no layer'}, met5 alone wanted")
+    # the signal layers are closed over the whole die, and met5 is left to the supply straps
+    die_box = (0, 0) + size
+    for layer in SIGNAL_LAYERS:
+        if die_box not in obstructions.get(layer, set()):
+            problems.append(f"no obstruction over the whole die on {layer}")
+    if obstructions.get("met5"):
+        problems.append(f"{len(obstructions['met5'])} obstructions on met5")
     with open(report_path, "w") as report:
         report.write(f"lef\t{lef_path}\ngds\t{gds_path}\n")
         report.write(f"lef_pins\t{len(lef_pins)}\ngds_pins\t{len(gds_pins)}\n")
         report.write(f"lef_shapes\t{len(lef_shapes)}\ngds_shapes\t{len(gds_shapes)}\n")
         report.write(f"signal_pin_layers\t{' '.join(signal_layers)}\nsupply_pin_layers\t{' '.join(supply_layers)}\n")
         report.write(f"size_um\t{size[0] / 1000:.3f} {size[1] / 1000:.3f}\n")
+        report.write(f"obstruction_layers\t{' '.join(sorted(obstructions))}\n")
         report.write(f"differences\t{len(problems)}\n")
         for problem in problems:
             report.write(f"  {problem}\n")

@@ -636,7 +636,8 @@ fail on a changed input.
    * - ``checks/view_pins.py``
      - The abstract's pin names, layers and rectangles, its size and the
        layer of its supply pins against the pin shapes, labels, drawn metal
-       and boundary of the GDS
+       and boundary of the GDS, and its obstructions (the whole die on met1
+       to met4, none on met5)
      - 559 pins and 908 shapes in both, no difference
    * - ``checks/view_constraints.tcl``
      - Each mode's constraints read alone on the routed database at ss and

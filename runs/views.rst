@@ -36,6 +36,9 @@ Each check was also run on changed inputs, and each failed as listed.
        and the like
    * - Drawn met3 removed under the ``smp0_data[0]`` pin in the GDS
      - pins: ``GDS met3 pin area without drawn metal``
+   * - The met3 obstruction removed, or the met5 one kept, in the LEF
+     - pins: ``no obstruction over the whole die on met3``, ``1
+       obstructions on met5``
    * - The ss func model in place of the ff one
      - model: 2,167 port checks differ, such as ``m_axis_tdata[0] rise
        setup: layout 3.932 ns, model 1.440 ns``
