@@ -63,6 +63,12 @@ Each check was also run on changed inputs, and each failed as listed.
        hold false path
      - the reasons step stops: ``has no reason`` and ``is missing from``
 
+The func constraints were also read by OpenSTA 3.1.0 with ``pnc.v`` and
+the SPEF, without a warning. At ss it gave a worst setup slack of +0.342 ns
+and hold of +0.432 ns, against +0.342 and +0.431 ns in the layout's own
+timer. At ff, with the driving cells left out, it gave +3.516 and
++0.112 ns, against +3.553 and +0.112 ns with them in the layout's timer.
+
 Two traps that the models are written to avoid did not show on this
 layout. A ff model written with both corners loaded and ``-corner fast``
 passed the check within 3 ps, and without ``-corner`` the timer refused to
