@@ -111,7 +111,7 @@ proc scratch {} {
             }
         }
         proc unknown {args} { return "" }
-        # helpers that the source reads only resolve port budgets, which carry no exception
+        # the procedures that the source reads only resolve port budgets, which carry no exception
         proc source {args} { return "" }
     }
     foreach command $::exception_commands {

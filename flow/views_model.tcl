@@ -8,14 +8,14 @@ file mkdir $work_dir
 set_thread_count $::env(THREADS)
 
 # one corner a session
-# with two corners loaded, the fast model would take the slow corner's delays and hide hold misses
+# a session with both corners can mix the slow corner's delays into the fast model, which hides hold misses
 set libraries [dict create ss $slow_lib ff $fast_lib]
 read_liberty [dict get $libraries $corner]
 read_liberty $::env(MACRO_DIR)/$sram_master.lib
 read_db $::env(RESULTS_DIR)/9_eco.odb
 
 # constraints
-# the written driving cells name the slow library, whose delays the fast model must not count into its arcs
+# the written driving cells name the slow library, whose delays must not reach the fast model's arcs
 set model_sdc $work_dir/${design_top}_${mode}_$corner.sdc
 set input [open $views_dir/${design_top}_$mode.sdc]
 set output [open $model_sdc w]
