@@ -160,7 +160,8 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/views_model_%
 views: $(VIEW_FILES)
 
 # checks of the views against the layout that made them
-# the abstract's pins against the GDS, and each model against the routed design timed through the same ports
+# the abstract against the GDS, each mode's constraints read back alone, and each model against the routed
+# design timed through the same ports
 VIEW_CHECK_DIR = $(REPORTS_DIR)/views
 # a port's slack through the model may differ from the routed design's by table interpolation alone
 VIEW_TOLERANCE = 0.010
@@ -174,7 +175,8 @@ $(VIEW_CHECK_DIR)/pins.pass: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).g
 	@touch $@
 
 $(VIEW_CHECK_DIR)/constraints_%.pass: $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef \
-    $(VIEWS_WORK)/$(DESIGN)_%.written.sdc $(VIEWS_WORK)/$(DESIGN)_written_timing.txt $(SDC) $(MODE_INPUTS) checks/view_constraints.tcl
+    $(VIEWS_WORK)/$(DESIGN)_%.written.sdc $(VIEWS_WORK)/$(DESIGN)_written_timing.txt $(SDC) $(MODE_INPUTS) $(FLOW_COMMON) $(MACRO_VIEWS) \
+    checks/view_constraints.tcl
 	@mkdir -p $(@D) $(LOG_DIR)
 	VIEW_MODE=$* VIEW_REPORT=$(VIEW_CHECK_DIR)/constraints_$*.txt \
 	    $(PNR_RUN) -log $(LOG_DIR)/views_check_constraints_$*.log checks/view_constraints.tcl
