@@ -612,6 +612,38 @@ insertion at each clock pin, all without on-chip variation. The chip must
 apply its own derates to it. The SRAM paths in the models rest on the
 macro's typical view and are estimates. No typical-corner model is written.
 
+The insertion in the models is the arrival at the block's register clock
+pins for a clock edge without slew at the port. It therefore lies below the
+figures under Clocks, which count the ``buf_4`` that drives each port in the
+constraints (3.749 against 3.980 ns for the latest core_clk arrival at ss).
+
+.. list-table:: Clock insertion in the models, rising edge (run R5)
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - ss, earliest and latest (ns)
+     - ff, earliest and latest (ns)
+   * - core_clk
+     - func, capture
+     - 0.440, 3.749
+     - 0.176, 1.388
+   * - out_clk
+     - func, capture
+     - 0.199, 1.889
+     - 0.084, 0.695
+   * - reg_clk
+     - func
+     - 1.461, 1.563
+     - 0.555, 0.605
+   * - scan_clk
+     - capture
+     - 3.856, 3.958
+     - 1.400, 1.450
+
+The earliest core_clk and out_clk arrivals are those of the clock
+controllers' own flops, which the port clocks drive directly.
+
 Paths that the block bounds by an exception, rather than by a clock, reach
 the models only as plain setup arcs against the port's clock. These are the
 three reset releases, which the block bounds at 9 ns in func and 20 ns in
