@@ -213,7 +213,7 @@ of the flops that they release. Each stage is then fed from the synchronizer
 through its own chain of ``buf_12`` repeaters, one every 350 um along an L
 from the synchronizer, which repair leaves untouched. Repair had otherwise
 buffered that net again in every round over the buffers of the last one
-(run R6 trial, 45 buffers on a 2.4 mm route).
+(a trial build of run R6, 45 buffers on a 2.4 mm route).
 
 Pins
 ----

@@ -70,6 +70,16 @@ macros.
      - 0
      - 124,480
      - 5.69
+   * - R6
+     - 462c253
+     - ECO round, GDS, views
+     - +0.043
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 123,127
+     - 5.71 (placed)
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture.
@@ -77,4 +87,4 @@ hold are the worst over func, shift and capture.
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
 every mode, SRAM drivers and DRC (R3, R4), Scan chain ends and enable flops
-(R5), Hand-off views of R5.
+(R5), Hand-off views of R5, Core reset release per unit group (R6).
