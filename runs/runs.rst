@@ -79,7 +79,7 @@ macros.
      - 0
      - 0
      - 123,127
-     - 5.71 (placed)
+     - 5.67
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture.
