@@ -61,3 +61,33 @@ SIM_NETLIST_FLAGS = $(SIM_FLAGS) --threads 4
 sim_netlist:
 	@mkdir -p $(dir $(SIM_LOG))
 	$(SIM) sim $(SIM_NETLIST_FLAGS) -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) > $(SIM_LOG) 2>&1
+
+# At-speed run through the clock controllers. The RTL reference drops the
+# design's assertions, which a random scan load breaks on purpose. The netlist
+# run annotates one set of values of the SDF (SIM_SDF_DELAYS, min or max) on
+# SIM_SDF_SCOPE, the wires to its output ports included. It fails unless every
+# cell, arc and timing check of the file is annotated and every wire is found;
+# the simulator leaves a few wires of under 1 ps to output ports unapplied, and
+# its [sdf] line gives the count. Timing checks are reported without turning
+# into unknowns, and SIM_TIMING_REPORT lists each violation as time in ps,
+# instance and check. Two threads a run, so that both corners fit four threads.
+SIM_ARGS =
+SIM_SDF_FLAGS = $(SIM_FLAGS) --threads 2 +no_notifier -sdf_port_wires
+SIM_SDF_DELAYS = max
+
+.PHONY: sim_reference sim_sdf
+sim_reference:
+	@mkdir -p $(dir $(SIM_LOG))
+	$(SIM) sim $(SIM_FLAGS) --no-assert -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS) > $(SIM_LOG) 2>&1
+
+sim_sdf:
+	@mkdir -p $(dir $(SIM_LOG))
+	@rm -f $(SIM_TIMING_REPORT) $(SIM_TIMING_REPORT).raw
+	@status=0; \
+	$(SIM) sim $(SIM_SDF_FLAGS) -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) \
+	    -sdf $(SIM_SDF_DELAYS):$(SIM_SDF_SCOPE)=$(SIM_SDF) -tchk_report $(SIM_TIMING_REPORT).raw $(SIM_ARGS) > $(SIM_LOG) 2>&1 || status=$$?; \
+	grep -Eq '^\[sdf\] .*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\3 applied\);.* skipped constructs 0; parse errors 0' $(SIM_LOG) \
+	    || { echo "sim_sdf: $(SIM_SDF) is not fully annotated"; status=1; }; \
+	if [ -f $(SIM_TIMING_REPORT).raw ]; then awk 'NR > 1 { print $$1, $$2, $$4 }' $(SIM_TIMING_REPORT).raw > $(SIM_TIMING_REPORT); \
+	else echo "sim_sdf: no timing check report"; status=1; fi; \
+	exit $$status

@@ -10,3 +10,7 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # layout: one stage script a call
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+
+# SDF for the netlist simulation
+# without the option the flops' reset and set arcs, which no timed path uses, are written as 0 ns
+SDF_OPTIONS = -compute_unused_arcs
