@@ -3,7 +3,7 @@ CHECK_DIR = build/checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 EARLY_DEF = $(RESULTS_DIR)/5_place.def
 
-.PHONY: ci ci-function ci-model ci-flow ci-early ci-atspeed ci-xprop check-floorplan check-sram-slew
+.PHONY: ci ci-function ci-model ci-flow ci-early ci-atspeed ci-xprop check-floorplan check-sram-slew atspeed-netlist
 
 # function: lock, design, bench, coverage and mutants, each in its own output folder
 ci-function:
@@ -35,6 +35,73 @@ ci-early: $(EARLY_DEF)
 ci-atspeed:
 	tests/atspeed/run.sh
 
+# at-speed simulation on the routed netlist, with the routed layout's delays at ss and ff
+# Both runs load the same scan patterns: the RTL reference deposits each load by name and records
+# what every flop captures, and the netlist shifts the loads in, captures with the SDF of one corner
+# and compares each unloaded bit with that record.
+ATSPEED_DIR = build/atspeed/netlist
+ATSPEED_DATA = $(ATSPEED_DIR)/data
+ATSPEED_CORNERS = ss ff
+# the late delays of the slow corner and the early ones of the fast corner
+ATSPEED_DELAYS_ss = max
+ATSPEED_DELAYS_ff = min
+ATSPEED_PATTERNS = 8
+# pin directions for tracing each flop's data cone
+ATSPEED_LIBERTY = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+ATSPEED_TB = tests/atspeed/clock_watch.sv tests/atspeed/tb_atspeed_netlist.sv
+
+# SDF of one corner a session, from the routed database and the wires extracted at that corner
+$(STAMP_DIR)/sdf_%: $(RESULTS_DIR)/9_eco.def $(MACRO_DIR)/$(SRAM).lib flow/sdf.tcl flow/settings.tcl constraints/electrical.sdc FORCE
+	$(call update_stamp,$(PNR_VERSION) $(SDF_OPTIONS))
+
+$(RESULTS_DIR)/9_eco_%.sdf: $(STAMP_DIR)/sdf_%
+	@mkdir -p $(LOG_DIR)
+	SDF_CORNER=$* SDF_STAGE=9_eco SDF_FILE=$@ SDF_OPTIONS='$(SDF_OPTIONS)' $(PNR_RUN) -log $(LOG_DIR)/sdf_$*.log flow/sdf.tcl || { rm -f $@; exit 1; }
+
+.PRECIOUS: $(STAMP_DIR)/sdf_% $(RESULTS_DIR)/9_eco_%.sdf
+
+$(STAMP_DIR)/atspeed_data: $(SCAN_ORDER) $(SCAN_NETLIST) tests/atspeed/netlist_patterns.py FORCE
+	$(call update_stamp,$(ATSPEED_PATTERNS))
+
+$(ATSPEED_DATA)/flops.txt: $(STAMP_DIR)/atspeed_data
+	@mkdir -p $(ATSPEED_DATA)
+	$(PYTHON) tests/atspeed/netlist_patterns.py --chains $(SCAN_ORDER) --netlist $(SCAN_NETLIST) --liberty $(ATSPEED_LIBERTY) \
+	    --patterns $(ATSPEED_PATTERNS) --out $(ATSPEED_DATA) | tee $(ATSPEED_DIR)/patterns.txt
+
+$(ATSPEED_DIR)/$(SRAM).v: $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+$(ATSPEED_DIR)/reference.f: rtl/files.f $(ATSPEED_DIR)/$(SRAM).v
+	@mkdir -p $(@D)
+	{ echo '+incdir+$(ATSPEED_DATA)'; echo '+incdir+rtl'; echo '+define+RTL_REFERENCE'; echo tests/atspeed/cell_models.v; \
+	  echo '$(ATSPEED_DIR)/$(SRAM).v'; sed -e 's@//.*@@' rtl/files.f; printf '%s\n' $(ATSPEED_TB); } > $@
+
+$(ATSPEED_DIR)/netlist.f: $(ATSPEED_DIR)/$(SRAM).v
+	@mkdir -p $(@D)
+	{ echo '+incdir+$(ATSPEED_DATA)'; echo '$(KIT)/sky130_fd_sc_hd/verilog/primitives.v'; echo '$(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v'; \
+	  echo '$(ATSPEED_DIR)/$(SRAM).v'; echo '$(SCAN_NETLIST)'; printf '%s\n' $(ATSPEED_TB); } > $@
+
+# the reference is the RTL run of the same stimulus, with the same checks of every branch clock
+$(ATSPEED_DIR)/reference.mem: $(ATSPEED_DIR)/reference.f $(ATSPEED_DATA)/flops.txt $(RTL_FILES) $(ATSPEED_TB) tests/atspeed/cell_models.v tools/sim.mk
+	rm -f $@
+	$(MAKE) --no-print-directory -f tools/sim.mk sim_reference SIM_TOP=tb_atspeed_netlist SIM_FILES=$< \
+	    SIM_LOG=$(ATSPEED_DIR)/reference.log SIM_ARGS='+data=$(ATSPEED_DATA) +expect=$@' || { tail -n 20 $(ATSPEED_DIR)/reference.log; exit 1; }
+	@tail -n 2 $(ATSPEED_DIR)/reference.log
+	@grep -qx 'ATSPEED PASS' $(ATSPEED_DIR)/reference.log && test -s $@
+
+$(ATSPEED_DIR)/%.pass: $(RESULTS_DIR)/9_eco_%.sdf $(ATSPEED_DIR)/netlist.f $(ATSPEED_DIR)/reference.mem tests/atspeed/timing_checks.py tools/sim.mk
+	@rm -f $@
+	$(MAKE) --no-print-directory -f tools/sim.mk sim_sdf SIM_TOP=tb_atspeed_netlist SIM_FILES=$(ATSPEED_DIR)/netlist.f \
+	    SIM_SDF=$< SIM_SDF_DELAYS=$(ATSPEED_DELAYS_$*) SIM_SDF_SCOPE=tb_atspeed_netlist.dut SIM_LOG=$(ATSPEED_DIR)/$*.log SIM_TIMING_REPORT=$(ATSPEED_DIR)/$*_violations.txt \
+	    SIM_ARGS='+data=$(ATSPEED_DATA) +expect=$(ATSPEED_DIR)/reference.mem'; status=$$?; \
+	grep -E '^(\[sdf\]|ERROR|ATSPEED|captured|patterns)' $(ATSPEED_DIR)/$*.log | tail -n 12; \
+	$(PYTHON) tests/atspeed/timing_checks.py $(ATSPEED_DIR)/$*_violations.txt $(ATSPEED_DATA)/crossings.txt $(ATSPEED_DIR)/$*.log || status=1; \
+	grep -qx 'ATSPEED PASS' $(ATSPEED_DIR)/$*.log || status=1; \
+	[ $$status -eq 0 ] && touch $@
+
+atspeed-netlist: $(foreach corner,$(ATSPEED_CORNERS),$(ATSPEED_DIR)/$(corner).pass)
+
 ci-xprop:
 	tests/xprop/run.sh
 
@@ -51,7 +118,7 @@ signoff: gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || status=$$?; \
 	$(MAKE) --no-print-directory signoff-own && exit $$status
 
-signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed ci-xprop
+signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop
 	$(PYTHON) checks/flow_check.py $(REPORTS_DIR) signoff/pending
 	signoff run $(SIGNOFF_CONFIG) --only power -D power_from=idle_start_ns -D power_to=idle_end_ns --out $(IDLE_DIR)
 	$(PYTHON) checks/idle_power.py build/signoff/$(DESIGN)/report.json $(IDLE_DIR)/report.json
