@@ -116,8 +116,9 @@ Second review
      - High
      - The controller drives ``SCE`` from its own shift enable, which rises
        only after the mux has selected scan_clk with the gates closed.
-     - At-speed simulation with cell delays at several ``scan_en`` phases,
-       bench run ``shift``
+     - At-speed simulations at several ``scan_en`` phases, on the RTL with
+       cell delays and on the routed netlist with SDF at ss and ff, bench
+       run ``shift``
    * - 2
      - A core reset while tready is low left the read pointer at 5, so a
        new chirp overwrote the first-of-chirp entry and the packer waited

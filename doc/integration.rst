@@ -577,10 +577,15 @@ pattern as follows:
    gates closed and then opens them for shift. Continue at step 2.
 
 The pulses of the two controllers are not aligned with each other, since
-their clocks are asynchronous. The at-speed simulation (``tests/atspeed``)
-runs this sequence and checks the pulse counts, the launch to capture
-period of every branch and the captured values at several phases of
-``scan_en``.
+their clocks are asynchronous. The first flop after a crossing between
+core_clk and out_clk, and every flop that reads it one pulse later,
+therefore captures a value that depends on the phase of the two port
+clocks, and the tester must mask those bits. The bits of flops that read a
+macro must be masked as well, because the shift changes the macro
+contents. The at-speed simulation (``tests/atspeed``) runs this sequence on
+the RTL and on the routed netlist with the layout's delays at ss and ff, and
+checks the pulse counts, the launch to capture period of every branch and
+the captured values at several phases of ``scan_en``.
 
 Hand-off views
 --------------
@@ -784,10 +789,6 @@ that has a limit is listed in ``signoff/pending`` with its figure.
      - failed the crossing check on ``scan_out[16]``, which has been listed
        since and passes alone, and left the clock-pin slew open
      - ``make signoff``
-   * - At-speed simulation
-     - on the routed netlist at ss and ff
-     - run on the RTL and the kit's cell models only
-     - ``tests/atspeed``
 
 A 1 shifted into an enable flop keeps its branch gate open from the end of
 shift until the launch pulse, so that branch takes two extra edges of its
