@@ -62,24 +62,30 @@ sim_netlist:
 	@mkdir -p $(dir $(SIM_LOG))
 	$(SIM) sim $(SIM_NETLIST_FLAGS) -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) > $(SIM_LOG) 2>&1
 
-# At-speed run through the clock controllers. The RTL reference drops the
-# design's assertions, which a random scan load breaks on purpose. The netlist
-# run annotates one set of values of the SDF (SIM_SDF_DELAYS, min or max) on
-# SIM_SDF_SCOPE, the wires to its output ports included. It fails unless every
-# cell, arc and timing check of the file is annotated and every wire is found;
-# the simulator leaves a few wires of under 1 ps to output ports unapplied, and
-# its [sdf] line gives the count. Timing checks are reported without turning
-# into unknowns, and SIM_TIMING_REPORT lists each violation as time in ps,
-# instance and check. Two threads a run, so that both corners fit four threads.
+# At-speed run through the clock controllers, two threads a run, so that both
+# corners fit four threads
 SIM_ARGS =
 SIM_SDF_FLAGS = $(SIM_FLAGS) --threads 2 +no_notifier -sdf_port_wires
 SIM_SDF_DELAYS = max
 
 .PHONY: sim_reference sim_sdf
+
+# The RTL reference drops the design's assertions, which a random scan load
+# breaks on purpose, and starts its registers at 0. A register that synthesis
+# removes because it feeds only unused bits (u_extractor3.dot_low[6:0]) is
+# never loaded by a scan pattern, and its unknown would make every RTL sum that
+# it enters unknown.
 sim_reference:
 	@mkdir -p $(dir $(SIM_LOG))
-	$(SIM) sim $(SIM_FLAGS) --no-assert -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS) > $(SIM_LOG) 2>&1
+	$(SIM) sim $(SIM_FLAGS) --no-assert --x-initial 0 -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_ARGS) > $(SIM_LOG) 2>&1
 
+# The netlist run annotates one set of values of the SDF (SIM_SDF_DELAYS, min
+# or max) on SIM_SDF_SCOPE, the wires to its output ports included. It fails
+# unless every cell, arc and timing check of the file is annotated and every
+# wire is found. The simulator leaves a few wires of under 1 ps to output
+# ports unapplied, and its [sdf] line gives the count. Timing checks are
+# reported without turning into unknowns, and SIM_TIMING_REPORT lists each
+# violation as time in ps, instance and check.
 sim_sdf:
 	@mkdir -p $(dir $(SIM_LOG))
 	@rm -f $(SIM_TIMING_REPORT) $(SIM_TIMING_REPORT).raw
