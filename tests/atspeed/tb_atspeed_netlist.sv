@@ -283,7 +283,7 @@ module tb_atspeed_netlist;
         read_names();
 `ifndef RTL_REFERENCE
         if (!$value$plusargs("expect=%s", expect_file)) $fatal(1, "ATSPEED FAIL: no +expect=FILE");
-        $readmemh(expect_file, captured);
+        $readmemb(expect_file, captured);
 `endif
 
         // test mode from the start, under reset, with scan_en high
@@ -305,7 +305,8 @@ module tb_atspeed_netlist;
 
 `ifdef RTL_REFERENCE
         if (!$value$plusargs("expect=%s", expect_file)) $fatal(1, "ATSPEED FAIL: no +expect=FILE");
-        $writememh(expect_file, captured);
+        // in binary, because a hex digit with one unknown bit reads back as four unknown bits
+        $writememb(expect_file, captured);
 `else
         $display("captured bits compared %0d (core_clk %0d, out_clk %0d, reg_clk %0d), wrong %0d, unknown in the reference %0d, not compared %0d",
                  compared_bits, compared_core, compared_out, compared_reg, wrong_bits, unknown_bits, masked_bits);
