@@ -116,7 +116,7 @@ IDLE_DIR = build/signoff/idle
 SIGNOFF_RECORD ?= --record
 signoff: gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || status=$$?; \
-	$(MAKE) --no-print-directory signoff-own && exit $$status
+	$(MAKE) --no-print-directory --keep-going signoff-own && exit $$status
 
 signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop
 	$(PYTHON) checks/flow_check.py $(REPORTS_DIR) signoff/pending
