@@ -60,7 +60,7 @@ SIM_NETLIST_FLAGS = $(SIM_FLAGS) --threads 4
 .PHONY: sim_netlist
 sim_netlist:
 	@mkdir -p $(dir $(SIM_LOG))
-	$(SIM) sim $(SIM_NETLIST_FLAGS) -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) > $(SIM_LOG) 2>&1
+	$(SIM) sim $(SIM_NETLIST_FLAGS) -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_PLUSARGS) > $(SIM_LOG) 2>&1
 
 # At-speed run through the clock controllers, two threads a run, so that both
 # corners fit four threads
@@ -97,3 +97,16 @@ sim_sdf:
 	if [ -f $(SIM_TIMING_REPORT).raw ]; then awk 'NR > 1 { print $$1, $$2, $$4 }' $(SIM_TIMING_REPORT).raw > $(SIM_TIMING_REPORT); \
 	else echo "sim_sdf: no timing check report"; status=1; fi; \
 	exit $$status
+
+
+# Activity for power: the run writes SAIF of the nets in SIM_ACTIVITY_SCOPE from SIM_ACTIVITY_FROM
+# on and is stopped at SIM_ACTIVITY_TO (both in ps). A stopped run exits with 1, so the exit status
+# is not used. The status file must show that the run ended exactly at SIM_ACTIVITY_TO, by the stop
+# or by the bench's own finish, and the log must hold no failure.
+.PHONY: sim_activity
+sim_activity:
+	@mkdir -p $(dir $(SIM_LOG))
+	$(SIM) sim $(SIM_NETLIST_FLAGS) -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_PLUSARGS) \
+	    --activity $(SIM_ACTIVITY) --activity-scope $(SIM_ACTIVITY_SCOPE) --activity-from $(SIM_ACTIVITY_FROM) \
+	    -timeout $(SIM_ACTIVITY_TO) --status $(SIM_LOG).status --status-ended > $(SIM_LOG) 2>&1; \
+	grep -qxE '(timeout|finish) $(SIM_ACTIVITY_TO)' $(SIM_LOG).status && ! grep -q '^BENCH FAIL' $(SIM_LOG)
