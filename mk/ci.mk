@@ -107,9 +107,45 @@ ci-xprop:
 
 ci: ci-function ci-model ci-flow check-floorplan check-sram-slew ci-early ci-equiv ci-atspeed ci-xprop
 
-# whole sign-off: the flow to GDS and views, the sign-off command, then the project's own checks
-IDLE_DIR = build/signoff/idle
+# idle power
+# sign-off gives the power of each window of the workload, and the layout's own analysis splits the
+# clock trees at the branch gates on the activity of the same windows, simulated on the routed
+# netlist, and each step runs even after a failure so that the report names all that is missing
+POWER_DIR = $(CHECK_DIR)/idle_power
+POWER_WINDOWS = load idle
+POWER_NETLIST = $(RESULTS_DIR)/9_eco_netlist.v
+POWER_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SIM_TOP=pnc_tb SIM_FILES=$(POWER_DIR)/workload.f \
+	SIM_PLUSARGS='+test=workload +period_ns=9.091'
+POWER_BENCH = tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv
+# the report names the layout by its commit, or by the run table's name where one is given
+POWER_RUN ?= of commit $(shell git rev-parse --short HEAD)
+power_figure = $$(awk -v name=$(1) '$$1 == "FIGURE" && $$2 == name { printf "%.0f", $$3 * 1000 }' $(POWER_DIR)/workload.log)
 
+.PHONY: idle-power
+idle-power: $(RESULTS_DIR)/9_eco.def $(SCAN_DIR)/$(SRAM).v
+	rm -rf $(POWER_DIR) $(CHECK_DIR)/idle_power.rst
+	@mkdir -p $(POWER_DIR)
+	{ echo '-DFUNCTIONAL'; echo '-DUNIT_DELAY=#1'; \
+	  echo '$(KIT)/sky130_fd_sc_hd/verilog/primitives.v'; echo '$(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v'; \
+	  echo '$(abspath $(SCAN_DIR))/$(SRAM).v'; echo '$(abspath $(POWER_NETLIST))'; \
+	  printf '%s\n' $(POWER_BENCH); } > $(POWER_DIR)/workload.f
+	status=0; \
+	$(POWER_SIM) sim_netlist SIM_LOG=$(POWER_DIR)/workload.log || status=1; \
+	for window in $(POWER_WINDOWS); do \
+	  $(POWER_SIM) sim_activity SIM_LOG=$(POWER_DIR)/$$window.log SIM_ACTIVITY=$(POWER_DIR)/$$window.saif SIM_ACTIVITY_SCOPE=pnc_tb.dut \
+	    SIM_ACTIVITY_FROM=$(call power_figure,$${window}_start_ns) SIM_ACTIVITY_TO=$(call power_figure,$${window}_end_ns) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) --only power -D power_from=$${window}_start_ns -D power_to=$${window}_end_ns \
+	    --out $(POWER_DIR)/signoff_$$window > $(POWER_DIR)/signoff_$$window.log 2>&1 || status=1; \
+	done; \
+	LAYOUT_DB=$(RESULTS_DIR)/9_eco.odb POWER_SDC="$(MODE_SDC_func)" ACTIVITY_SCOPE=pnc_tb/dut \
+	POWER_ACTIVITY="$(foreach window,$(POWER_WINDOWS),$(window) $(POWER_DIR)/$(window).saif)" POWER_REPORT=$(POWER_DIR)/clock_power.txt \
+	    $(PNR_RUN) -log $(POWER_DIR)/clock_power.log checks/clock_power.tcl > /dev/null || status=1; \
+	$(PYTHON) checks/idle_power.py --workload $(POWER_DIR)/workload.log --load $(POWER_DIR)/signoff_load/report.json \
+	    --idle $(POWER_DIR)/signoff_idle/report.json --clocks $(POWER_DIR)/clock_power.txt --run '$(POWER_RUN)' \
+	    --output $(CHECK_DIR)/idle_power.rst || status=1; \
+	exit $$status
+
+# whole sign-off: the flow to GDS and views, the sign-off command, then the project's own checks
 .PHONY: signoff signoff-own
 # the run renews runs/signoff.csv, which the record check compares later runs with; the project's own
 # checks run whatever the verdict, and the target then fails if the command did
@@ -118,7 +154,5 @@ signoff: gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || status=$$?; \
 	$(MAKE) --no-print-directory --keep-going signoff-own && exit $$status
 
-signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop
+signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop idle-power
 	$(PYTHON) checks/flow_check.py $(REPORTS_DIR) signoff/pending
-	signoff run $(SIGNOFF_CONFIG) --only power -D power_from=idle_start_ns -D power_to=idle_end_ns --out $(IDLE_DIR)
-	$(PYTHON) checks/idle_power.py build/signoff/$(DESIGN)/report.json $(IDLE_DIR)/report.json
