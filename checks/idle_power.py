@@ -152,6 +152,8 @@ def read_clocks(path, failures):
         for name in list(PERIODS_NS) + VALIDS + list(BELOW):
             failures.check((window, name) in toggles, f"clocks: no toggle count of {name} for the {window} window in {path}")
         failures.check(window in unknown, f"clocks: no unknown share for the {window} window in {path}")
+    for key in ("database", "corner", "parasitics"):
+        failures.check(key in header, f"clocks: no {key} line in {path}")
     return header, rows, activity, toggles, unknown
 
 
@@ -219,6 +221,9 @@ def main():
         if failures.check(load > 0.0, f"load: cell power is {load:.3f} mW, which is no load"):
             ratio = idle / load
             failures.check(ratio <= LIMIT, f"ratio: idle cell power is {100 * ratio:.1f}% of load, limit {100 * LIMIT:.0f}%")
+        corners = {signoff[window]["setting"][2] for window in WINDOWS if signoff[window]["setting"]}
+        failures.check(corners == {header.get("corner")},
+                       f"runs: the clock tree analysis is at {header.get('corner', 'no corner')}, sign-off at {', '.join(sorted(corners)) or 'no corner'}")
         settings = {signoff[window]["setting"] for window in WINDOWS}
         failures.check(len(settings) == 1, f"runs: the two power runs differ in run, mode or corner: {sorted(map(str, settings))}")
         layouts = [{path: digest for path, digest in signoff[window]["inputs"].items() if path.endswith(".def")} for window in WINDOWS]
