@@ -16,6 +16,65 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# driver pockets
+# a soft pocket guides global placement only, and legalization, repair and the clock tree then filled
+# its first rows, which left the address pin drivers up to 22 um from their pins. Each pocket beside a
+# macro edge is held by hard blockages from here until the driver stage, cut round the tap cells
+# that already stand in its rows.
+proc cut_box {boxes cut} {
+    lassign $cut cx0 cy0 cx1 cy1
+    set pieces {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+            lappend pieces $box
+            continue
+        }
+        if {$cx0 > $x0} { lappend pieces [list $x0 $y0 $cx0 $y1] }
+        if {$cx1 < $x1} { lappend pieces [list $cx1 $y0 $x1 $y1] }
+        set mx0 [expr {max($x0, $cx0)}]
+        set mx1 [expr {min($x1, $cx1)}]
+        if {$cy0 > $y0} { lappend pieces [list $mx0 $y0 $mx1 $cy0] }
+        if {$cy1 < $y1} { lappend pieces [list $mx0 $cy1 $mx1 $y1] }
+    }
+    return $pieces
+}
+
+set taps [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} continue
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set pockets 0
+set pieces 0
+foreach blockage [$block getBlockages] {
+    set pocket [$blockage getBBox]
+    foreach macro [find_insts *u_macro] {
+        set box [$macro getBBox]
+        set beside_x [expr {[$pocket xMax] == [$box xMin] || [$pocket xMin] == [$box xMax]}]
+        set beside_y [expr {[$pocket yMax] == [$box yMin] || [$pocket yMin] == [$box yMax]}]
+        set along_y [expr {[$pocket yMin] >= [$box yMin] && [$pocket yMax] <= [$box yMax]}]
+        set along_x [expr {[$pocket xMin] >= [$box xMin] && [$pocket xMax] <= [$box xMax]}]
+        if {!(($beside_x && $along_y) || ($beside_y && $along_x))} continue
+        set boxes [list [list [$pocket xMin] [$pocket yMin] [$pocket xMax] [$pocket yMax]]]
+        dict for {row_y row_taps} $taps {
+            if {$row_y >= [$pocket yMax] || [lindex $row_taps 0 3] <= [$pocket yMin]} continue
+            foreach tap $row_taps {
+                if {[lindex $tap 0] < [$pocket xMax] && [lindex $tap 2] > [$pocket xMin]} { set boxes [cut_box $boxes $tap] }
+            }
+        }
+        foreach piece $boxes {
+            odb::dbBlockage_create $block {*}$piece
+            incr pieces
+        }
+        odb::dbBlockage_destroy $blockage
+        incr pockets
+        break
+    }
+}
+puts "place: $pockets driver pockets held by $pieces hard blockages"
+
 # read capture flops
 # a macro drives at most 28 fF, so the flop behind each dout1 pin goes to the row just outside that pin
 set moved 0

@@ -43,19 +43,29 @@ set before_hold [worst_slack -min]
 set before_slew [sta::max_slew_violation_count]
 set before_capacitance [sta::max_capacitance_violation_count]
 
+# pocket release
+# the placement stage holds each driver pocket by hard blockages, the flow's only hard ones. They are
+# taken off here, so the chains below find the rows beside their pins free and later repair may use
+# what the chains leave.
+set released 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    odb::dbBlockage_destroy $blockage
+    incr released
+}
+puts "sram drivers: $released pocket blockages released"
+
 # pin drivers
-# every address and mask pin gets a strong inverter beside it, in the pocket that the floorplan
-# keeps free, and an inverting buffer at the pocket's far side restores the polarity; the buffer's
-# input stage takes the slow edge of the old net, so the inverter sees a sharp one
-# clkinv_16 drives the pin rather than inv_12 or inv_16, because its rising edge into the pin is
-# about 5 ps faster at the slow corner, where those two miss the macro's 0.04 ns limit on every pin
-set driver_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
-set restore_master [$db findMaster sky130_fd_sc_hd__bufinv_16]
-set driver_width [$driver_master getWidth]
-set restore_width [$restore_master getWidth]
-set row_height [$driver_master getHeight]
+# every switching address and mask pin gets a chain of three cells in a line from the macro edge.
+# A clkinv_16 just outside the halo drives the pin, an inv_16 behind it gives that inverter a sharp
+# input edge, and a buf_8 behind that takes the slow edge of the old net.
+# The pin slew follows the clkinv_16's input edge more than its distance. Behind a bufinv_16 that
+# edge took 0.095 to 0.101 ns and every pin read 0.040 to 0.042 ns on estimated wires, where the
+# inv_16 gives it at most 0.075 ns.
+set stage_masters [lmap name {clkinv_16 inv_16 buf_8} { $db findMaster sky130_fd_sc_hd__$name }]
+set stage_names {driver predriver buffer}
+set row_height [[lindex $stage_masters 0] getHeight]
 set clearance [dbu [expr {$macro_halo + 0.5}]]
-set pocket_depth [dbu $driver_keepout]
 set before [placement_snapshot]
 set new_cells {}
 set new_nets {}
@@ -80,45 +90,41 @@ foreach macro [$block getInsts] {
             continue
         }
 
+        # side pins get their chain along the pin's row, top and bottom pins a column of three rows
         lassign [center [$pin getBBox]] px py
         set edges [list left [expr {$px - [$box xMin]}] right [expr {[$box xMax] - $px}] \
             bottom [expr {$py - [$box yMin]}] top [expr {[$box yMax] - $py}]]
-        switch [lindex [lsort -integer -stride 2 -index 1 $edges] 0] {
-            left {
-                set driver_at [list [expr {[$box xMin] - $clearance - $driver_width}] [expr {$py - $row_height / 2}]]
-                set restore_at [list [expr {[$box xMin] - $pocket_depth}] [lindex $driver_at 1]]
-            }
-            right {
-                set driver_at [list [expr {[$box xMax] + $clearance}] [expr {$py - $row_height / 2}]]
-                set restore_at [list [expr {[$box xMax] + $pocket_depth - $restore_width}] [lindex $driver_at 1]]
-            }
-            bottom {
-                set driver_at [list [expr {$px - $driver_width / 2}] [expr {[$box yMin] - $clearance - $row_height}]]
-                set restore_at [list [expr {$px - $restore_width / 2}] [expr {[$box yMin] - $pocket_depth}]]
-            }
-            top {
-                set driver_at [list [expr {$px - $driver_width / 2}] [expr {[$box yMax] + $clearance}]]
-                set restore_at [list [expr {$px - $restore_width / 2}] [expr {[$box yMax] + $pocket_depth - $row_height}]]
+        set edge [lindex [lsort -integer -stride 2 -index 1 $edges] 0]
+        set places {}
+        set x [expr {$edge eq "left" ? [$box xMin] - $clearance : [$box xMax] + $clearance}]
+        set y [expr {$edge eq "bottom" ? [$box yMin] - $clearance - $row_height : [$box yMax] + $clearance}]
+        foreach master $stage_masters {
+            set width [$master getWidth]
+            switch $edge {
+                left   { set x [expr {$x - $width}]; lappend places [list $x [expr {$py - $row_height / 2}]] }
+                right  { lappend places [list $x [expr {$py - $row_height / 2}]]; set x [expr {$x + $width}] }
+                bottom { lappend places [list [expr {$px - $width / 2}] $y]; set y [expr {$y - $row_height}] }
+                top    { lappend places [list [expr {$px - $width / 2}] $y]; set y [expr {$y + $row_height}] }
             }
         }
 
+        # the chain is built from the pin outwards, and the buffer takes the old net
         set name "sram_${tag}_${bus}_$bit"
-        set restore [odb::dbInst_create $block $restore_master "${name}_restore"]
-        set driver [odb::dbInst_create $block $driver_master "${name}_driver"]
-        foreach inst [list $restore $driver] at [list $restore_at $driver_at] {
+        $pin disconnect
+        set load $pin
+        foreach master $stage_masters stage $stage_names at $places {
+            set inst [odb::dbInst_create $block $master "${name}_$stage"]
             $inst setLocation {*}$at
             $inst setPlacementStatus PLACED
+            set stage_net [odb::dbNet_create $block "${name}_${stage}_net"]
+            [$inst findITerm [expr {$stage eq "buffer" ? "X" : "Y"}]] connect $stage_net
+            $load connect $stage_net
+            set load [$inst findITerm A]
+            lappend new_cells "${name}_$stage"
+            lappend new_nets "${name}_${stage}_net"
+            if {$stage eq "driver"} { set driver $inst }
         }
-        set restore_net [odb::dbNet_create $block "${name}_restore_net"]
-        set driver_net [odb::dbNet_create $block "${name}_driver_net"]
-        $pin disconnect
-        [$restore findITerm A] connect $net
-        [$restore findITerm Y] connect $restore_net
-        [$driver findITerm A] connect $restore_net
-        [$driver findITerm Y] connect $driver_net
-        $pin connect $driver_net
-        lappend new_cells "${name}_restore" "${name}_driver"
-        lappend new_nets "${name}_restore_net" "${name}_driver_net"
+        $load connect $net
         lappend drivers [list $macro $pin $driver]
     }
 }
