@@ -32,10 +32,20 @@ repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
+
+# the congestion reroute at the end of the incremental route can detour the nets that repair just
+# sized, and cost the rotators' sine tables 0.35 ns in one build, so setup is repaired once more
+set slack_floor -0.1
+if {[worst_slack -max] < $slack_floor} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_report
+    estimate_parasitics -global_routing
+}
 report_stage 7_global
 
 # detailed routing starts only near timing closure
-set slack_floor -0.1
 set worst [worst_slack -max]
 if {$worst < $slack_floor} {
     write_db $results_dir/7_route_global.odb
