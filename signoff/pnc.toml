@@ -63,11 +63,6 @@ files = ["tb/pnc_axis_monitor.sv", "tb/pnc_reg_monitor.sv", "tb/pnc_tb.sv"]
 plusargs = ["+test=scan_clock"]
 timescale = "1ns/1ps"
 
-[[timing.macro_pin]]
-name = ["u_ring*.u_bank*.u_macro/addr0*", "u_ring*.u_bank*.u_macro/wmask0*", "u_ring*.u_bank*.u_macro/addr1*",
-        "u_angle_store.u_store*.u_macro/addr0*", "u_angle_store.u_store*.u_macro/wmask0*", "u_angle_store.u_store*.u_macro/addr1*"]
-reason = "the SRAM view limits its address and mask pins to 0.04 ns, the edge of its own tables, which no sky130hd driver meets at the slow corner, so they are held to the SDC's 1.5 ns"
-
 # the layout's copy of the LEF gives each input an antenna gate area, which the kit's lacks
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
