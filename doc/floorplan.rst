@@ -138,29 +138,52 @@ Drivers of the address and mask pins
 ------------------------------------
 
 The macro's address and mask pins have a slew limit of 0.04 ns, measured
-from 10% to 90%, which at the slow corner only the strongest inverter of the
-library right beside the pin approaches. ``clkinv_16`` gives 0.039 to 0.042 ns
-into a pin there, while ``inv_12`` and ``inv_16`` give 0.045 to 0.049 ns. The
-floorplan keeps a pocket of 30 um beside each group of such pins, found from
-the LEF pin shapes of each placed macro, as a soft placement blockage. Pins
-further than 50 um apart along an edge get pockets of their own, which makes
-five pockets a macro: ``addr0[8:2]`` and ``addr1[6:2]`` on the side edges,
-``addr1[1:0]`` on the top edge, and ``addr0[1:0]`` with ``wmask0`` and, apart,
-``addr1[8:7]`` on the bottom edge.
-``build/flow/reports/driver_pockets.txt`` lists each pocket with its pins.
+from 10% to 90%, which is the edge of the macro's own timing tables. At the
+slow corner the strongest inverter of the library, ``clkinv_16``, meets it
+only right beside the pin and only behind a sharp input edge. Into the
+pin's 6.9 fF and a short wire its output edge takes about 0.035 ns behind a
+0.04 ns input edge and up to 0.045 ns behind a 0.1 ns one. The floorplan
+keeps a pocket of 30 um beside each group of such pins, found from the LEF
+pin shapes of each placed macro. Pins further than 50 um apart along an edge
+get pockets of their own, which makes five pockets a macro: ``addr0[8:2]``
+and ``addr1[6:2]`` on the side edges, ``addr1[1:0]`` on the top edge, and
+``addr0[1:0]`` with ``wmask0`` and, apart, ``addr1[8:7]`` on the bottom
+edge. ``build/flow/reports/driver_pockets.txt`` lists each pocket with its
+pins.
 
-The drivers are placed by their own stage after the clock tree
-(``flow/sram_drivers.tcl``, database ``6_1_drivers``). Each switching address
-pin is cut from its net and driven by a ``clkinv_16`` at the macro's edge,
-just outside the halo, and a ``bufinv_16`` at the far side of the pocket takes
-the old net and restores the polarity. Its input presents 6.8 fF to the old
-net, and its output edge hardly depends on the slow edges of that net. The new
-cells are fixed and kept from later repair. ``wmask0[3:0]`` is tied on every
-macro and never switches, so those 56 pins get no driver. The stage fails if
-a driver stands over 30 um from its pin, and
+A pocket is a soft placement blockage during global placement. The
+placement stage then replaces each pocket by hard blockages, cut round the
+tap cells in its rows, so that legalization, repair and the clock tree leave
+it empty. The drivers are placed by their own stage after the clock tree
+(``flow/sram_drivers.tcl``, database ``6_1_drivers``), which first removes
+those blockages. Each switching address pin is cut from its net and driven
+by a chain of three cells in a line from the halo edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Place
+     - Purpose
+   * - ``clkinv_16``
+     - just outside the 2 um halo, on the pin's row (side pins) or in the
+       first row (top and bottom pins)
+     - drives the pin
+   * - ``inv_16``
+     - behind it
+     - gives the ``clkinv_16`` an input edge of at most 0.075 ns
+   * - ``buf_8``
+     - behind that, within the pocket
+     - takes the old net and its slow edges
+
+The new cells are fixed and kept from later repair. ``wmask0[3:0]`` is tied
+on every macro and never switches, so those 56 pins get no driver. The stage
+fails if a driver stands over 30 um from its pin, and
 ``build/flow/reports/sram_drivers.txt`` gives each pin's distance and slew.
-Pins that still miss 0.04 ns after routing are listed in ``signoff/pending``
-with their figure.
+In run R7 every one of the 252 switching pins meets 0.04 ns after routing,
+worst 0.0373 ns at ss on extracted wires, with each driver's centre within
+12.5 um of its pin (the run record SRAM address pin drivers). Pins that miss
+0.04 ns after routing are listed in ``signoff/pending`` with their figure.
 
 Regions
 -------

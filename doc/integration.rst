@@ -493,9 +493,9 @@ The keep-outs around the SRAM macros lie inside the block, and they concern
 the chip team only for an ECO in the block. Each macro has a halo of 2 um
 in which no cell, tap or met4 strap is placed. Beside each group of its
 address and mask pins, a pocket reaching 30 um from the macro edge holds the
-pin drivers (a ``clkinv_16`` at the macro edge and a ``bufinv_16`` at the
-far side of the pocket for each of the 252 switching pins), which are fixed
-and must not be moved or resized. There are five pockets a macro, 70 in all,
+pin drivers (a ``clkinv_16`` at the halo edge, an ``inv_16`` and a
+``buf_8`` in a line behind it for each of the 252 switching pins), which are
+fixed and must not be moved or resized. There are five pockets a macro, 70 in all,
 listed with their pins in ``build/flow/reports/driver_pockets.txt``. The
 crossings of the macro array's vertical gaps with its horizontal channels
 carry soft placement blockages as well. The pockets and crossings are
@@ -773,10 +773,6 @@ that has a limit is listed in ``signoff/pending`` with its figure.
      - at most 150 ps
      - 179 ps in func on 563 of 30,480 pins, 169 ps in shift and capture
      - sign-off ``clocks``
-   * - Slew at the SRAM address pins at ss
-     - 0.04 ns
-     - 91 of 252 switching pins at 0.040 to 0.044 ns
-     - ``checks/sram_pin_slew.tcl``
    * - Enable flops out of the scan chains
      - kept out, as the specification states in its section Clock
        controllers
@@ -789,6 +785,10 @@ that has a limit is listed in ``signoff/pending`` with its figure.
      - failed the crossing check on ``scan_out[16]``, which has been listed
        since and passes alone, and left the clock-pin slew open
      - ``make signoff``
+
+The slew at the SRAM address pins, 91 of 252 switching pins at 0.040 to
+0.044 ns in R4, meets 0.04 ns on every pin from run R7 (worst 0.0373 ns at
+ss, ``checks/sram_pin_slew.tcl``).
 
 A 1 shifted into an enable flop keeps its branch gate open from the end of
 shift until the launch pulse, so that branch takes two extra edges of its

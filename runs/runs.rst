@@ -80,6 +80,16 @@ macros.
      - 0
      - 123,127
      - 5.67
+   * - R7
+     - 10d5dcd
+     - ECO round, GDS
+     - +0.092
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 123,396
+     - 5.69
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture.
@@ -87,4 +97,5 @@ hold are the worst over func, shift and capture.
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
 every mode, SRAM drivers and DRC (R3, R4), Scan chain ends and enable flops
-(R5), Hand-off views of R5, Core reset release per unit group (R6).
+(R5), Hand-off views of R5, Core reset release per unit group (R6), SRAM
+address pin drivers (R7).
