@@ -119,15 +119,32 @@ failed at 0.177 ns on that pin.
 Open items
 ----------
 
-R7 misses two rules that R6 met, neither on a path through the new cells.
+R7 misses three rules, none on a path through the new cells. R6 met the
+first two in the clock report and the flow's ECO report, and sign-off's
+electrical check was not run on R6.
+
 The clock report fails core_clk skew at ss (0.681 ns against 0.6). Its
 latest sink, ``u_ingest2.out_data[23]``, sits behind ``u_gate[6]`` and nine
 levels of the tree builder's buffers, and its earliest is a macro clock pin
 at 3.644 ns. The scan_clk skew in shift, through the same tree, is the same
 0.681 ns, and both pass at tt (0.387 ns) and ff (0.239 ns). The same
 scripts on R5's netlist gave 0.527 ns at ss, so the tree moves by about
-0.2 ns between placements that differ this little. After the
-ECO, four input pins of the antenna repair's repeaters and load gates, on
-two nets over 1 mm long (``net66140`` and ``net54905``), read 1.59 to
-1.70 ns against the SDC's 1.5 ns. Neither has been worked on. The rest of sign-off
-and the at-speed and four-state simulations were not run on R7.
+0.2 ns between placements that differ this little.
+
+After the ECO, four input pins of the antenna repair's repeaters and load
+gates, on two nets over 1 mm long (``net66140`` and ``net54905``), read 1.59
+to 1.70 ns against the SDC's 1.5 ns.
+
+Sign-off's electrical check on R7, with its own extraction, passed 25 of 28
+items. It failed the SDC's slew at ss in each mode on another net, the scan
+enable tree that repair built in ``u_extractor3``::
+
+    fail slew/func/ss_100C_1v60: 70 pins over; worst rebuffer73914/A 1.74 ns
+         (at most 1.5), rebuffer73915/A 1.74 ns (at most 1.5)
+
+The flow's own extraction does not see those 70 pins over the limit. No
+SRAM pin is among them, and at tt and ff the pin with the smallest slew
+slack in the design is ``u_angle_store.u_store0.u_macro/addr1[7]``, at
+0.0246 and 0.0192 ns against 0.04 ns. None of the three misses has been
+worked on. The rest of sign-off and the at-speed and four-state simulations
+were not run on R7.
