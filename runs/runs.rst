@@ -81,7 +81,7 @@ macros.
      - 123,127
      - 5.67
    * - R7
-     - 10d5dcd
+     - 2b72805
      - ECO round, GDS
      - +0.092
      - 0

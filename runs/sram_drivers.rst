@@ -90,7 +90,7 @@ ends below the floor, which gave +0.117 ns.
 The distance is taken from the centre of the driver, which stands 8 um
 from its pin when the ``clkinv_16`` (11 um wide) abuts the halo edge.
 
-R7 is commit 10d5dcd, built from the placement on. Its floorplan check
+R7 is commit 2b72805, built from the placement on. Its floorplan check
 passed every rule (worst driver 12.5 um from its pin), the flow report check
 was clean, the scan shift simulation passed on all 24 chains, and
 ``checks/sram_pin_slew.tcl`` passed::
