@@ -88,7 +88,9 @@ ends below the floor, which gave +0.117 ns.
      - 123,396, 5.71
 
 The distance is taken from the centre of the driver, which stands 8 um
-from its pin when the ``clkinv_16`` (11 um wide) abuts the halo edge.
+from its pin when the ``clkinv_16`` (11 um wide) abuts the halo edge. The
+pin slews rest on the 6.9 fF input capacitance of the macro's typical-only
+Liberty view, so at ss and ff they are estimates.
 
 R7 is commit 2b72805, built from the placement on. Its floorplan check
 passed every rule (worst driver 12.5 um from its pin), the flow report check
