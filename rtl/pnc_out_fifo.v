@@ -127,8 +127,17 @@ module pnc_out_fifo (
             entry[wr_bin[2:0]] <= {wr_txid, wr_chirp, wr_overflow, wr_absent, wr_last, wr_first, wr_data};
     end
 
+    // The synchronized reset can rise out of the unknown start state before any reset, so the check also
+    // waits for the first one. Nothing but the check reads the flag, so synthesis leaves it out.
+    bit wr_reset_seen;
+
+    always @(posedge clk_free)
+        if (!core_rst_n_s)
+            wr_reset_seen <= 1'b1;
+
     always @(posedge clk_rot) begin
-        assert (!(wr_en && wr_open && wr_full)) else $error("%m: write while full");
+        if (core_rst_n_s && wr_reset_seen)
+            assert (!(wr_en && wr_open && wr_full)) else $error("%m: write while full");
     end
 
     // write side state seen from the read side

@@ -114,8 +114,17 @@ module pnc_packer (
             upper_hold <= rd_data[511:256];
     end
 
+    // The synchronized reset can rise out of the unknown start state before any reset, so the check also
+    // waits for the first one. Nothing but the check reads the flag, so synthesis leaves it out.
+    bit reset_seen;
+
+    always @(posedge oclk_free)
+        if (!out_rst_n_s)
+            reset_seen <= 1'b1;
+
     always @(posedge oclk_free) begin
-        assert (packet_open || !(|(rd_valid & ~rd_first))) else $error("%m: FIFO head outside a packet is not first of a chirp");
+        if (out_rst_n_s && reset_seen)
+            assert (packet_open || !(|(rd_valid & ~rd_first))) else $error("%m: FIFO head outside a packet is not first of a chirp");
     end
 
 endmodule
