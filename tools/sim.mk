@@ -11,19 +11,20 @@ sim:
 
 # Top-level testbench, on the RTL with the kit's cell and SRAM models. Every
 # run of the bench in design.json is listed in BENCH_RUNS; a run passes when
-# the last line of its log is BENCH PASS. bench uses the simulator above,
-# bench-verilator the one that sign-off uses.
+# the simulator exits with 0 and the last line of its log is BENCH PASS.
+# bench uses the simulator above, bench-verilator the one that sign-off uses.
 BENCH_TOP = pnc_tb
 BENCH_DIR = build/bench
 BENCH_SOURCES = tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv
 BENCH_RUNS = workload profiles separate modulation lane3 settings tready_ok tready_over registers resets out_resets shift
 BENCH_PLUSARGS = +period_ns=9.091
+BENCH_SIM_FLAGS = $(SIM_FLAGS) --threads 4 --build-threads 4
 BENCH_KIT = $(PDK_ROOT)/sky130A/libs.ref
 BENCH_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 BENCH_MODELS = $(BENCH_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
 	$(BENCH_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(BENCH_DIR)/$(BENCH_SRAM).v
 VERILATOR = verilator
-VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8
+VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 
 # the kit's SRAM model prints every access; a quiet copy keeps the logs short
 $(BENCH_DIR)/$(BENCH_SRAM).v: $(BENCH_KIT)/sky130_sram_macros/verilog/$(BENCH_SRAM).v
@@ -38,10 +39,10 @@ $(BENCH_DIR)/bench.f: rtl/files.f $(BENCH_DIR)/$(BENCH_SRAM).v
 .PHONY: bench bench-verilator
 bench: $(BENCH_DIR)/bench.f
 	@fail=0; for run in $(BENCH_RUNS); do \
-	  $(SIM) sim $(SIM_FLAGS) -f $< --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$$run $(BENCH_PLUSARGS) \
-	    > $(BENCH_DIR)/$$run.log 2> $(BENCH_DIR)/$$run.warnings; \
-	  last=$$(tail -n 1 $(BENCH_DIR)/$$run.log); echo "$$run: $$last"; \
-	  [ "$$last" = "BENCH PASS" ] || fail=1; \
+	  status=0; $(SIM) sim $(BENCH_SIM_FLAGS) -f $< --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$$run $(BENCH_PLUSARGS) \
+	    > $(BENCH_DIR)/$$run.log 2> $(BENCH_DIR)/$$run.warnings || status=$$?; \
+	  last=$$(tail -n 1 $(BENCH_DIR)/$$run.log); echo "$$run: $$last, exit $$status"; \
+	  [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ] || fail=1; \
 	done; exit $$fail
 
 $(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_DIR)/bench.f $(BENCH_SOURCES) $(shell cat rtl/files.f 2>/dev/null)
@@ -49,9 +50,9 @@ $(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_DIR)/bench.f $(BENCH_SOURCES) $(she
 
 bench-verilator: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 	@fail=0; for run in $(BENCH_RUNS); do \
-	  $< +test=$$run $(BENCH_PLUSARGS) > $(BENCH_DIR)/$$run.verilator.log 2>&1; \
-	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.verilator.log | tail -n 1); echo "$$run: $$last"; \
-	  [ "$$last" = "BENCH PASS" ] || fail=1; \
+	  status=0; $< +test=$$run $(BENCH_PLUSARGS) > $(BENCH_DIR)/$$run.verilator.log 2>&1 || status=$$?; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.verilator.log | tail -n 1); echo "$$run: $$last, exit $$status"; \
+	  [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ] || fail=1; \
 	done; exit $$fail
 
 # Netlist runs cap the simulator's threads, because they run beside layout jobs.
