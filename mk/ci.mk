@@ -3,12 +3,16 @@ CHECK_DIR = build/checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 EARLY_DEF = $(RESULTS_DIR)/5_place.def
 
-.PHONY: ci ci-function ci-model ci-flow ci-early ci-atspeed ci-xprop check-floorplan check-sram-slew atspeed-netlist
+.PHONY: ci ci-function ci-bench ci-model ci-flow ci-early ci-atspeed ci-xprop check-floorplan check-sram-slew atspeed-netlist
 
 # function: lock, design, bench, coverage and mutants, each in its own output folder
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(CHECK_DIR)/function
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CHECK_DIR)/mutants
+
+# every run of design.json once more in the simulator, from unknown values, because sign-off runs them in Verilator
+ci-bench:
+	$(MAKE) --no-print-directory -f tools/sim.mk bench
 
 ci-model:
 	$(PYTHON) model/check_model.py
@@ -105,7 +109,7 @@ atspeed-netlist: $(foreach corner,$(ATSPEED_CORNERS),$(ATSPEED_DIR)/$(corner).pa
 ci-xprop:
 	tests/xprop/run.sh
 
-ci: ci-function ci-model ci-flow check-floorplan check-sram-slew ci-early ci-equiv ci-atspeed ci-xprop
+ci: ci-function ci-bench ci-model ci-flow check-floorplan check-sram-slew ci-early ci-equiv ci-atspeed ci-xprop
 
 # idle power
 # sign-off gives the power of each window of the workload, and the layout's own analysis splits the
