@@ -69,8 +69,8 @@ module pnc_tb;
   logic [23:0] scan_out;
 
   // The testbench's own processes run on copies of the clocks, which the clock generator sets right
-  // after each clock to avoid an extra delta. Only the scan_clock run moves them to scan_clk, and
-  // only while every clock is stopped low.
+  // after each clock to avoid an extra delta. Only the scan_clock run and the capture mode of the shift
+  // run move them to scan_clk, and only while every clock is stopped low.
   bit shift_mode = 1'b0;
   logic lane_clock = 1'b0;
   logic stream_clock = 1'b0;
@@ -1867,11 +1867,34 @@ module pnc_tb;
     // the outputs carry chain contents, and the testbench's own processes stay on the stopped clocks.
     repeat (500) @(posedge scan_clk);
 
-    // back to func mode
+    // capture mode
     @(negedge scan_clk);
     scan_running = 1'b0;
     #10.0;
     scan_en = 1'b0;
+    #200.0;
+
+    // With the functional clocks stopped, only the register file runs, on scan_clk. Test mode bypasses
+    // the reset synchronizers, so the resets act at once. They are asserted before scan_clk restarts,
+    // because the register port may still hold chain contents.
+    core_rst_n = 1'b0;
+    out_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_shadow();
+    #(SCAN_PERIOD);
+    shift_mode = 1'b1;
+    scan_running = 1'b1;
+    wait_reg_cycles(REG_RESET_CYCLES);
+    reg_rst_n = 1'b1;
+    check_register(ADDR_ID, id_value(), " (ID in capture mode)");
+    check_settings(" after reg_rst_n in capture mode");
+    write_case_settings();
+    check_settings(" after the case settings in capture mode");
+
+    // back to func mode
+    @(negedge scan_clk);
+    scan_running = 1'b0;
+    shift_mode = 1'b0;
     #200.0;
     test_mode = 1'b0;
     #(SCAN_PERIOD);
