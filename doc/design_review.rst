@@ -175,5 +175,6 @@ A finding of the layout that changes the RTL gets the same kind of row.
      - The release is registered once more beside each of 15 unit groups
        by a flop on the free branch, so each group's reset net is local
        and every group leaves reset in the same cycle.
-     - Bench runs ``resets`` and ``out_resets``, an assertion in ``pnc``
-       that all groups leave reset together, flow recovery slack
+     - Bench runs ``resets``, whose mid-chirp rounds fail on a group that
+       misses the reset, and ``out_resets``, an assertion in ``pnc`` that
+       all groups leave reset together, flow recovery slack

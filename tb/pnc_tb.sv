@@ -582,13 +582,18 @@ module pnc_tb;
   int segment_base = 0;
   longint offered_words = 0;
 
+  // a lane can be played later than the case has it, by up to the alignment window
+  int lane_delay [4] = '{0, 0, 0, 0};
+
   function automatic void drive_lanes();
     logic [35:0] word;
     logic [31:0] noise;
+    int line;
     for (int lane = 0; lane < 4; lane++) begin
       word = '0;
-      if (playing && play_line >= lane_from[lane] && play_line < lane_to[lane])
-        word = lane_word(lane, play_line);
+      line = play_line - lane_delay[lane];
+      if (playing && line >= lane_from[lane] && line < lane_to[lane])
+        word = lane_word(lane, line);
       if (word[35])
         offered_words++;
       else begin
@@ -632,16 +637,16 @@ module pnc_tb;
       else
         lane_from[lane] = lane_start[lane][first] >= 0 ? lane_start[lane][first] : chirp_first_line[first];
       if (last >= case_chirps)
-        lane_to[lane] = case_lines;
+        lane_to[lane] = case_last_valid + 1;
       else
         lane_to[lane] = lane_start[lane][last] >= 0 ? lane_start[lane][last] : chirp_first_line[last];
     end
     play_line = first == 0 ? 0 : chirp_first_line[first];
     play_end = 0;
-    for (int lane = 0; lane < 4; lane++)
-      play_end = lane_to[lane] > play_end ? lane_to[lane] : play_end;
-    if (last >= case_chirps)
-      play_end = case_last_valid + 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_to[lane] + lane_delay[lane] > play_end)
+        play_end = lane_to[lane] + lane_delay[lane];
+    end
     record_next = first;
     record_limit = last;
     segment_base = sent_count;
@@ -1697,6 +1702,9 @@ module pnc_tb;
 
   // core resets at several points of a packet, each followed by a start word in the first cycle
   int reset_rounds = 8;
+  // The profiles case starts its lanes up to 3 cycles apart and opens a 16-cycle window, so a lane
+  // played 11 cycles late still joins every chirp.
+  int late_cycles = 11;
 
   task automatic run_core_resets();
     int target;
@@ -1740,6 +1748,26 @@ module pnc_tb;
       drain();
     end
     check_counters(1, 0, 0, 0, last_absent());
+
+    // Core resets in mid-chirp with the lanes going on, and one lane in turn late by most of the window.
+    // Each round starts from a reset, so the cut chirp and the first chirp after the second reset both
+    // have number 0, and the late lane ends each chirp last.
+    for (int lane = 0; lane < 4; lane++) begin
+      core_reset();
+      #2000.0;
+      lane_delay[lane] = late_cycles;
+      @(core_tick);
+      play_chirps(0, 3);
+      while (sent_count == segment_base)
+        @(core_tick);
+      wait_core_cycles(300 + 128 * lane);
+      $display("%t core reset in mid-chirp, lane %0d late by %0d cycles", $realtime, lane, late_cycles);
+      core_reset();
+      wait_playing_done();
+      drain();
+      lane_delay[lane] = 0;
+    end
+    check_counters_after_reset();
   endtask
 
   // stream resets during packets, with traffic going on
