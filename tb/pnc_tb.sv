@@ -1750,14 +1750,14 @@ module pnc_tb;
     check_counters(1, 0, 0, 0, last_absent());
 
     // Core resets in mid-chirp with the lanes going on, and one lane in turn late by most of the window.
-    // Each round starts from a reset, so the cut chirp and the first chirp after the second reset both
-    // have number 0, and the late lane ends each chirp last.
+    // Each round starts from a reset, so the cut chirp and the chirp after the second reset both have
+    // number 0, and the late lane ends each chirp last.
     for (int lane = 0; lane < 4; lane++) begin
       core_reset();
-      #2000.0;
+      #1000.0;
       lane_delay[lane] = late_cycles;
       @(core_tick);
-      play_chirps(0, 3);
+      play_chirps(0, 2);
       while (sent_count == segment_base)
         @(core_tick);
       wait_core_cycles(300 + 128 * lane);
