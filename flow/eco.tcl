@@ -28,6 +28,62 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
+
+# scan enable fanout
+# scan_en is constant in every mode, so its tree shows no slew and repair passes it by, while timing
+# repair had hung 70 inverters on one of its nets (1.74 ns at sign-off); a net of the tree with more
+# loads than the placement's fanout limit is split by location under new buffers
+set split_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set split_buffers 0
+set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads $iterm
+        set inst [$iterm getInst]
+        if {[regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} { lappend nets [[$inst getFirstOutput] getNet] }
+    }
+    if {[llength $loads] <= $max_fanout} continue
+    set groups [list $loads]
+    set done {}
+    while {[llength $groups]} {
+        set groups [lassign $groups group]
+        if {[llength $group] <= $max_fanout} { lappend done $group; continue }
+        set xs [lmap iterm $group { lindex [[$iterm getInst] getLocation] 0 }]
+        set ys [lmap iterm $group { lindex [[$iterm getInst] getLocation] 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -command [list apply {{axis a b} {
+            expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+        }} $axis] $group]
+        set half [expr {[llength $sorted] / 2}]
+        lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    foreach group $done {
+        set name "scan_enable_split_$split_buffers"
+        set buffer [odb::dbInst_create $block $split_master $name]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set group_net [odb::dbNet_create $block "${name}_net"]
+        [$buffer findITerm X] connect $group_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        incr split_buffers
+    }
+}
+puts "eco: $split_buffers buffers split the scan enable nets over $max_fanout loads"
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
