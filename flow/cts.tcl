@@ -217,23 +217,116 @@ proc build_trunk {port_name} {
 }
 
 foreach port_name {core_clk out_clk reg_clk scan_clk} { build_trunk $port_name }
+source [file join [file dirname [info script]] clock_tree.tcl]
 global_connect
 detailed_placement
-set trunk_cells [find_insts *_trunk_*]
+set trunk_cells [concat [find_insts *_trunk_*] $tree_cells]
 foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
-set trunk_nets [lmap inst $trunk_cells { [[$inst getFirstOutput] getNet] getName }]
+# the tap nets stay free for the tree builder
+set trunk_nets {}
+foreach inst $trunk_cells {
+    set name [[[$inst getFirstOutput] getNet] getName]
+    if {$name ni $tap_nets} { lappend trunk_nets $name }
+}
 set_dont_touch [get_nets $trunk_nets]
 set_dont_touch [get_cells [lmap inst $trunk_cells { $inst getName }]]
 set_dont_touch [get_cells -hierarchical {*u_gate*.u_cell *u_mux.u_cell}]
 set_dont_touch [get_cells u_reg_clk_mux.u_cell]
 estimate_parasitics -placement
 
-# tree
+# leaf trees
+# only the listed nets get a tree: the core taps, the out_clk branch gates and the reg_clk mux
 set cts_options {}
 set repair_options {}
 if {[info exists ::env(PNR_OPTIONS)]} { source $::env(PNR_OPTIONS) }
-clock_tree_synthesis -sink_clustering_size 24 {*}$cts_options
+set leaf_nets $tap_nets
+foreach inst [find_insts u_occ_out.u_gate*] { lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName] }
+lappend leaf_nets [[[[$block findInst u_reg_clk_mux.u_cell] findITerm X] getNet] getName]
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 24 {*}$cts_options
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# tap balance
+# the leaf trees differ in size, so a tap whose latest sink comes early gets delay cells ahead
+# of it until it lies within one step of the latest tap. The target stays that of the tree as
+# built, and a cell goes in only where the gap holds its whole delay, which is about twice as
+# long for the first cell, since it drives the tap inverter's large input.
+set tap_delay_master [$db findMaster sky130_fd_sc_hd__clkbuf_2]
+set tap_step 0.15
+set first_step 0.38
+set tap_sinks [dict create]
+foreach inst $tap_cells {
+    set sinks {}
+    set nets [list [[$inst getFirstOutput] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[regexp {__(clk)?(buf|inv|bufbuf|dlygate|clkdlybuf)} $master]} {
+                lappend nets [[$load getFirstOutput] getNet]
+            } elseif {[regexp {__dlx} $master]} {
+                # a lock-up latch's enable pin reports its rising edge from the falling clock edge
+                continue
+            } else {
+                lappend sinks [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    dict set tap_sinks [$inst getName] $sinks
+}
+proc tap_latest {name} {
+    set latest 0.0
+    foreach pin [dict get $::tap_sinks $name] { set latest [expr {max($latest, [sta::Pin_arrival $pin rise max])}] }
+    return [expr {$latest * 1e9}]
+}
+set latest [dict map {name sinks} $tap_sinks { tap_latest $name }]
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+set first_early [expr {$target - [tcl::mathfunc::min {*}[dict values $latest]]}]
+dict for {name time} $latest { if {$time == $target} { puts "cts: latest tap $name at [format %.3f $time] ns" } }
+set tap_delay_cells {}
+set delayed {}
+for {set round 0} {$round < 20} {incr round} {
+    set added 0
+    dict for {name time} $latest {
+        set step [expr {$name in $delayed ? $tap_step : $first_step}]
+        if {$target - $time < $step} continue
+        set inst [$block findInst $name]
+        set pin [$inst findITerm A]
+        set net [$pin getNet]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        set cell_name "${name}_delay_$round"
+        set cell [odb::dbInst_create $block $tap_delay_master $cell_name]
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        $pin disconnect
+        [$cell findITerm A] connect $net
+        set new_net [odb::dbNet_create $block "${cell_name}_net"]
+        $new_net setSigType CLOCK
+        [$cell findITerm X] connect $new_net
+        $pin connect $new_net
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        lappend tap_delay_cells $cell_name
+        if {$name ni $delayed} { lappend delayed $name }
+        incr added
+    }
+    if {$added == 0} break
+    estimate_parasitics -placement
+    set latest [dict map {name sinks} $tap_sinks { tap_latest $name }]
+}
+puts "cts: core_clk taps spread over [format %.3f $first_early] ns as built"
+set early [dict map {name time} $latest { expr {$target - $time} }]
+set late [tcl::mathfunc::max {*}[dict values $latest]]
+puts "cts: core_clk taps end within [format %.3f [tcl::mathfunc::max {*}[dict values $early]]] ns of [format %.3f $target] ns, latest [format %.3f $late] ns, [llength $tap_delay_cells] delay cells"
+global_connect
+if {[llength $tap_delay_cells]} {
+    detailed_placement
+    set_dont_touch [get_cells $tap_delay_cells]
+    set_dont_touch [get_nets [lmap name $tap_delay_cells { string cat $name _net }]]
+}
 estimate_parasitics -placement
 
 # scan clock balance

@@ -25,7 +25,7 @@ $(RESULTS_DIR)/5_1_stitch.def: $(STAMP_DIR)/stitch
 $(RESULTS_DIR)/scan_chains.txt: $(RESULTS_DIR)/5_1_stitch.def
 	@test -s $@
 
-$(STAMP_DIR)/cts: $(RESULTS_DIR)/5_1_stitch.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/cts.tcl $(MODE_INPUTS) FORCE
+$(STAMP_DIR)/cts: $(RESULTS_DIR)/5_1_stitch.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/cts.tcl flow/clock_tree.tcl $(MODE_INPUTS) FORCE
 	$(call update_stamp,$(PNR_VERSION))
 
 $(RESULTS_DIR)/6_cts.def: $(STAMP_DIR)/cts

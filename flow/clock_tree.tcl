@@ -1,0 +1,224 @@
+# core_clk distribution
+set max_tap_sinks 300
+set max_tap_span 450.0
+set min_tap_sinks 30
+set tap_merge_distance 300.0
+set repeater_spacing 900.0
+set repeater_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
+
+# a point inside a macro's halo moves to the nearest edge of that halo, clear of it
+proc clear_point {point} {
+    lassign $point x y
+    set margin [dbu 8.0]
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x <= $bx0 || $x >= $bx1 || $y <= $by0 || $y >= $by1} continue
+        set moves [list [list [expr {$bx0 - $margin}] $y] [list [expr {$bx1 + $margin}] $y] \
+            [list $x [expr {$by0 - $margin}]] [list $x [expr {$by1 + $margin}]]]
+        set best ""
+        foreach move $moves {
+            set distance [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $move] }
+        }
+        return [lindex $best 1]
+    }
+    return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+proc path_length {path} {
+    set length 0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    }
+    return $length
+}
+
+proc centroid {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# one inverter of the tree at a point, driven by a net; returns its output net
+proc tree_cell {point net} {
+    global block repeater_master tree_cells
+    set name "core_clk_tree_[llength $tree_cells]"
+    set inst [odb::dbInst_create $block $repeater_master $name]
+    lassign [clear_point $point] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set out [odb::dbNet_create $block "${name}_net"]
+    [$inst findITerm Y] connect $out
+    $out setSigType CLOCK
+    lappend tree_cells $inst
+    return $out
+}
+
+# inverters along a path clear of the macros, the first at the near end and the rest at most one
+# spacing apart; the last wire runs to the far end, where the next inverters stand
+proc tree_stretch {net from to} {
+    global dbu repeater_spacing
+    set path [trunk_path $from $to]
+    set length [path_length $path]
+    set count [expr {max(1, int(ceil($length / ($repeater_spacing * $dbu))))}]
+    for {set i 0} {$i < $count} {incr i} {
+        set net [tree_cell [path_point $path [expr {$length * $i / $count}]] $net]
+    }
+    return [list $net $count]
+}
+
+# sinks split into quarters until each part is small enough for two leaf levels
+proc split_sinks {sinks} {
+    global dbu max_tap_sinks max_tap_span
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set span [expr {max($x1 - $x0, $y1 - $y0)}]
+    if {[llength $sinks] <= $max_tap_sinks && $span <= $max_tap_span * $dbu} { return [list $sinks] }
+    if {$span < [dbu 20.0]} { return [list $sinks] }
+    set xm [expr {($x0 + $x1) / 2.0}]
+    set ym [expr {($y0 + $y1) / 2.0}]
+    set quarters [dict create]
+    foreach sink $sinks {
+        dict lappend quarters [list [expr {[lindex $sink 0] > $xm}] [expr {[lindex $sink 1] > $ym}]] $sink
+    }
+    set parts {}
+    dict for {quarter members} $quarters { lappend parts {*}[split_sinks $members] }
+    return $parts
+}
+
+# taps split into quarters about their median point until a part holds at most four; a node
+# stands at the point of its taps' box nearest to its parent, so that no path turns back, and
+# every part of it starts with an inverter at the node. A tap ends in an inverter of its own,
+# and in one more where the count would leave the tap inverted.
+proc tree_node {net point parity taps {root 0}} {
+    global tap_nets tap_cells tree_cells
+    if {[llength $taps] == 1} {
+        lassign [lindex $taps 0] tap_point sinks
+        lassign [tree_stretch $net $point $tap_point] net count
+        set parity [expr {$parity + $count}]
+        set net [tree_cell $tap_point $net]
+        if {$parity % 2 == 0} { set net [tree_cell $tap_point $net] }
+        foreach sink $sinks { [lindex $sink 2] connect $net }
+        lappend tap_nets [$net getName]
+        lappend tap_cells [lindex $tree_cells end]
+        return
+    }
+    set points [lmap tap $taps { lindex $tap 0 }]
+    set xs [lsort -real [lmap p $points { lindex $p 0 }]]
+    set ys [lsort -real [lmap p $points { lindex $p 1 }]]
+    lassign $point x y
+    set x [expr {min(max($x, [lindex $xs 0]), [lindex $xs end])}]
+    set y [expr {min(max($y, [lindex $ys 0]), [lindex $ys end])}]
+    set node_point [expr {$root ? $point : [clear_point [list $x $y]]}]
+
+    set parts {}
+    if {[llength $taps] <= 4} {
+        foreach tap $taps { lappend parts [list $tap] }
+    } else {
+        set middle [expr {[llength $taps] / 2}]
+        set xm [lindex $xs $middle]
+        set ym [lindex $ys $middle]
+        set quarters [dict create]
+        foreach tap $taps {
+            lassign [lindex $tap 0] tx ty
+            dict lappend quarters [list [expr {$tx >= $xm}] [expr {$ty >= $ym}]] $tap
+        }
+        if {[dict size $quarters] == 1} {
+            set sorted [lsort -real -index {0 0} $taps]
+            set quarters [dict create 0 [lrange $sorted 0 $middle-1] 1 [lrange $sorted $middle end]]
+        }
+        set parts [dict values $quarters]
+    }
+
+    if {!$root} {
+        lassign [tree_stretch $net $point $node_point] net count
+        set parity [expr {$parity + $count}]
+    }
+    foreach part $parts { tree_node $net $node_point $parity $part }
+}
+
+set tree_cells {}
+set tap_nets {}
+set tap_cells {}
+foreach gate [find_insts u_occ_core.u_gate*] {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    lassign [port_loads $gate_net] loads cells
+    foreach iterm $loads { $iterm disconnect }
+    foreach inst $cells {
+        set out_net [[$inst getFirstOutput] getNet]
+        odb::dbInst_destroy $inst
+        if {$out_net ne "NULL" && $out_net ne $gate_net} { odb::dbNet_destroy $out_net }
+    }
+    set sinks [lmap iterm $loads { list {*}[pin_point $iterm] $iterm }]
+
+    # a small group joins the nearest large one within the merge distance
+    set taps {}
+    set small {}
+    foreach group [split_sinks $sinks] {
+        if {[llength $group] >= $min_tap_sinks} {
+            lappend taps [list [centroid $group] $group]
+        } else {
+            lappend small $group
+        }
+    }
+    foreach group $small {
+        set here [centroid $group]
+        set best ""
+        for {set t 0} {$t < [llength $taps]} {incr t} {
+            set there [lindex $taps $t 0]
+            set distance [expr {abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])}]
+            if {$distance < $tap_merge_distance * $dbu && ($best eq "" || $distance < [lindex $best 0])} {
+                set best [list $distance $t]
+            }
+        }
+        if {$best eq ""} {
+            lappend taps [list $here $group]
+        } else {
+            set t [lindex $best 1]
+            lset taps $t 1 [concat [lindex $taps $t 1] $group]
+        }
+    }
+    set taps [lmap tap $taps { list [clear_point [lindex $tap 0]] [lindex $tap 1] }]
+
+    # the first inverter stands beside the gate, so the gate drives no long wire
+    set gate_point [iterm_point [$gate findITerm GCLK]]
+    set first_cells [llength $tree_cells]
+    set first_taps [llength $tap_nets]
+    set root_net [tree_cell $gate_point $gate_net]
+    tree_node $root_net $gate_point 1 $taps 1
+    puts "cts: [$gate getName] reaches [llength $loads] sinks over [expr {[llength $tap_nets] - $first_taps}] taps and [expr {[llength $tree_cells] - $first_cells}] inverters"
+}
+
+# wide wires
+# the stretches between tree cells run long on met3 and met4, so they get double width and spacing
+create_ndr -name clock_double -width {met3:met4 *2} -spacing {met3:met4 *2}
+set wide_nets 0
+foreach inst $tree_cells {
+    set net [[$inst getFirstOutput] getNet]
+    set from [iterm_point [$inst findITerm Y]]
+    set reach 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [iterm_point $iterm] x y
+        set reach [expr {max($reach, abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]))}]
+    }
+    if {$reach > [dbu 100.0]} {
+        assign_ndr -ndr clock_double -net [$net getName]
+        incr wide_nets
+    }
+}
+puts "cts: core_clk has [llength $tap_nets] taps, [llength $tree_cells] tree inverters and $wide_nets nets on the double rule"
