@@ -81,7 +81,7 @@ macros.
      - 123,127
      - 5.67
    * - R7
-     - 2b72805
+     - 8e9fd68
      - ECO round, GDS
      - +0.092
      - 0
@@ -90,6 +90,26 @@ macros.
      - 0
      - 123,396
      - 5.69
+   * - R8
+     - cd9942c with the tree of fdc8691
+     - ECO round, GDS
+     - +0.014
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 124,217
+     - 5.73
+   * - R9
+     - fdc8691
+     - ECO round, GDS, views
+     - +0.353
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 125,304
+     - 5.75
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture.
@@ -98,4 +118,4 @@ Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
 every mode, SRAM drivers and DRC (R3, R4), Scan chain ends and enable flops
 (R5), Hand-off views of R5, Core reset release per unit group (R6), SRAM
-address pin drivers (R7).
+address pin drivers (R7), core_clk tree after the branch gates (R8, R9).

@@ -92,7 +92,7 @@ from its pin when the ``clkinv_16`` (11 um wide) abuts the halo edge. The
 pin slews rest on the 6.9 fF input capacitance of the macro's typical-only
 Liberty view, so at ss and ff they are estimates.
 
-R7 is commit 2b72805, built from the placement on. Its floorplan check
+R7 is commit 8e9fd68, built from the placement on. Its floorplan check
 passed every rule (worst driver 12.5 um from its pin), the flow report check
 was clean, the scan shift simulation passed on all 24 chains, and
 ``checks/sram_pin_slew.tcl`` passed::
