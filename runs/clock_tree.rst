@@ -313,3 +313,44 @@ sign-off's ``slack`` check on R8. The attempts
 T4 to T9 have no tt or ff trial, and the probes have no scan clock balance
 or repair. All the figures rest on the typical-only SRAM model, so the macro
 pins' arrivals are estimates.
+
+Released layout (R9)
+--------------------
+
+R9 (commit fdc8691) is the tree above on the placement that the SRAM
+drivers of R7 give, with the per-group reset release of R6 and the split
+scan enable nets of the ECO round. It is the layout of the release. Its
+clock report, routed and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at ss, tt, ff (ns)
+     - Skew at ss, tt, ff (ns)
+   * - core_clk
+     - 4.072, 2.281, 1.561
+     - 0.441, 0.238, 0.162
+   * - out_clk
+     - 1.943, 1.073, 0.730
+     - 0.106, 0.056, 0.044
+   * - reg_clk
+     - 1.648, 0.934, 0.640
+     - 0.051, 0.044, 0.038
+   * - scan_clk (shift)
+     - 4.684, 2.638, 1.791
+     - 0.441, 0.283, 0.227
+
+The latest core_clk sink is ``u_rotator1.is_low[17]`` in the rotator
+branch (``u_gate[5]``, 7,116 sinks over 74 taps), and the earliest a macro
+clock pin at 3.631 ns. At the tree stage the taps spread over 1.681 ns as
+built, and 634 delay cells brought them within 0.370 ns of the latest at
+4.178 ns (estimated wires, 5% late derate). Sign-off's ``clocks`` check on
+R9 passed every item but the slew row that it asked to remove::
+
+    slew/func/tt_025C_1v80: 132.1 ps (at most 150),
+        u_estimator.angle_low[3][18]$_DFFE_PP_/CLK; 0 of 30495 pins over
+
+Its ``slack`` check passed 63 of 63 items and ``electrical`` every item but
+the pending rows it asked to remove. The core_clk insertion stays listed at
+4.072 ns, the third tree to miss 4.0 ns on its own layout.
