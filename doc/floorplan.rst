@@ -17,6 +17,8 @@ Outline
 The core is sized for 55% utilization with the macros counted. Cell area is
 taken after the scan flops have replaced the plain flops, because the swap
 follows the floorplan and adds about a fifth to the area of every flop.
+The figures below are those of the floorplan stage of run R9
+(``build/flow/reports/floorplan.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +46,7 @@ least 150 um, 2932.7 um in all before rounding to whole rows. The width then
 follows from the area. The array takes 2209.3 um of it, and what remains goes
 to the west and east regions, each with its least width (800 um and 300 um)
 and the rest shared by their cell areas (0.956 mm2 west, 0.390 mm2 east).
-This gives a west region of 880.5 um and an east region of 332.8 um. Should
+This gives a west region of 880.7 um and an east region of 332.8 um. Should
 the width exceed 1.3 times the height, the script holds the aspect ratio and
 makes the core taller, which widens the south strip.
 
@@ -52,7 +54,7 @@ Macro array
 -----------
 
 The macros stand in five rows of three columns. Columns start at x =
-890.56, 1653.70 and 2416.84 um, so each vertical gap is 80.04 um wide. The
+891.02, 1654.16 and 2417.30 um, so each vertical gap is 80.04 um wide. The
 middle column is mirrored (``MY``), so that each gap faces the same port of
 both of its neighbours.
 

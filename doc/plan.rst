@@ -647,8 +647,8 @@ RTL freeze
 The RTL is frozen at commit a74a98a. The first whole sign-off run on the
 routed layout (run R2) called for no further RTL change: every miss it
 showed lies in the layout, the constraints of the test modes or the bench.
-The standard-cell area of that run is 1.73 mm2 on a core of
-3425.6 x 2934.9 um (die 3443.1 x 2956.6 um). The floorplan check
+The standard-cell area of that run is 1.73 mm2, on the outline that the
+Floorplan document derives. The floorplan check
 (``checks/floorplan_check.tcl``, cells and macros over the core) gives 53.1%
 at the floorplan and 56.5% once placed, on R2 and on R4 alike, against the
 55% that sized the core. Run R4, timed in every mode with the SRAM drivers
