@@ -147,6 +147,10 @@ $(REPORTS_DIR)/floorplan.png: $(STAMP_DIR)/picture
 
 picture: $(REPORTS_DIR)/$(DESIGN).png $(REPORTS_DIR)/floorplan.png
 
+# the README's picture, written into the checkout and committed with each release
+doc/layout.png: $(REPORTS_DIR)/$(DESIGN).png
+	convert $< -resize 800x -colors 64 PNG8:$@
+
 clean:
 	rm -rf $(BUILD_DIR)
 
