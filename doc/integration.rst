@@ -2,7 +2,7 @@ Keithro-PNC integration
 =======================
 
 Keithro-PNC is placed in the chip as one hard block, ``pnc``, in sky130hd.
-Its 14 SRAM macros and 122,900 placed standard cells (run R4) run from one
+Its 14 SRAM macros and 125,304 placed standard cells (run R9) run from one
 1.8 V supply, VDD and VSS. Signals are routed on met1 to met4, and met5
 carries only the supply. The four sample lanes and core_clk enter on the west
 edge, the output stream and out_clk leave on the east edge, and the register
@@ -11,19 +11,20 @@ The block works in three modes (func, shift and capture). The protocols at
 its ports are specified in the Keithro-PNC interface document, and the
 function, clocking and resets in the Keithro-PNC specification.
 
-Figures that are read from the layout name the run that gave them. They are
-those of the reference layout, run R4 (commit 8de357f). The block is not
-signed off, and its open items are listed under Known misses.
+Figures that are read from the layout name the run that gave them. Unless
+a figure names another run, it is one of the released layout, run R9
+(commit fdc8691). The block is not signed off, and its open items are
+listed under Known misses.
 
 Outline and pins
 ----------------
 
-The die is 3445.86 by 2956.64 um (run R4). The core lies 10.12 um inside
+The die is 3443.10 by 2956.64 um (run R9). The core lies 10.12 um inside
 the west and east edges and 10.88 um inside the south and north edges. Every
 signal pin is one rectangle that touches the die edge. The pins on the west
 and east edges are on met3 (0.8 by 0.3 um), and those on the south edge on
-met2 (0.14 by 0.49 um). Pins of one group stand at a pitch of 1.36 um on
-met3 and 0.92 um on met2.
+met2 (0.14 by 0.485 um, and 0.14 by 0.49 um for the scan pins). Pins of one
+group stand at a pitch of 1.36 um on met3 and 0.92 um on met2.
 
 Positions in the table are pin centres, measured in um from the die's lower
 left corner along the edge (y on the west and east edges, x on the south
@@ -31,7 +32,7 @@ edge). A bus runs from bit 0 at the lower position to its top bit at the
 higher one. Each sample lane is one group in the order data, valid, start
 and txid.
 
-.. list-table:: Signal pins (run R4, commit 8de357f)
+.. list-table:: Signal pins (run R9, commit fdc8691)
    :header-rows: 1
 
    * - Edge
@@ -42,16 +43,16 @@ and txid.
      - met3
      - ``smp0_data[31:0]``, ``smp0_valid``, ``smp0_start``,
        ``smp0_txid[1:0]``
-     - y = 2472.82 to 2520.42
+     - y = 2468.74 to 2516.34
    * - West
      - met3
      - ``smp1_data[31:0]``, ``smp1_valid``, ``smp1_start``,
        ``smp1_txid[1:0]``
-     - y = 1888.02 to 1935.62
+     - y = 1875.78 to 1923.38
    * - West
      - met3
      - ``core_clk``, ``core_rst_n``
-     - y = 1484.10, 1485.46
+     - y = 1486.82, 1488.18
    * - West
      - met3
      - ``smp2_data[31:0]``, ``smp2_valid``, ``smp2_start``,
@@ -61,7 +62,7 @@ and txid.
      - met3
      - ``smp3_data[31:0]``, ``smp3_valid``, ``smp3_start``,
        ``smp3_txid[1:0]``
-     - y = 164.90 to 212.50
+     - y = 167.62 to 215.22
    * - East
      - met3
      - ``out_clk``, ``out_rst_n``
@@ -85,31 +86,31 @@ and txid.
    * - South
      - met2
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``
-     - x = 1519.15 to 1521.91
+     - x = 1494.31 to 1497.07
    * - South
      - met2
      - ``reg_addr[15:0]``
-     - x = 1522.83 to 1536.63
+     - x = 1497.99 to 1511.79
    * - South
      - met2
      - ``reg_wdata[31:0]``
-     - x = 1537.55 to 1566.07
+     - x = 1512.71 to 1541.23
    * - South
      - met2
      - ``reg_ack``
-     - x = 1566.99
+     - x = 1542.15
    * - South
      - met2
      - ``reg_rdata[31:0]``
-     - x = 1567.91 to 1596.43
+     - x = 1543.07 to 1571.59
    * - South
      - met2
      - ``scan_clk``, ``test_mode``, ``scan_en``
-     - x = 1920.27, 1921.19, 1922.11
+     - x = 1919.35, 1920.27, 1921.19
    * - South
      - met2
      - ``scan_in[k]``, k = 0 to 23
-     - x = 81.65 to 3364.67, in index order, 142.60 or 143.06 apart
+     - x = 81.65 to 3361.91, in index order, 142.60 or 143.06 apart
    * - South
      - met2
      - ``scan_out[k]``, k = 0 to 23
@@ -170,12 +171,13 @@ It extracts the layout at the corner (the kit's maximum RC rules at ss,
 nominal at tt and minimum at ff), propagates the mode's clocks from the port
 at time zero, and takes the late arrival of the rising edge at every register
 clock pin behind a branch gate or the register clock mux, without the 5% OCV
-derates of timing. The 28 SRAM clock pins and the seven enable flops of the
-controllers count among those sinks. Insertion is the latest arrival, and
-skew is the latest less the earliest arrival over the whole domain. The
-corners are ss (100 C, 1.60 V), tt (25 C, 1.80 V) and ff (-40 C, 1.95 V).
+derates of timing. The 28 SRAM clock pins, the seven enable flops of the
+controllers and the two scan lock-up latches count among those sinks.
+Insertion is the latest arrival, and skew is the latest less the earliest
+arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
+(25 C, 1.80 V) and ff (-40 C, 1.95 V).
 
-.. list-table:: Insertion delay and skew (run R4, commit 8de357f)
+.. list-table:: Insertion delay and skew (run R9, commit fdc8691)
    :header-rows: 1
 
    * - Clock
@@ -189,108 +191,132 @@ corners are ss (100 C, 1.60 V), tt (25 C, 1.80 V) and ff (-40 C, 1.95 V).
    * - core_clk
      - func
      - ss
-     - 29,346
-     - 3.512
-     - 3.807
-     - 4.005
-     - 0.493
+     - 29,360
+     - 3.631
+     - 3.891
+     - 4.072
+     - 0.441
    * - core_clk
      - func
      - tt
-     - 29,346
-     - 1.956
-     - 2.118
-     - 2.225
-     - 0.269
+     - 29,360
+     - 2.043
+     - 2.171
+     - 2.281
+     - 0.238
    * - core_clk
      - func
      - ff
-     - 29,346
-     - 1.313
-     - 1.424
-     - 1.501
-     - 0.188
+     - 29,360
+     - 1.398
+     - 1.478
+     - 1.561
+     - 0.162
    * - out_clk
      - func
      - ss
      - 647
-     - 2.042
-     - 2.075
-     - 2.103
-     - 0.061
+     - 1.837
+     - 1.916
+     - 1.943
+     - 0.106
    * - out_clk
      - func
      - tt
      - 647
-     - 1.115
-     - 1.139
-     - 1.156
-     - 0.041
+     - 1.016
+     - 1.058
+     - 1.073
+     - 0.056
    * - out_clk
      - func
      - ff
      - 647
-     - 0.749
-     - 0.770
-     - 0.786
-     - 0.037
+     - 0.686
+     - 0.716
+     - 0.730
+     - 0.044
    * - reg_clk
      - func
      - ss
-     - 495
-     - 1.407
-     - 1.435
-     - 1.450
-     - 0.043
+     - 496
+     - 1.598
+     - 1.635
+     - 1.648
+     - 0.051
    * - reg_clk
      - func
      - tt
-     - 495
-     - 0.798
-     - 0.815
-     - 0.826
-     - 0.028
+     - 496
+     - 0.890
+     - 0.923
+     - 0.934
+     - 0.044
    * - reg_clk
      - func
      - ff
-     - 495
-     - 0.546
-     - 0.560
-     - 0.567
-     - 0.021
+     - 496
+     - 0.601
+     - 0.629
+     - 0.640
+     - 0.038
    * - scan_clk
      - shift
      - ss
-     - 30,488
-     - 4.135
-     - 4.427
-     - 4.628
-     - 0.493
+     - 30,503
+     - 4.242
+     - 4.496
+     - 4.684
+     - 0.441
    * - scan_clk
      - shift
      - tt
-     - 30,488
-     - 2.318
-     - 2.476
-     - 2.587
-     - 0.269
+     - 30,503
+     - 2.354
+     - 2.523
+     - 2.638
+     - 0.283
    * - scan_clk
      - shift
      - ff
-     - 30,488
-     - 1.548
-     - 1.657
-     - 1.735
-     - 0.188
+     - 30,503
+     - 1.563
+     - 1.704
+     - 1.791
+     - 0.227
 
 The specification limits insertion at ss to 4.0 ns on core_clk and 3.5 ns
-on out_clk, and skew to 0.6 ns in every domain at every corner. In capture
-mode core_clk and out_clk reach their flops through the same trees as in
-func mode, and scan_clk reaches the register file through the branch of
-``u_reg_clk_mux`` that it takes in shift. Each functional clock pin also
-drives the ten flops of its controller directly, which are not sinks of the
-balanced tree. At ss they see core_clk at 0.672 ns and out_clk at 0.434 ns
-(run R4). In shift mode core_clk and out_clk reach only these flops.
+on out_clk, and skew to 0.6 ns in every domain at every corner. core_clk
+exceeds its insertion limit at ss by 0.072 ns, as Known misses records. Its
+latest sink is ``u_rotator1.is_low[17]`` in the rotator branch in the east
+region, and its earliest a macro clock pin. In capture mode core_clk and
+out_clk reach their flops through the same trees as in func mode, and
+scan_clk reaches the register file through the branch of
+``u_reg_clk_mux`` that it takes in shift.
+
+Each functional clock pin also drives the ten flops of its controller
+directly, which are not sinks of the balanced tree. In shift mode core_clk
+and out_clk reach only these flops.
+
+.. list-table:: Arrival at the controllers' own flops (run R9, commit fdc8691)
+   :header-rows: 1
+
+   * - Clock
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+   * - core_clk
+     - 0.682 to 0.686
+     - 0.391 to 0.394
+     - 0.270 to 0.272
+   * - out_clk
+     - 0.440 to 0.442
+     - 0.251 to 0.253
+     - 0.173 to 0.175
+
+The slowest clock-pin transition at tt is 132.1 ps in every mode, at
+``u_estimator.angle_low[3][18]``, and none of the 30,495 clock pins of func
+mode exceeds the limit of 150 ps (sign-off ``clocks`` on run R9).
 
 Port budgets
 ------------
@@ -301,15 +327,65 @@ over the rising-edge registers of the clock (the macros and clock gates left
 out), midway between early and late arrival, and the constraints refer every
 input and output delay to a register whose arrival lies nearest that mean
 (``at_mean_arrival`` in ``constraints/ports.sdc`` and
-``constraints/scan.sdc``). The mean column of the clock table, which takes
-the late arrival without derates, gives that arrival to within 0.03 ns at ss
-(run R4). An input delay of 4.1 ns on core_clk thus lets the data reach the
-pin 4.1 ns after the clock edge reaches the block's average register, which
-at ss is about 3.8 ns after the edge at the core_clk pin. A neighbour whose
-tree matches the block's insertion launches near that mean, so its
+``constraints/scan.sdc``). The table gives that mean as sign-off's
+``clocks`` check reports it on run R9. It lies within 0.04 ns of the mean
+column of the clock table, which takes the late arrival without derates.
+
+.. list-table:: Mean clock arrival at the registers (run R9, commit fdc8691)
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - ss (ns)
+     - tt (ns)
+     - ff (ns)
+   * - core_clk
+     - func
+     - 3.855
+     - 2.182
+     - 1.491
+   * - core_clk
+     - capture
+     - 3.854
+     - 2.182
+     - 1.492
+   * - out_clk
+     - func
+     - 1.891
+     - 1.048
+     - 0.711
+   * - out_clk
+     - capture
+     - 1.875
+     - 1.041
+     - 0.709
+   * - reg_clk
+     - func
+     - 1.660
+     - 0.946
+     - 0.646
+   * - scan_clk
+     - capture
+     - 4.340
+     - 2.399
+     - 1.601
+   * - scan_clk
+     - shift
+     - 4.507
+     - 2.555
+     - 1.733
+
+An input delay of 4.1 ns on core_clk thus lets the data reach the pin
+4.1 ns after the clock edge reaches the block's average register, which at
+ss is 3.855 ns after the edge at the core_clk pin. A neighbour whose tree
+matches the block's insertion launches near that mean, so its
 clock-to-output delay and its wire to the pin must fit within 4.1 ns. The
 minimum delays of 0.0 ns mean that an input may change from that mean
-arrival on, and that an output holds its value at least until it.
+arrival on, and that an output holds its value at least until it. The
+registers on port paths lie within 0.2 ns of the mean in every mode and at
+every corner (0.198 ns at worst, on core_clk at ss), so the budgets hold at
+each of them within that margin. These figures change with every layout,
+since they follow the clock tree.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -389,6 +465,14 @@ clock. The chip can therefore drive a reset from any source, with no timing
 relation to the clocks. The path from each reset pin to its synchronizers is
 bounded at 9 ns in func mode.
 
+The core reset reaches about 30,000 flops, so its release passes one more
+register stage beside each of 15 unit groups, as the specification describes
+in its section Resets. The 15 stage flops sit on the always-enabled branch
+of core_clk and take the synchronizer's output in the same cycle. Every
+group therefore leaves reset on the third core_clk edge after
+``core_rst_n`` rises, one edge later than behind the synchronizer alone.
+Assertion stays asynchronous through every stage.
+
 .. list-table:: Reset ports
    :header-rows: 1
 
@@ -421,12 +505,13 @@ the specification describes in its section Resets, so the other clocks must
 run as well. What the ports show during a reset is specified in the
 Keithro-PNC interface document.
 
-With ``test_mode`` high the synchronizers are bypassed, and a reset acts on
-its flops directly. The tester holds all three resets high during shift.
-In capture it moves a reset only while ``scan_clk`` is low and no capture
-pulse is due, and the path from the pin is then bounded at 20 ns. After a
-test every flop holds pattern data, so ``test_mode`` must be low and all
-three resets applied at their minimum lengths before the block is used.
+With ``test_mode`` high the synchronizers and the core reset stages are
+bypassed, and a reset acts on its flops directly. The tester holds all
+three resets high during shift. In capture it moves a reset only while
+``scan_clk`` is low and no capture pulse is due, and the path from the pin
+is then bounded at 20 ns. After a test every flop holds pattern data, so
+``test_mode`` must be low and all three resets applied at their minimum
+lengths before the block is used.
 
 Supply and power grid
 ---------------------
@@ -439,7 +524,7 @@ Within the block, met4 straps join met5 to the met1 rails of the cell rows,
 and met5 meets each macro's met4 supply columns through vias. The Floorplan
 document, section Power grid, derives the grid.
 
-.. list-table:: Supply straps on met5 (run R4, commit 8de357f)
+.. list-table:: Supply straps on met5 (run R9, commit fdc8691)
    :header-rows: 1
 
    * - Net
@@ -467,18 +552,20 @@ Sign-off judges the static drop with the supply taken as ideal over the
 whole length of every met5 strap, since a block is fed over its pins on
 their highest layer. It uses the power of the sustained workload at the
 typical corner, with 5 mW added for each SRAM macro as the specification
-assumes (``signoff/pnc.limits.toml``). On run R4 this gave 0.088% on VDD and
-0.099% on VSS, against a limit of 3% per rail. The whole sign-off of run R4
-gave 405.0 mW for the sustained workload, 259.0 mW of it in the standard
-cells, and 18.9 mW of standard-cell power between frames.
+assumes (``signoff/pnc.limits.toml``). The power and drop figures here
+come from the whole sign-off of run R4. It gave 0.088% on VDD and 0.099%
+on VSS, against a limit of 3% per rail, and 405.0 mW for the sustained
+workload, 259.0 mW of it in the standard cells, with 18.9 mW of
+standard-cell power between frames. The figures of R9 are left to its own
+whole sign-off, and the README gives the idle power of run R6.
 
 In the chip each strap is fed at its two ends only. The Floorplan document
 estimates that case, for a strap of resistance r per um that carries i per
 um over its length L, as i r L^2 / 8. With the 405.0 mW of run R4 spread
-over the core it gives about 15 mV (0.8%) along a met5 strap of 3445.86 um,
-and the met4 straps and met1 rails add less than 0.1 mV. The chip's own
-drop up to the strap ends adds to this, and the two levels share the
-IR-drop limit.
+over the core it gives about 15 mV (0.8%) along a met5 strap of 3443.10 um
+(the die width of R9), and the met4 straps and met1 rails add less than
+0.1 mV. The chip's own drop up to the strap ends adds to this, and the two
+levels share the IR-drop limit.
 
 Routing and keep-outs
 ---------------------
@@ -493,60 +580,78 @@ The keep-outs around the SRAM macros lie inside the block, and they concern
 the chip team only for an ECO in the block. Each macro has a halo of 2 um
 in which no cell, tap or met4 strap is placed. Beside each group of its
 address and mask pins, a pocket reaching 30 um from the macro edge holds the
-pin drivers (a ``clkinv_16`` at the halo edge, an ``inv_16`` and a
-``buf_8`` in a line behind it for each of the 252 switching pins), which are
-fixed and must not be moved or resized. There are five pockets a macro, 70 in all,
-listed with their pins in ``build/flow/reports/driver_pockets.txt``. The
-crossings of the macro array's vertical gaps with its horizontal channels
-carry soft placement blockages as well. The pockets and crossings are
-placement blockages only, and the router uses the space above them. The
-macro array and the pockets are given in the Floorplan document, sections
-Macro array and Drivers of the address and mask pins.
+pin drivers. Each of the 252 switching pins is driven by a chain of three
+cells in a line from the halo edge (a ``clkinv_16`` that drives the pin, an
+``inv_16`` behind it and a ``buf_8`` that takes the old net), which are
+fixed and must not be moved or resized. There are five pockets a macro, 70
+in all, listed with their pins in ``build/flow/reports/driver_pockets.txt``.
+
+During layout each pocket is a soft blockage in global placement and is
+then held by hard blockages until the driver stage, which removes them
+before it places the chains. Repair after that stage may use what the
+chains leave, so the routed database holds no blockage over the pockets,
+and only the fixed drivers keep an ECO's new cells away from the pins.
+The crossings of the macro array's vertical gaps with its horizontal
+channels carry soft placement blockages. The router uses the space above
+pockets and crossings.
+
+In run R9 the farthest driver stands 12.5 um from its pin (floorplan
+check), and all 252 switching pins meet the macro's 0.04 ns transition at
+ss, the worst at 0.0375 ns (``checks/sram_pin_slew.tcl``). The pin
+transitions rest on the macro's typical-only Liberty view, so they are
+estimates. The macro array and the pockets are given in the Floorplan
+document, sections Macro array and Drivers of the address and mask pins.
 
 Test interface
 --------------
 
-The block has 24 scan chains, which hold all 30,458 scan flops of the
-core_clk, out_clk and reg_clk domains (run R4). The chains were stitched
+The block has 24 scan chains, which hold all 30,466 scan flops of the
+core_clk, out_clk and reg_clk domains (run R9). The chains are stitched
 by location after placement, and chain k runs from ``scan_in[k]`` to
-``scan_out[k]``.
-The 20 flops that the two clock controllers run straight from the port
-clocks are not scan flops. The order of the flops in every chain (chain,
-position counted from ``scan_in``, instance and functional clock) is written
-by the stitching stage to ``build/flow/results/scan_chains.txt``, from which
-the patterns are made.
+``scan_out[k]``. The 27 flops that are kept plain are in no chain. They are
+the 20 flops that the two clock controllers run straight from the port
+clocks and the seven enable flops of the branch gates
+(``u_occ_core.en_q[0]`` to ``en_q[5]`` and ``u_occ_out.en_q``), which the
+specification keeps out of the chains in its section Clock controllers. The
+order of the flops in every chain (chain, position counted from 0 at
+``scan_in``, instance and functional clock) is written by the stitching
+stage to ``build/flow/results/scan_chains.txt``, from which the patterns
+are made. The stitching report (``build/flow/reports/scan_stitch.txt``)
+numbers the chains in the order of its plan instead and gives the port of
+each.
 
-.. list-table:: Scan chains (run R4, commit 8de357f)
+.. list-table:: Scan chains (run R9, commit fdc8691)
    :header-rows: 1
 
    * - Chain
      - Flops
      - Functional clocks, from scan_in
-   * - 0
-     - 1,270
+   * - 0 to 7
+     - 1,270 each
      - core_clk
-   * - 1 to 15, 17 to 20, 22, 23
+   * - 8 to 15, 17 to 20, 22, 23
      - 1,269 each
      - core_clk
    * - 16
-     - 1,269
-     - core_clk (774 flops), lock-up latch ``scan_lockup_16``, reg_clk
-       (495 flops)
+     - 1,270
+     - reg_clk (495 flops), lock-up latch ``scan_lockup_16``, core_clk
+       (775 flops)
    * - 21
      - 1,270
-     - out_clk (646 flops), lock-up latch ``scan_lockup_21``, core_clk
-       (624 flops)
+     - out_clk (645 flops), lock-up latch ``scan_lockup_21``, core_clk
+       (625 flops)
 
+The out_clk and reg_clk domains each open a chain of their own, which
+continues in core_clk behind a lock-up latch. Every chain therefore ends on
+a core_clk flop, and every scan output is timed on core_clk outside shift.
 In shift mode every chain runs on scan_clk, and one load and unload of all
 chains takes 1,270 scan_clk cycles (50.8 us at 25 MHz). The two lock-up
-latches are ``sky130_fd_sc_hd__dlxtn_1`` cells, transparent while their
+latches are ``sky130_fd_sc_hd__dlxtn_2`` cells, transparent while their
 clock is low, on the clock of the flop before them. Each holds that flop's
 bit for half a cycle, so that a later clock edge in the next domain cannot
-take the new bit, and neither adds a shift cycle. In run R4
-``scan_lockup_16`` lies between positions 773 and 774 of chain 16, and
-``scan_lockup_21`` between positions 645 and 646 of chain 21. Chain 16
-ends in the register file, so ``scan_out[16]`` is driven by a reg_clk
-flop.
+take the new bit, and neither adds a shift cycle. In run R9
+``scan_lockup_16`` lies between positions 494 and 495 of chain 16, and
+``scan_lockup_21`` between positions 644 and 645 of chain 21.
 
 Each clock controller contains a clock mux that selects its port clock or
 scan_clk and a clock gate for each branch after the mux. It keeps every
@@ -585,7 +690,8 @@ macro must be masked as well, because the shift changes the macro
 contents. The at-speed simulation (``tests/atspeed``) runs this sequence on
 the RTL and on the routed netlist with the layout's delays at ss and ff, and
 checks the pulse counts, the launch to capture period of every branch and
-the captured values at several phases of ``scan_en``.
+the captured values at several phases of ``scan_en``. Its netlist run was
+last made on layout R5 and has not been repeated on R9.
 
 Hand-off views
 --------------
@@ -595,8 +701,8 @@ routed database into ``build/flow/views/``: the merged GDS, an abstract LEF,
 the routed netlist with and without supply connections, SPEF at ss, tt and
 ff, the constraints of func, shift and capture, and Liberty models of func
 and capture at ss and ff. The README lists the files. The figures below are
-those of run R5 (the scripts of commit 5f4ad99), whose views and checks
-were made from its routed database.
+those of run R9 (commit fdc8691), whose views and checks were made from its
+routed database by ``make views views-check``.
 
 The abstract holds every pin of the outline given under Outline and pins,
 the supply pins ``VDD`` and ``VSS`` as the met5 straps, and obstructions
@@ -620,9 +726,9 @@ macro's typical view and are estimates. No typical-corner model is written.
 The insertion in the models is the arrival at the block's register clock
 pins for a clock edge without slew at the port. It therefore lies below the
 figures under Clocks, which count the ``buf_4`` that drives each port in the
-constraints (3.749 against 3.980 ns for the latest core_clk arrival at ss).
+constraints (3.842 against 4.072 ns for the latest core_clk arrival at ss).
 
-.. list-table:: Clock insertion in the models, rising edge (run R5)
+.. list-table:: Clock insertion in the models, rising edge (run R9, commit fdc8691)
    :header-rows: 1
 
    * - Clock
@@ -631,20 +737,20 @@ constraints (3.749 against 3.980 ns for the latest core_clk arrival at ss).
      - ff, earliest and latest (ns)
    * - core_clk
      - func, capture
-     - 0.440, 3.749
-     - 0.176, 1.388
+     - 0.452, 3.842
+     - 0.181, 1.471
    * - out_clk
      - func, capture
-     - 0.199, 1.889
-     - 0.084, 0.695
+     - 0.207, 1.709
+     - 0.087, 0.643
    * - reg_clk
      - func
-     - 1.461, 1.563
-     - 0.555, 0.605
+     - 1.356, 1.407
+     - 0.514, 0.552
    * - scan_clk
      - capture
-     - 3.856, 3.958
-     - 1.400, 1.450
+     - 3.694, 3.745
+     - 1.342, 1.380
 
 The earliest core_clk and out_clk arrivals are those of the clock
 controllers' own flops, which the port clocks drive directly.
@@ -653,18 +759,19 @@ Paths that the block bounds by an exception, rather than by a clock, reach
 the models only as plain setup arcs against the port's clock. These are the
 three reset releases, which the block bounds at 9 ns in func and 20 ns in
 capture, and ``scan_in[16]`` and ``scan_in[21]``, whose chains start on
-another clock than core_clk. Their model slacks are up to 3.73 ns looser
-than the block's own (see the table below), so these ports must be timed
-with the block's constraints, flat, and not through the models. The falling
-edge of ``core_rst_n``, which asserts the reset, has no arc in the models.
+reg_clk and out_clk rather than core_clk. Their model slacks are up to
+5.42 ns looser than the block's own (see the table below), so these ports
+must be timed with the block's constraints, flat, and not through the
+models. The falling edges of the three resets, which assert them, have no
+arc in the func models.
 
 Checks
 ~~~~~~
 
-``make views-check`` runs three checks on the views, and each was seen to
-fail on a changed input.
+``make views-check`` runs three checks on the views. Each was seen to fail
+on a changed input, as the run record Hand-off views of R5 shows.
 
-.. list-table:: View checks (run R5)
+.. list-table:: View checks (run R9, commit fdc8691)
    :header-rows: 1
 
    * - Check
@@ -700,7 +807,7 @@ of every port in the group. Ports that have no timed path on either side
 (``reg_addr[0]``, ``reg_addr[1]``, ``test_mode`` and ``scan_en``) are not
 compared.
 
-.. list-table:: Model against routed design, worst difference in ps (run R5)
+.. list-table:: Model against routed design, worst difference in ps (run R9, commit fdc8691)
    :header-rows: 1
 
    * - Ports
@@ -711,54 +818,55 @@ compared.
      - capture ff
    * - ``smpN_*`` (144)
      - setup, hold
-     - -0.1, -0.1
-     - +0.1, +0.1
-     - -0.1, -0.1
-     - +0.1, +0.1
+     - within 0.1
+     - within 0.1
+     - within 0.1
+     - within 0.1
    * - ``m_axis_*`` (273)
      - setup, hold
-     - -2.9, -4.9
-     - -1.8, -1.8
-     - -2.9, -4.9
-     - -1.8, -1.8
+     - -3.5, -5.0
+     - -1.7, -1.7
+     - -3.5, -5.0
+     - -1.7, -1.7
    * - ``reg_*`` (81)
      - setup, hold
-     - -2.3, -4.3
-     - -0.9, -1.8
-     - -3.5, -8.3
-     - -1.8, -2.1
+     - -3.3, -3.9
+     - -2.0, -1.8
+     - -5.7, -8.5
+     - -2.8, -1.8
    * - ``scan_in``, ``scan_out`` on core_clk (46)
      - setup, hold
-     - -4.9, -8.1
-     - -3.5, -2.6
-     - -4.9, -8.1
-     - -3.5, -2.6
+     - -3.3, -7.6
+     - -2.3, -2.9
+     - -3.3, -7.6
+     - -2.3, -2.9
    * - Clock pins
      - early, late insertion
      - 0.0, 0.0
+     - +0.1, 0.0
      - 0.0, 0.0
-     - 0.0, -0.1
-     - 0.0, 0.0
+     - +0.1, 0.0
    * - Resets (3)
      - setup, by exception
-     - +1,931
-     - +701
-     - +3,721
-     - +1,363
+     - +5,417
+     - +1,871
+     - +3,548
+     - +1,310
    * - ``scan_in[16]``, ``scan_in[21]``
      - setup, by exception
-     - +1,748
-     - +630
-     - +3,733
-     - +1,373
+     - +1,624
+     - +590
+     - +3,544
+     - +1,300
 
 Known misses
 ------------
 
-The design is not signed off. The items below are open on run R4, and each
-that has a limit is listed in ``signoff/pending`` with its figure.
+The design is not signed off. The item below is open on run R9 and is
+listed in ``signoff/pending`` with its figure. The whole sign-off of R9
+is not quoted here. See the README for the sign-off verdict.
 
-.. list-table:: Open items (run R4, commit 8de357f)
+.. list-table:: Open items (run R9, commit fdc8691)
    :header-rows: 1
 
    * - Item
@@ -767,33 +875,19 @@ that has a limit is listed in ``signoff/pending`` with its figure.
      - Source
    * - core_clk insertion at ss
      - at most 4.0 ns
-     - 4.005 ns
+     - 4.072 ns, at ``u_rotator1.is_low[17]`` in the rotator branch
      - ``checks/clock_report.tcl``
-   * - Clock-pin slew at tt
-     - at most 150 ps
-     - 179 ps in func on 563 of 30,480 pins, 169 ps in shift and capture
-     - sign-off ``clocks``
-   * - Enable flops out of the scan chains
-     - kept out, as the specification states in its section Clock
-       controllers
-     - ``u_occ_core.en_q[0]`` to ``en_q[5]`` are in chain 17 (positions
-       482, 483, 594, 595, 596 and 613) and ``u_occ_out.en_q`` in chain 21
-       (position 72)
-     - ``build/flow/results/scan_chains.txt``
-   * - Whole sign-off
-     - SIGNOFF PASS
-     - failed the crossing check on ``scan_out[16]``, which has been listed
-       since and passes alone, and left the clock-pin slew open
-     - ``make signoff``
 
-The slew at the SRAM address pins, 91 of 252 switching pins at 0.040 to
-0.044 ns in R4, meets 0.04 ns on every pin from run R7 (worst 0.0373 ns at
-ss, ``checks/sram_pin_slew.tcl``).
+Sign-off's ``slack``, ``clocks`` and ``electrical`` checks were run on R9
+apart from the whole sign-off. Every item of the design met its limit:
+setup and hold in every mode and corner (worst +0.490 ns setup at ss and
++0.070 ns hold at ff), the clock-pin transitions and port skew of Clocks
+and Port budgets, and the transition, capacitance and fanout of every pin.
+The two checks that did not pass failed only on rows of
+``signoff/pending`` that no longer matched a miss, and those rows have
+been removed.
 
-A 1 shifted into an enable flop keeps its branch gate open from the end of
-shift until the launch pulse, so that branch takes two extra edges of its
-port clock ahead of the launch edge and captures wrong values. Until the
-enable flops leave the chains, every pattern must load 0 into those seven
-positions. The block has
-no metal fill. The chip's fill step fills it, and the block's timing counts
-no fill capacitance.
+The SRAM paths and pin transitions rest on the macro's typical-only view
+and are estimates at ss and ff. The power and IR-drop figures under Supply
+and power grid are those of R4. The block has no metal fill. The chip's
+fill step fills it, and the block's timing counts no fill capacitance.
