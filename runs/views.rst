@@ -4,8 +4,13 @@ Hand-off views of R5
 ``make views views-check`` was run on the routed database of R5, rebuilt
 from the scripts of commit 5f4ad99, with the layout stages taken as built.
 It wrote every view in 2 minutes 15 seconds on four threads from an empty
-views folder, and every check passed. The figures are given in
-Keithro-PNC integration, section Hand-off views.
+views folder, and every check passed. The abstract and the GDS held the
+same 559 pins and 908 shapes, the constraints of func, shift and capture
+read back with 10, 10 and 12 exceptions and no line changed, and each
+model met the routed design within 10 ps at 2,176 port checks and 12
+insertion values. The latest core_clk insertion at ss was 3.749 ns in the
+model. Keithro-PNC integration, section Hand-off views, gives the same
+figures for the released layout.
 
 The first model check compared the worse of the two data edges at each
 port. A copy of the ss func model whose rising-edge setup table at
