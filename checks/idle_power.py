@@ -148,7 +148,9 @@ def read_clocks(path, failures):
         for group in list(ABOVE) + list(BELOW) + list(UNGATED) + list(CONTROL):
             if (window, group) in rows:
                 count = rows[(window, group)][0]
-                failures.check(count.isdigit() and int(count) > 0, f"clocks: the group {group} has no instances in {path}")
+                # a mux may drive its gates straight, as the hand-built core_clk tree does, so only that group may be empty
+                least = 0 if group == "above_mux_to_gate" else 1
+                failures.check(count.isdigit() and int(count) >= least, f"clocks: the group {group} has no instances in {path}")
         for name in list(PERIODS_NS) + VALIDS + list(BELOW):
             failures.check((window, name) in toggles, f"clocks: no toggle count of {name} for the {window} window in {path}")
         failures.check(window in unknown, f"clocks: no unknown share for the {window} window in {path}")
