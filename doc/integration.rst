@@ -552,17 +552,15 @@ Sign-off judges the static drop with the supply taken as ideal over the
 whole length of every met5 strap, since a block is fed over its pins on
 their highest layer. It uses the power of the sustained workload at the
 typical corner, with 5 mW added for each SRAM macro as the specification
-assumes (``signoff/pnc.limits.toml``). The power and drop figures here
-come from the whole sign-off of run R4. It gave 0.088% on VDD and 0.099%
-on VSS, against a limit of 3% per rail, and 405.0 mW for the sustained
-workload, 259.0 mW of it in the standard cells, with 18.9 mW of
-standard-cell power between frames. The figures of R9 are left to its own
-whole sign-off, and the README gives the idle power of run R6.
+assumes (``signoff/pnc.limits.toml``). The whole sign-off of run R9 gave
+0.093% on VDD and 0.125% on VSS, against a limit of 3% per rail, and
+453.9 mW for the sustained workload, 307.9 mW of it in the standard cells,
+with 24.9 mW of standard-cell power between frames.
 
 In the chip each strap is fed at its two ends only. The Floorplan document
 estimates that case, for a strap of resistance r per um that carries i per
-um over its length L, as i r L^2 / 8. With the 405.0 mW of run R4 spread
-over the core it gives about 15 mV (0.8%) along a met5 strap of 3443.10 um
+um over its length L, as i r L^2 / 8. With the 453.9 mW of run R9 spread
+over the core it gives about 17 mV (0.9%) along a met5 strap of 3443.10 um
 (the die width of R9), and the met4 straps and met1 rails add less than
 0.1 mV. The chip's own drop up to the strap ends adds to this, and the two
 levels share the IR-drop limit.
@@ -862,9 +860,11 @@ compared.
 Known misses
 ------------
 
-The design is not signed off. The item below is open on run R9 and is
-listed in ``signoff/pending`` with its figure. The whole sign-off of R9
-is not quoted here. See the README for the sign-off verdict.
+The whole sign-off of run R9 (``make signoff`` on a clean clone of commit
+4f55c76) gave SIGNOFF PASS for ``pnc``. The design is still not signed off
+against every target of the specification, because the item below, which
+the project's own clock report measures, is open on R9 and is listed in
+``signoff/pending`` with its figure.
 
 .. list-table:: Open items (run R9, commit fdc8691)
    :header-rows: 1
@@ -888,6 +888,5 @@ The two checks that did not pass failed only on rows of
 been removed.
 
 The SRAM paths and pin transitions rest on the macro's typical-only view
-and are estimates at ss and ff. The power and IR-drop figures under Supply
-and power grid are those of R4. The block has no metal fill. The chip's
+and are estimates at ss and ff. The block has no metal fill. The chip's
 fill step fills it, and the block's timing counts no fill capacitance.
