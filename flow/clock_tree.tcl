@@ -1,9 +1,16 @@
 # core_clk distribution
-set max_tap_sinks 300
+set max_tap_sinks 400
 set max_tap_span 450.0
 set min_tap_sinks 30
 set tap_merge_distance 300.0
-set repeater_spacing 900.0
+set repeater_spacing 800.0
+set parity_stretch 300.0
+set flat_reach 100.0
+set node_reach 300.0
+set max_parts 12
+set direct_sinks 48
+set direct_cluster_sinks 24
+set direct_cluster_span 300.0
 set repeater_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
 
 # a point inside a macro's halo moves to the nearest edge of that halo, clear of it
@@ -66,11 +73,11 @@ proc tree_cell {point net} {
 
 # inverters along a path clear of the macros, the first at the near end and the rest at most one
 # spacing apart; the last wire runs to the far end, where the next inverters stand
-proc tree_stretch {net from to} {
+proc tree_stretch {net from to {extra 0}} {
     global dbu repeater_spacing
     set path [trunk_path $from $to]
     set length [path_length $path]
-    set count [expr {max(1, int(ceil($length / ($repeater_spacing * $dbu))))}]
+    set count [expr {max(1, int(ceil($length / ($repeater_spacing * $dbu)))) + $extra}]
     for {set i 0} {$i < $count} {incr i} {
         set net [tree_cell [path_point $path [expr {$length * $i / $count}]] $net]
     }
@@ -78,8 +85,10 @@ proc tree_stretch {net from to} {
 }
 
 # sinks split into quarters until each part is small enough for two leaf levels
-proc split_sinks {sinks} {
-    global dbu max_tap_sinks max_tap_span
+proc split_sinks {sinks {max_tap_sinks ""} {max_tap_span ""}} {
+    global dbu
+    if {$max_tap_sinks eq ""} { set max_tap_sinks $::max_tap_sinks }
+    if {$max_tap_span eq ""} { set max_tap_span $::max_tap_span }
     set xs [lmap sink $sinks { lindex $sink 0 }]
     set ys [lmap sink $sinks { lindex $sink 1 }]
     set x0 [tcl::mathfunc::min {*}$xs]
@@ -96,66 +105,138 @@ proc split_sinks {sinks} {
         dict lappend quarters [list [expr {[lindex $sink 0] > $xm}] [expr {[lindex $sink 1] > $ym}]] $sink
     }
     set parts {}
-    dict for {quarter members} $quarters { lappend parts {*}[split_sinks $members] }
+    dict for {quarter members} $quarters { lappend parts {*}[split_sinks $members $max_tap_sinks $max_tap_span] }
     return $parts
 }
 
-# taps split into quarters about their median point until a part holds at most four; a node
-# stands at the point of its taps' box nearest to its parent, so that no path turns back, and
-# every part of it starts with an inverter at the node. A tap ends in an inverter of its own,
-# and in one more where the count would leave the tap inverted.
+# a node stands at the point of its taps' box nearest to its parent, so that no path turns back,
+# but at least the node reach away from the parent toward the taps' median, so that no two
+# fanout stages stand together
+proc node_point {taps point} {
+    lassign [nearest_point $taps $point] x y
+    lassign $point px py
+    set reach [expr {abs($x - $px) + abs($y - $py)}]
+    if {$reach >= [dbu $::node_reach]} { return [list $x $y] }
+    set xs [lsort -real [lmap tap $taps { lindex $tap 0 0 }]]
+    set ys [lsort -real [lmap tap $taps { lindex $tap 0 1 }]]
+    set mx [lindex $xs [expr {[llength $xs] / 2}]]
+    set my [lindex $ys [expr {[llength $ys] / 2}]]
+    set distance [expr {abs($mx - $px) + abs($my - $py)}]
+    if {$distance <= [dbu $::node_reach]} { return [list $mx $my] }
+    set share [expr {[dbu $::node_reach] / double($distance)}]
+    return [list [expr {$px + ($mx - $px) * $share}] [expr {$py + ($my - $py) * $share}]]
+}
+
+# taps split into quarters about their median point, until a part holds at most four
+proc tap_quarters {taps} {
+    if {[llength $taps] <= 4} { return [lmap tap $taps { list $tap }] }
+    set xs [lsort -real [lmap tap $taps { lindex $tap 0 0 }]]
+    set ys [lsort -real [lmap tap $taps { lindex $tap 0 1 }]]
+    set middle [expr {[llength $taps] / 2}]
+    set xm [lindex $xs $middle]
+    set ym [lindex $ys $middle]
+    set quarters [dict create]
+    foreach tap $taps {
+        lassign [lindex $tap 0] tx ty
+        dict lappend quarters [list [expr {$tx >= $xm}] [expr {$ty >= $ym}]] $tap
+    }
+    if {[dict size $quarters] == 1} {
+        set sorted [lsort -real -index {0 0} $taps]
+        set quarters [dict create 0 [lrange $sorted 0 $middle-1] 1 [lrange $sorted $middle end]]
+    }
+    return [dict values $quarters]
+}
+
+proc nearest_point {taps point} {
+    set xs [lsort -real [lmap tap $taps { lindex $tap 0 0 }]]
+    set ys [lsort -real [lmap tap $taps { lindex $tap 0 1 }]]
+    lassign $point x y
+    return [list [expr {min(max($x, [lindex $xs 0]), [lindex $xs end])}] [expr {min(max($y, [lindex $ys 0]), [lindex $ys end])}]]
+}
+
+# a node stands at the point of its taps' box nearest to its parent, so that no path turns back,
+# but at least the node reach away from the parent toward the taps' median, so that no two
+# fanout stages stand together
+proc node_point {taps point} {
+    lassign [nearest_point $taps $point] x y
+    lassign $point px py
+    set reach [expr {abs($x - $px) + abs($y - $py)}]
+    if {$reach >= [dbu $::node_reach]} { return [list $x $y] }
+    set xs [lsort -real [lmap tap $taps { lindex $tap 0 0 }]]
+    set ys [lsort -real [lmap tap $taps { lindex $tap 0 1 }]]
+    set mx [lindex $xs [expr {[llength $xs] / 2}]]
+    set my [lindex $ys [expr {[llength $ys] / 2}]]
+    set distance [expr {abs($mx - $px) + abs($my - $py)}]
+    if {$distance <= [dbu $::node_reach]} { return [list $mx $my] }
+    set share [expr {[dbu $::node_reach] / double($distance)}]
+    return [list [expr {$px + ($mx - $px) * $share}] [expr {$py + ($my - $py) * $share}]]
+}
+
+# every part of a node starts with an inverter there and runs to its own node over repeaters.
+# At the root beside the gate, a part whose node would stand there too gives its own parts to
+# the root instead, up to twelve, so that no stage is spent on fanout alone. A tap ends in an
+# inverter of its own, and in one more where the count would leave the tap inverted; where the
+# run to the tap is long, the stretch takes one repeater more instead.
 proc tree_node {net point parity taps {root 0}} {
-    global tap_nets tap_cells tree_cells
+    global tap_nets tap_cells tree_cells dbu
     if {[llength $taps] == 1} {
         lassign [lindex $taps 0] tap_point sinks
-        lassign [tree_stretch $net $point $tap_point] net count
+        set length [path_length [trunk_path $point $tap_point]]
+        set count [expr {max(1, int(ceil($length / ($::repeater_spacing * $dbu))))}]
+        set extra [expr {($parity + $count) % 2 == 0 && $length >= [dbu $::parity_stretch]}]
+        lassign [tree_stretch $net $point $tap_point $extra] net count
         set parity [expr {$parity + $count}]
+
+        # a small tap spread along a macro would get a slow leaf tree of buffers, so its sinks
+        # are driven in small clusters by inverters of their own and get no leaf tree
+        if {[llength $sinks] <= $::direct_sinks} {
+            if {$parity % 2 == 0} { set net [tree_cell $tap_point $net] }
+            foreach cluster [split_sinks $sinks $::direct_cluster_sinks $::direct_cluster_span] {
+                set cluster_net [tree_cell [clear_point [centroid $cluster]] $net]
+                foreach sink $cluster { [lindex $sink 2] connect $cluster_net }
+                lappend tap_cells [lindex $tree_cells end]
+                dict set ::tap_gates [[lindex $tree_cells end] getName] $::tree_gate
+            }
+            return
+        }
         set net [tree_cell $tap_point $net]
         if {$parity % 2 == 0} { set net [tree_cell $tap_point $net] }
         foreach sink $sinks { [lindex $sink 2] connect $net }
         lappend tap_nets [$net getName]
         lappend tap_cells [lindex $tree_cells end]
+        dict set ::tap_gates [[lindex $tree_cells end] getName] $::tree_gate
         return
     }
-    set points [lmap tap $taps { lindex $tap 0 }]
-    set xs [lsort -real [lmap p $points { lindex $p 0 }]]
-    set ys [lsort -real [lmap p $points { lindex $p 1 }]]
-    lassign $point x y
-    set x [expr {min(max($x, [lindex $xs 0]), [lindex $xs end])}]
-    set y [expr {min(max($y, [lindex $ys 0]), [lindex $ys end])}]
-    set node_point [expr {$root ? $point : [clear_point [list $x $y]]}]
-
-    set parts {}
-    if {[llength $taps] <= 4} {
-        foreach tap $taps { lappend parts [list $tap] }
-    } else {
-        set middle [expr {[llength $taps] / 2}]
-        set xm [lindex $xs $middle]
-        set ym [lindex $ys $middle]
-        set quarters [dict create]
-        foreach tap $taps {
-            lassign [lindex $tap 0] tx ty
-            dict lappend quarters [list [expr {$tx >= $xm}] [expr {$ty >= $ym}]] $tap
-        }
-        if {[dict size $quarters] == 1} {
-            set sorted [lsort -real -index {0 0} $taps]
-            set quarters [dict create 0 [lrange $sorted 0 $middle-1] 1 [lrange $sorted $middle end]]
-        }
-        set parts [dict values $quarters]
-    }
-
+    set node_point [expr {$root ? $point : [clear_point [node_point $taps $point]]}]
     if {!$root} {
         lassign [tree_stretch $net $point $node_point] net count
         set parity [expr {$parity + $count}]
     }
-    foreach part $parts { tree_node $net $node_point $parity $part }
+
+    set parts [tap_quarters $taps]
+    set flat {}
+    foreach part $parts {
+        set part_point [nearest_point $part $node_point]
+        set reach [expr {abs([lindex $part_point 0] - [lindex $node_point 0]) + abs([lindex $part_point 1] - [lindex $node_point 1])}]
+        if {$root && [llength $part] > 1 && $reach < [dbu $::flat_reach]} {
+            set sub [tap_quarters $part]
+            if {[llength $parts] - 1 + [llength $flat] + [llength $sub] <= $::max_parts} {
+                lappend flat {*}$sub
+                continue
+            }
+        }
+        lappend flat $part
+    }
+    foreach part $flat { tree_node $net $node_point $parity $part }
 }
 
 set tree_cells {}
+set tap_gates [dict create]
 set tap_nets {}
 set tap_cells {}
 foreach gate [find_insts u_occ_core.u_gate*] {
     set gate_net [[$gate findITerm GCLK] getNet]
+    set tree_gate [$gate getName]
     lassign [port_loads $gate_net] loads cells
     foreach iterm $loads { $iterm disconnect }
     foreach inst $cells {

@@ -87,8 +87,9 @@ proc trunk_path {from to} {
     return [lindex $best 2]
 }
 
-# the first cell stands at the port, the last next to the loads and the rest evenly between,
-# an even count of them since they invert; a cell that would land in a macro moves on past it
+# the first cell stands at the port and the rest evenly along the path, so that each drives an
+# equal share of the wire, an even count of them since they invert; a cell that would land in a
+# macro moves on past it
 proc trunk_points {path spacing} {
     set length 0
     foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
@@ -97,7 +98,7 @@ proc trunk_points {path spacing} {
     set count [expr {max(2, 2 * int(ceil($length / (2.0 * $spacing))))}]
     set points {}
     for {set i 0} {$i < $count} {incr i} {
-        set distance [expr {$spacing / 80.0 + $i * ($length - $spacing / 20.0) / ($count - 1)}]
+        set distance [expr {max($spacing / 80.0, $i * $length / double($count))}]
         while 1 {
             set point [path_point $path $distance]
             if {![inside_macro {*}$point] || $distance >= $length} break
@@ -284,6 +285,12 @@ proc tap_latest {name} {
 set latest [dict map {name sinks} $tap_sinks { tap_latest $name }]
 set target [tcl::mathfunc::max {*}[dict values $latest]]
 set first_early [expr {$target - [tcl::mathfunc::min {*}[dict values $latest]]}]
+set gate_taps [dict create]
+dict for {name time} $latest { dict lappend gate_taps [dict get $tap_gates $name] [list $time $name] }
+dict for {gate taps} $gate_taps {
+    set taps [lsort -real -index 0 $taps]
+    puts "cts: $gate taps as built from [format %.3f [lindex $taps 0 0]] to [format %.3f [lindex $taps end 0]] ns, latest [lindex $taps end 1]"
+}
 dict for {name time} $latest { if {$time == $target} { puts "cts: latest tap $name at [format %.3f $time] ns" } }
 set tap_delay_cells {}
 set delayed {}
