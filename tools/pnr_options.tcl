@@ -8,3 +8,8 @@ set cts_options {-max_skew 0.5 -max_slew 0.2}
 # repair after the tree
 # its last steps would move clock tree cells and add insertion delay
 set repair_options {-skip_last_gasp}
+
+# estimates
+# the tree stage balances its taps and repairs on estimated wires; read from the kit's extraction
+# rules at the slow corner, they take in the clock nets' wide rule and match the routed tree
+set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
