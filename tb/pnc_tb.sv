@@ -13,6 +13,10 @@ module pnc_tb;
   localparam real REG_PERIOD = 40.0;
   localparam real SCAN_PERIOD = 40.0;
 
+  // each clock controller passes its launch and capture edge at these edges of its clock after scan_en falls
+  localparam int LAUNCH_EDGE = 6;
+  localparam int CAPTURE_EDGE = 7;
+
   localparam int CORE_RESET_CYCLES = 16;
   localparam int OUT_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 4;
@@ -70,8 +74,10 @@ module pnc_tb;
 
   // The testbench's own processes run on copies of the clocks, which the clock generator sets right
   // after each clock to avoid an extra delta. Only the scan_clock run and the capture mode of the shift
-  // run move them to scan_clk, and only while every clock is stopped low.
+  // run move them to scan_clk, and only while every clock is stopped low. While the shift run steps the
+  // block in capture mode, the copies of core_clk and out_clk rise only at the launch and capture edges.
   bit shift_mode = 1'b0;
+  bit capture_steps = 1'b0;
   logic lane_clock = 1'b0;
   logic stream_clock = 1'b0;
   logic register_clock = 1'b0;
@@ -226,11 +232,21 @@ module pnc_tb;
   bit reg_running = 1'b1;
   bit scan_running = 1'b1;
 
+  // edges of each clock since scan_en last fell
+  int core_edges = 0;
+  int out_edges = 0;
+  realtime out_rise_time = 0.0;
+
+  function automatic bit pulse_edge(int edges);
+    return !capture_steps || edges == LAUNCH_EDGE || edges == CAPTURE_EDGE;
+  endfunction
+
   task automatic run_clocks();
     fork
       forever begin
         #(core_period / 2.0) core_clk = core_running;
-        if (!shift_mode)
+        core_edges += core_running;
+        if (!shift_mode && pulse_edge(core_edges))
           lane_clock = core_clk;
         #(core_period / 2.0) core_clk = 1'b0;
         if (!shift_mode)
@@ -240,7 +256,9 @@ module pnc_tb;
         #3.3;
         forever begin
           #(OUT_PERIOD / 2.0) out_clk = out_running;
-          if (!shift_mode)
+          out_edges += out_running;
+          out_rise_time = $realtime;
+          if (!shift_mode && pulse_edge(out_edges))
             stream_clock = out_clk;
           #(OUT_PERIOD / 2.0) out_clk = 1'b0;
           if (!shift_mode)
@@ -1876,7 +1894,7 @@ module pnc_tb;
     #(2.0 * REG_PERIOD);
   endtask
 
-  // shift mode entered and left as the tester does, then normal operation after a reset
+  // shift mode entered and left as the tester does, normal operation after a reset, then a chirp in capture mode
   task automatic run_shift();
     write_case_settings();
     check_settings(" after the case settings");
@@ -1970,6 +1988,52 @@ module pnc_tb;
     play_chirps(0, 2);
     drain();
     check_counters(opened_in_epoch(), 0, 0, 0, last_absent());
+
+    run_capture_steps(2);
+  endtask
+
+  // One shift and capture with scan_clk held low, so that no flop takes an edge while scan_en is high.
+  // scan_en stays high until both controllers have reached shift, and falls at least 1 ns away from
+  // the rising edges of both clocks, so that each controller sees the fall at a known edge.
+  task automatic capture_cycle();
+    @(posedge core_clk);
+    #1 scan_en = 1'b1;
+    repeat (8) @(posedge core_clk);
+    #1;
+    while ($realtime - out_rise_time < 1.0 || $realtime - out_rise_time > OUT_PERIOD - 1.0) begin
+      @(posedge core_clk);
+      #1;
+    end
+    scan_en = 1'b0;
+    core_edges = 0;
+    out_edges = 0;
+    wait (core_edges > CAPTURE_EDGE && out_edges > CAPTURE_EDGE);
+  endtask
+
+  // Capture mode entered straight from func mode while the block is idle, so that every gate stays
+  // closed but for the capture pulses. The testbench steps with the pulses and plays a whole chirp,
+  // one word at each edge, which must give its exact packet.
+  bit stepping = 1'b0;
+
+  task automatic run_capture_steps(int chirp);
+    scan_running = 1'b0;
+    #(SCAN_PERIOD);
+    test_mode = 1'b1;
+    #200.0;
+    check_stalls = 1'b0;
+    check_deadline = 1'b0;
+    core_edges = CAPTURE_EDGE + 1;
+    out_edges = CAPTURE_EDGE + 1;
+    capture_steps = 1'b1;
+    stepping = 1'b1;
+    fork
+      while (stepping)
+        capture_cycle();
+    join_none
+    @(core_tick);
+    play_chirps(chirp, chirp + 1);
+    drain(400.0);
+    stepping = 1'b0;
   endtask
 
   // Every domain on scan_clk through the clock controllers and the register clock mux, with scan_en
