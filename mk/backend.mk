@@ -13,7 +13,7 @@ PYTHON ?= python3
 export PNR_OPTIONS = $(abspath $(PNR_OPTIONS_SCRIPT))
 export VIEWS_DIR
 
-.PHONY: stitch cts drivers route finish eco gds views clock_trial clock_report scan_sim backend
+.PHONY: stitch cts drivers route finish eco gds views clock_trial clock_report clock_lines scan_sim backend
 
 $(STAMP_DIR)/stitch: $(RESULTS_DIR)/5_place.def $(STAGE_INPUTS) flow/scan_stitch.tcl FORCE
 	$(call update_stamp,$(PNR_VERSION))
@@ -233,6 +233,20 @@ $(CHECKS_DIR)/clock_%.pass: $(STAMP_DIR)/clock_%
 
 clock_trial: $(foreach mode,$(CLOCK_MODES),$(CHECKS_DIR)/clock_trial_$(mode)_ss.pass)
 clock_report: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS_DIR)/clock_$(mode)_$(corner).pass))
+
+# clock lines
+# straight repeated lines of the large clock cells on the tree stage's database with the design
+# removed, and the wire of the routed tree for comparison; the tree stage and the ECO round must
+# have run first, since their databases have no rule of their own
+$(REPORTS_DIR)/clock_wire.txt: $(RESULTS_DIR)/9_eco.odb $(MACRO_VIEWS) $(FLOW_COMMON) flow/clock_wire.tcl
+	@mkdir -p $(LOG_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/clock_wire.log flow/clock_wire.tcl || { rm -f $@; exit 1; }
+
+$(REPORTS_DIR)/clock_lines.txt: $(RESULTS_DIR)/6_cts.odb $(REPORTS_DIR)/clock_wire.txt $(MACRO_VIEWS) $(FLOW_COMMON) flow/clock_lines.tcl
+	@mkdir -p $(LOG_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/clock_lines.log flow/clock_lines.tcl || { rm -f $@; exit 1; }
+
+clock_lines: $(REPORTS_DIR)/clock_lines.txt
 
 # scan shift simulation
 # the simulator runs the routed netlist on the kit's functional cell models, with a unit delay on
