@@ -118,4 +118,5 @@ Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
 every mode, SRAM drivers and DRC (R3, R4), Scan chain ends and enable flops
 (R5), Hand-off views of R5, Core reset release per unit group (R6), SRAM
-address pin drivers (R7), core_clk tree after the branch gates (R8, R9).
+address pin drivers (R7), core_clk tree after the branch gates (R8, R9),
+Repeated clock lines at ss (a trial on the databases of R9).
