@@ -1,5 +1,98 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
+set flow_dir [file dirname [info script]]
+
+# placement before a repair
+proc placement_snapshot {} {
+    set placed [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    return $placed
+}
+
+# legalization, routing and fill after a repair
+# cells that the repair left alone are locked, so only new and resized cells move, and the wires of
+# every net at a new, moved or resized cell are routed again
+proc legalize_and_route {placed} {
+    global padded_masters reports_dir min_routing_layer max_routing_layer fill_masters tap_master results_dir
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]} {
+            lappend changed $inst
+        } elseif {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_placement_padding -masters $padded_masters -left 1 -right 1
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $placed $name] 2]
+        }
+        if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation] && $inst ni $changed} {
+            lappend changed $inst
+        }
+    }
+
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $reports_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+
+    filler_placement $fill_masters
+    global_connect
+    check_placement -verbose
+    set antennas [check_antennas -report_file $reports_dir/eco_antennas.rpt]
+    save_stage 9_eco
+    write_verilog -remove_cells [concat $fill_masters $tap_master] $results_dir/9_eco_netlist.v
+    return [dict create changed [lmap inst $changed { $inst getName }] touched [dict keys $touched] \
+        violations $violations antennas $antennas]
+}
+
+# extraction as at sign-off
+# openroad extracts the saved DEF, one corner a session and both side by side, because the router's own
+# extraction put the slew on a 1.1 mm net 0.05 ns under sign-off's
+# each scene then reads the files by its own name, since a file read again under the name that
+# define_scene took never reaches that scene
+proc extract_stage {stage} {
+    global results_dir flow_dir
+    set threads [expr {max(1, $::env(THREADS) / 2)}]
+    set ::env(EXTRACT_STAGE) $stage
+    set runs {}
+    foreach corner {slow fast} {
+        set ::env(EXTRACT_CORNER) $corner
+        set command [list openroad -exit -no_init -no_splash -threads $threads [file join $flow_dir extract.tcl]]
+        lappend runs [open "|$command 2>@1" r]
+    }
+    foreach run $runs {
+        puts -nonewline [read $run]
+        close $run
+    }
+    foreach scene [sta::scenes] {
+        set name [get_name $scene]
+        set corner [expr {[string match *fast $name] ? "fast" : "slow"}]
+        read_spef -corner $name $results_dir/${stage}_$corner.spef
+    }
+}
 
 set ::clock_tree_built 1
 load_stage 8_final
@@ -19,14 +112,9 @@ set before_slew [sta::max_slew_violation_count]
 set before_capacitance [sta::max_capacitance_violation_count]
 puts "eco: before setup [format %.3f $before_setup] ns, hold [format %.3f $before_hold] ns, $before_slew slew and $before_capacitance capacitance misses"
 
-# placement before the round
-remove_fillers
-set placed [dict create]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-
 # repair
+remove_fillers
+set placed [placement_snapshot]
 global_route -start_incremental
 
 # scan enable fanout
@@ -88,77 +176,44 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 
-# legalization
-# cells that the repair left alone are locked, so only new and resized cells move
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name]} {
-        lappend changed $inst
-    } elseif {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-set_placement_padding -masters $padded_masters -left 1 -right 1
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $placed $name] 2]
-    }
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation] && $inst ni $changed} {
-        lappend changed $inst
-    }
-}
+# legalization, routing and extraction
+set round [legalize_and_route $placed]
+set changed_cells [dict create]
+set rerouted_nets [dict create]
+foreach name [dict get $round changed] { dict set changed_cells $name 1 }
+foreach name [dict get $round touched] { dict set rerouted_nets $name 1 }
+extract_stage 9_eco
 
-# wires of every net at a new, moved or resized cell are routed again
-set touched [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-detailed_route -output_drc $reports_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
-set violations [drt::detailed_route_num_drvs]
-
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-set antennas [check_antennas -report_file $reports_dir/eco_antennas.rpt]
-save_stage 9_eco
-write_verilog -remove_cells [concat $fill_masters $tap_master] $results_dir/9_eco_netlist.v
-
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rule} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rule.calibre
-    write_spef $results_dir/9_eco_$corner.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $results_dir/9_eco_$corner.spef
-    read_spef -name ${corner}_rc $results_dir/9_eco_$corner.spef
+# closing repair
+# antenna repair and the new wires come after the repair above, so a net can still end over a limit
+# on the extracted wires; it is repaired on those wires, in at most two more passes
+set closing_passes 0
+while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 && $closing_passes < 2} {
+    incr closing_passes
+    puts "eco: closing pass $closing_passes, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on extracted wires"
+    remove_fillers
+    set placed [placement_snapshot]
+    global_route -start_incremental
+    repair_design -slew_margin 10
+    set round [legalize_and_route $placed]
+    foreach name [dict get $round changed] { dict set changed_cells $name 1 }
+    foreach name [dict get $round touched] { dict set rerouted_nets $name 1 }
+    extract_stage 9_eco
 }
 report_stage 9_eco
 
 set report [open $reports_dir/eco.txt w]
 puts $report "figure\tbefore\tafter"
-puts $report "changed_cells\t0\t[llength $changed]"
-puts $report "rerouted_nets\t0\t[dict size $touched]"
+puts $report "changed_cells\t0\t[dict size $changed_cells]"
+puts $report "rerouted_nets\t0\t[dict size $rerouted_nets]"
+puts $report "closing_passes\t-\t$closing_passes"
 puts $report "setup_slack_ns\t[format %.3f $before_setup]\t[format %.3f [worst_slack -max]]"
 puts $report "hold_slack_ns\t[format %.3f $before_hold]\t[format %.3f [worst_slack -min]]"
 puts $report "slew_misses\t$before_slew\t[sta::max_slew_violation_count]"
 puts $report "capacitance_misses\t$before_capacitance\t[sta::max_capacitance_violation_count]"
-puts $report "router_violations\t-\t$violations"
-puts $report "antenna_violations\t-\t$antennas"
+puts $report "router_violations\t-\t[dict get $round violations]"
+puts $report "antenna_violations\t-\t[dict get $round antennas]"
 close $report
-if {$violations > 0 || $antennas > 0} { error "eco: $violations router and $antennas antenna violations remain" }
+if {[dict get $round violations] > 0 || [dict get $round antennas] > 0} {
+    error "eco: [dict get $round violations] router and [dict get $round antennas] antenna violations remain"
+}

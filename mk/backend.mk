@@ -53,8 +53,11 @@ $(RESULTS_DIR)/8_final.def: $(STAMP_DIR)/finish
 	@mkdir -p $(LOG_DIR)
 	$(PNR_RUN) -log $(LOG_DIR)/8_final.log flow/finish.tcl || { rm -f $@; exit 1; }
 
-$(STAMP_DIR)/eco: $(RESULTS_DIR)/8_final.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/eco.tcl $(MODE_INPUTS) FORCE
-	$(call update_stamp,$(PNR_VERSION))
+# the round's extraction runs in OpenROAD, whose version therefore counts as well
+EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
+
+$(STAMP_DIR)/eco: $(RESULTS_DIR)/8_final.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/eco.tcl flow/extract.tcl $(MODE_INPUTS) FORCE
+	$(call update_stamp,$(PNR_VERSION) $(EXTRACT_VERSION))
 
 $(RESULTS_DIR)/9_eco.def: $(STAMP_DIR)/eco
 	@mkdir -p $(LOG_DIR)
