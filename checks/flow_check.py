@@ -12,16 +12,19 @@ RULES = [
     ("router_violations", "route.txt", "flow-router-drc"),
     ("antenna_violations", "8_final_checks.txt", "flow-antenna"),
     ("unrouted_nets", "8_final_checks.txt", "flow-unrouted"),
+    ("slew_misses", "eco.txt", "flow-slew"),
+    ("capacitance_misses", "eco.txt", "flow-capacitance"),
 ]
 
 
+# a report with before and after columns gives the figure after the ECO round in its last one
 def read_report(path):
     figures = {}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
             if len(fields) >= 2:
-                figures[fields[0]] = fields[1]
+                figures[fields[0]] = fields[-1]
     return figures
 
 
