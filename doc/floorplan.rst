@@ -391,7 +391,10 @@ three modes, which gives the scan inputs their hold buffers and the register
 port its margin in capture mode. Repair on global routes keeps to func mode,
 because the test modes' hold on those estimates cost 0.7 ns of func setup in
 run R4's first attempt. The ECO round times and repairs all three modes on the
-extracted parasitics. The capture mode is read ahead of shift, because a port
+extracted parasitics. Once it has routed, it extracts the layout as sign-off
+does, in OpenROAD with the kit's resistance for each contact and via, and
+repairs again any net that is still over a slew or capacitance limit on
+those wires. The capture mode is read ahead of shift, because a port
 budget counts from the mean arrival over every timed view that has its clock,
 and in shift ``scan_clk`` reaches every register.
 

@@ -112,10 +112,13 @@ macros.
      - 5.75
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
-hold are the worst over func, shift and capture.
+hold are the worst over func, shift and capture. The ECO round of commit
+f4a5877 reads sign-off's extraction in every mode and leaves R9's DEF as it
+was, with WNS +0.489 ns and hold +0.068 ns.
 
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
 every mode, SRAM drivers and DRC (R3, R4), Scan chain ends and enable flops
 (R5), Hand-off views of R5, Core reset release per unit group (R6), SRAM
-address pin drivers (R7), core_clk tree after the branch gates (R8, R9).
+address pin drivers (R7), core_clk tree after the branch gates (R8, R9),
+ECO slew report against sign-off (R9).
