@@ -618,21 +618,39 @@ back-to-back chirps.
 Clock budgets
 -------------
 
+The clock is carried over long distances on straight lines of
+``clkinv_16`` repeaters, one every 800 um, on met3 and met4 at double width
+and spacing. Such a line takes 0.343 ns per mm at ss with the wire
+capacitance of the routed tree, and its edges reach 0.22 ns at the next
+repeater (0.13 ns at tt). Longer spacing is faster per mm but its edges
+grow beyond that. The figure comes from a trial on routed and extracted
+lines, recorded in the run record on repeated clock lines. Every fanout
+stage costs about 0.25 ns on top, whatever its wire. The budget of the
+longest path, from the core_clk pin on the west edge to a far tap of the
+rotator branch in the east region, follows from these two figures:
+
 .. list-table:: core_clk insertion at the slow corner
    :header-rows: 1
 
    * - Part
+     - Derivation
      - Budget (ns)
-   * - Port to the mux near the die centre, buffered trunk
-     - 0.6
+   * - Port to the mux near the die centre
+     - 1.55 mm of line (0.53 ns) and the port's own edge
+     - 0.7
    * - Clock mux and branch gate
-     - 0.85
-   * - Gate to the farthest sink, about 3.1 mm
-     - 1.3
-   * - Two local levels
-     - 0.8
+     - ``mux2_8`` and ``sdlclkp_4``, the largest of their kinds
+     - 0.95
+   * - Gate to the farthest tap, about 2.9 mm
+     - 2.9 mm of line (1.0 ns), fanout at the gate, two nodes and the
+       tap inverter
+     - 1.8
+   * - Leaf tree under the tap
+     - two levels of buffers within 450 um
+     - 0.4
    * - Total, against the limit of 4.0
-     - 3.55
+     -
+     - 3.85
 
 out_clk has a shorter path (pin to its OCC in the east region) and a budget
 of 3.5 ns. Skew is at most 0.6 ns in each domain, counted over every sink

@@ -354,3 +354,155 @@ R9 passed every item but the slew row that it asked to remove::
 Its ``slack`` check passed 63 of 63 items and ``electrical`` every item but
 the pending rows it asked to remove. The core_clk insertion stays listed at
 4.072 ns, the third tree to miss 4.0 ns on its own layout.
+
+Fourth tree (R10)
+-----------------
+
+The record above left two causes for the 4.072 ns of R9: the wire-bound
+parts were slow, and the rotator branch spent most of its time between its
+gate and its far taps. The repeated-line trial (``runs/clock_lines.rst``)
+gives 0.343 ns per mm for ``clkinv_16`` every 800 um under the double rule
+at ss, with the tree's own wire capacitance, so the 2.9 mm from the
+rotator gate to its farthest tap should take about 1.0 ns where R9 took
+1.75 ns. Walking the latest path of R9's tree at the tree stage shows
+where the rest went::
+
+    core_clk_tree_458/A     clkinv_16   1544.7 1482.4   root inverter beside the gate
+    core_clk_tree_508/A     clkinv_16   1558.5 1485.1   part inverter, 14 um away, 5 loads
+    core_clk_tree_545/A     clkinv_16   3215.9 1066.2   node, 5 loads after 700 um
+    core_clk_tree_553/A     clkinv_16   3228.7  470.6   node, 3 loads after 596 um
+    core_clk_tree_555/A     clkinv_16   3215.9  380.8   parity inverter behind a 0.40 ns delay cell
+
+Every node of the quarter tree stood at the point of its taps' box nearest
+to its parent. The gate lies inside the boxes of most first-level parts,
+so two or three fanout stages of 0.24 to 0.26 ns stood at the gate itself
+before any wire, and a tap whose count came out odd took a second
+inverter with no wire behind it. The trunk's two inverters stood at the
+port and at the mux, so the first drove all 1,520 um.
+
+Attempts
+~~~~~~~~
+
+Each attempt is the tree stage on R9's placement up to the tap balance.
+The stage figure is the latest tap's latest sink with the 5% late derate,
+on estimated wires, as in the attempts above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Stage figure (ns)
+     - Taps' spread as built (ns)
+     - Delay cells
+   * - R9
+     - the tree of R9, platform wire values
+     - 4.178
+     - 1.681
+     - 634
+   * - U1
+     - binary tree whose pairs meet where a delay model makes them equal
+       (zero skew by construction)
+     - 4.676
+     - 1.901
+     - 836
+   * - U2
+     - R9's tree, the gate drives the part inverters itself, trunk cells
+       evenly spaced, parity taken by one more repeater on long runs
+     - 4.546
+     - 1.564
+     - 546
+   * - U3
+     - U2 with the root inverter beside the gate kept
+     - 4.193
+     - 1.721
+     - 655
+   * - U4
+     - nodes at their taps' median
+     - 4.827
+     - 2.285
+     - 1,322
+   * - U5
+     - a part whose node falls beside its parent's hands its parts up,
+       up to six at a node
+     - 4.244
+     - 1.771
+     - 723
+   * - U6
+     - every node at least 400 um from its parent toward the median
+     - 4.234
+     - 1.692
+     - 686
+   * - U7
+     - U5 with up to eight parts and nodes at least 200 um out
+     - 4.151
+     - 1.675
+     - 579
+   * - U8
+     - the east region's taps on a tree of halves (an H-tree) fed by a
+       line from the gate
+     - 4.738
+     - 2.257
+     - 1,264
+   * - U9
+     - U7 with repeaters every 800 um and taps of up to 400 sinks
+     - 4.130
+     - 1.604
+     - 504
+   * - U10
+     - U9 on wires estimated from the kit's slow extraction rules
+     - 4.010
+     - 1.532
+     - 449
+   * - U11
+     - parts handed up at the root only, up to twelve
+     - 3.895
+     - 1.425
+     - 324
+   * - U12
+     - U11 with runs to busy nodes shortened by 250 um a load
+     - 4.096
+     - 1.619
+     - 447
+   * - U13
+     - U11 with nodes at least 300 um out
+     - 3.879
+     - 1.409
+     - 301
+   * - U14
+     - U13 with taps of at most 48 sinks driven by an inverter for each
+       cluster of up to 24 sinks within 300 um, without a leaf tree
+     - 3.846
+     - 1.392
+     - 515
+
+On the same wire estimates as U10, R9's own tree reads 4.012 ns, so the
+rules alone account for 0.17 ns of the step from U9 to U10. They are the
+right estimate, since R9 routed at 4.072 ns against its stage figure of
+4.178 ns. The zero-skew tree (U1) and the tree of halves (U8) balance
+their taps by making every path as long as the longest, and each level of
+a binary tree costs a stage of 0.15 to 0.27 ns whether its wire is long or
+not, so the far taps came 0.5 ns later. Medians as nodes (U4) turned paths
+back on themselves. Handing parts up everywhere (U5, U7) put eight loads
+on far nodes whose nets were already long. What worked was to take the
+fanout at the gate in one stage (U11) and to keep later nodes apart
+(U13). The full tree stage of U13 gave a trial of 3.888 ns, above the
+3.85 ns set for detailed routing. Its latest sinks then hung on a tap of
+30 sinks along the ring 1 bank 2 macro, whose leaf tree the builder made
+of ten buffers over 908 um (634 to 650 ps)::
+
+    [INFO CTS-0010]  Clock net "core_clk_tree_538_net" has 30 sinks.
+    [INFO CTS-0901]  Latency 634.1 - 649.7 ps, skew 15.7 ps, largest slew at a register 88.9 ps, wire 908 um
+
+U14 drives such taps from inverters of their own and is the tree of R10.
+Its trial (``make clock_trial``, skew 0.497 ns) is 3.869 ns against R8's
+4.034 ns at the same stage. It was taken on to routing at that figure,
+0.02 ns above the mark of 3.85 ns set for it, because the routed trees of
+R8 and R9 had come within 0.08 ns of their trials and the routed figure is
+the one that binds.
+
+The seven branch gates' clock pins arrive within 0.05 ns of each other at
+ss. The pin 0.39 ns earlier in the clock report's ``gate`` row is the
+clock mux's own input ``A0``, which the report counts with the gates, so
+the mux-to-gate stage needs no change; ``mux2_8`` and ``sdlclkp_4`` are
+the largest of their kinds.
