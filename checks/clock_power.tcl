@@ -143,6 +143,13 @@ set members [dict create]
 foreach name $group_names { dict set members $name 0 }
 dict for {name label} $group { dict incr members $label }
 
+# the tap balance's delay cells, a share of the groups below the gates
+set balance_cells [dict create]
+dict for {name label} $group {
+    if {[string match below_* $label] && [string match *_delay_* $name]} { dict set balance_cells $name 1 }
+}
+dict set members balance [dict size $balance_cells]
+
 # activity of the netlist's own nets
 # the simulator writes toggle counts and high times for the nets of the scope alone, so each
 # count is set on every pin of its net, as transitions per ns and duty
@@ -221,7 +228,7 @@ dict for {window activity} $::env(POWER_ACTIVITY) {
         }
     }
     set sums [dict create]
-    foreach label [concat $group_names cells macros] { dict set sums $label {0.0 0.0 0.0 0.0} }
+    foreach label [concat $group_names balance cells macros] { dict set sums $label {0.0 0.0 0.0 0.0} }
     foreach inst [sta::network_leaf_instances] {
         set db_inst [sta::sta_to_db_inst $inst]
         set name [$db_inst getName]
@@ -232,13 +239,15 @@ dict for {window activity} $::env(POWER_ACTIVITY) {
         }
         set power [sta::instance_power $inst $scene]
         set kind [expr {[[$db_inst getMaster] isBlock] ? "macros" : "cells"}]
-        foreach target [list $kind $label] {
+        set targets [list $kind $label]
+        if {[dict exists $balance_cells $name]} { lappend targets balance }
+        foreach target $targets {
             if {![dict exists $sums $target]} continue
             dict set sums $target [lmap sum [dict get $sums $target] value $power { expr {$sum + $value} }]
         }
     }
     set design [sta::design_power $scene]
-    foreach label [concat $group_names cells macros] {
+    foreach label [concat $group_names balance cells macros] {
         set count [expr {[dict exists $members $label] ? [dict get $members $label] : "-"}]
         puts $report [format "%s\t%s\t%s\t%s" $window $label $count \
             [join [lmap value [dict get $sums $label] { format %.4f [expr {$value * 1e3}] }] \t]]

@@ -143,7 +143,7 @@ def read_clocks(path, failures):
             failures.check(False, f"clocks: unparsed line in {path}: {line}")
     for window in WINDOWS:
         failures.check(window in activity, f"clocks: no activity line for the {window} window in {path}")
-        for group in list(ABOVE) + list(BELOW) + list(UNGATED) + list(CONTROL) + ["cells", "macros", "design_clock"]:
+        for group in list(ABOVE) + list(BELOW) + list(UNGATED) + list(CONTROL) + ["balance", "cells", "macros", "design_clock"]:
             failures.check((window, group) in rows, f"clocks: no {group} row for the {window} window in {path}")
         for group in list(ABOVE) + list(BELOW) + list(UNGATED) + list(CONTROL):
             if (window, group) in rows:
@@ -315,6 +315,9 @@ def main():
             if title:
                 body.append([f"**{title}**", str(sum(int(rows[("load", group)][0]) for group in names if ("load", group) in rows))]
                             + [f"**{total(rows, window, names):.3f}**" for window in WINDOWS])
+            if names is BELOW and all((window, "balance") in rows for window in WINDOWS):
+                body.append(["Of these, delay cells of the tap balance", rows[("load", "balance")][0]]
+                            + [f"{rows[(window, 'balance')][1][3]:.3f}" for window in WINDOWS])
         body.append(["All clock cells as the timer groups them", "-"]
                     + [f"{rows[(window, 'design_clock')][1][3]:.3f}" if (window, "design_clock") in rows else "-" for window in WINDOWS])
         lines += table(["Group", "Instances", "Load (mW)", "Idle (mW)"], body)
