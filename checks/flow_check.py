@@ -10,6 +10,8 @@ RULES = [
     ("hold_violators", "9_eco_timing.txt", "flow-hold"),
     ("global_overflow", "route.txt", "flow-overflow"),
     ("router_violations", "route.txt", "flow-router-drc"),
+    ("hidden_contact_conflicts", "route.txt", "flow-contacts"),
+    ("hidden_contact_conflicts", "eco.txt", "flow-contacts"),
     ("antenna_violations", "8_final_checks.txt", "flow-antenna"),
     ("unrouted_nets", "8_final_checks.txt", "flow-unrouted"),
     ("slew_misses", "eco.txt", "flow-slew"),

@@ -54,9 +54,11 @@ proc legalize_and_route {placed} {
     }
     global_route -end_incremental
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    set blockages [block_hidden_contacts]
     detailed_route -output_drc $reports_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer -verbose 1
     set violations [drt::detailed_route_num_drvs]
+    set contact_conflicts [free_hidden_contacts $blockages]
 
     filler_placement $fill_masters
     global_connect
@@ -65,7 +67,7 @@ proc legalize_and_route {placed} {
     save_stage 9_eco
     write_verilog -remove_cells [concat $fill_masters $tap_master] $results_dir/9_eco_netlist.v
     return [dict create changed [lmap inst $changed { $inst getName }] touched [dict keys $touched] \
-        violations $violations antennas $antennas]
+        violations $violations antennas $antennas contact_conflicts $contact_conflicts]
 }
 
 # extraction as at sign-off
@@ -213,6 +215,7 @@ puts $report "slew_misses\t$before_slew\t[sta::max_slew_violation_count]"
 puts $report "capacitance_misses\t$before_capacitance\t[sta::max_capacitance_violation_count]"
 puts $report "router_violations\t-\t[dict get $round violations]"
 puts $report "antenna_violations\t-\t[dict get $round antennas]"
+puts $report "hidden_contact_conflicts\t-\t[dict get $round contact_conflicts]"
 close $report
 if {[dict get $round violations] > 0 || [dict get $round antennas] > 0} {
     error "eco: [dict get $round violations] router and [dict get $round antennas] antenna violations remain"

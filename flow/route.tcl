@@ -59,9 +59,11 @@ check_placement -verbose
 
 # detailed route
 set route_iterations 64
+set blockages [block_hidden_contacts]
 detailed_route -output_drc $reports_dir/route_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -droute_end_iter $route_iterations -verbose 1
 set violations [drt::detailed_route_num_drvs]
+set contact_conflicts [free_hidden_contacts $blockages]
 set antennas [check_antennas -report_file $reports_dir/route_antennas.rpt]
 
 save_stage 7_route
@@ -71,5 +73,6 @@ puts $report "global_overflow\t0"
 puts $report "layer_adjustments\t$layer_adjustments"
 puts $report "router_violations\t$violations"
 puts $report "antenna_violations\t$antennas"
+puts $report "hidden_contact_conflicts\t$contact_conflicts"
 close $report
 if {$violations > 0} { error "route: $violations violations remain after detailed routing, see $reports_dir/route_drc.rpt" }

@@ -93,3 +93,112 @@ proc scan_master {master} {
     set twin [[ord::get_db] findMaster ${prefix}s$name]
     return [expr {$twin eq "NULL" ? "" : $twin}]
 }
+
+# contacts that the cell abstracts leave out
+# a set flop's SET_B joins a li1 shape of its own to the met1 bar by a contact that the LEF
+# port does not show, and a router contact beside it breaks the kit's contact length and
+# spacing rules (ct.1_b on layout R10); while the router works, each such contact stands as a
+# blockage on the contact layer
+proc hidden_contacts {} {
+    set block [ord::get_db_block]
+    set contacts {}
+    set shapes [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {![dict exists $shapes $name]} {
+            set found {}
+            foreach mterm [$master getMTerms] {
+                set pads {}
+                set islands {}
+                set covered 0
+                foreach mpin [$mterm getMPins] {
+                    set layers [lsort -unique [lmap box [$mpin getGeometry] { [$box getTechLayer] getName }]]
+                    foreach box [$mpin getGeometry] {
+                        set box_rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                        if {$layers eq "li1"} { lappend islands $box_rect }
+                        if {$layers eq "met1" && [$box xMax] - [$box xMin] <= 300} { lappend pads $box_rect }
+                    }
+                }
+                foreach island $islands {
+                    lassign $island ix0 iy0 ix1 iy1
+                    set touching [lmap pad $pads {
+                        lassign $pad px0 py0 px1 py1
+                        expr {$px1 > $ix0 && $px0 < $ix1 && $py1 > $iy0 && $py0 < $iy1 ? $pad : [continue]}
+                    }]
+                    if {![llength $touching]} continue
+                    set x0 [tcl::mathfunc::min {*}[lmap pad $touching { lindex $pad 0 }]]
+                    set y0 [tcl::mathfunc::min {*}[lmap pad $touching { lindex $pad 1 }]]
+                    set x1 [tcl::mathfunc::max {*}[lmap pad $touching { lindex $pad 2 }]]
+                    set y1 [tcl::mathfunc::max {*}[lmap pad $touching { lindex $pad 3 }]]
+                    set cx [expr {($x0 + $x1) / 2}]
+                    set cy [expr {($y0 + $y1) / 2}]
+                    lappend found [list [expr {$cx - 85}] [expr {$cy - 85}] [expr {$cx + 85}] [expr {$cy + 85}]]
+                }
+            }
+            dict set shapes $name [list $found [$master getWidth] [$master getHeight]]
+        }
+        lassign [dict get $shapes $name] found width height
+        if {![llength $found]} continue
+        lassign [$inst getLocation] ox oy
+        set orient [$inst getOrient]
+        foreach rect $found {
+            lassign $rect x0 y0 x1 y1
+            switch $orient {
+                R0 { set placed [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]] }
+                MX { set placed [list [expr {$ox + $x0}] [expr {$oy + $height - $y1}] [expr {$ox + $x1}] [expr {$oy + $height - $y0}]] }
+                MY { set placed [list [expr {$ox + $width - $x1}] [expr {$oy + $y0}] [expr {$ox + $width - $x0}] [expr {$oy + $y1}]] }
+                R180 { set placed [list [expr {$ox + $width - $x1}] [expr {$oy + $height - $y1}] [expr {$ox + $width - $x0}] [expr {$oy + $height - $y0}]] }
+                default { error "hidden contacts: [$inst getName] has orientation $orient" }
+            }
+            lappend contacts [list $inst $placed]
+        }
+    }
+    return $contacts
+}
+
+proc block_hidden_contacts {} {
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer mcon]
+    set blockages {}
+    foreach contact [hidden_contacts] {
+        lassign [lindex $contact 1] x0 y0 x1 y1
+        lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+    }
+    puts "route: [llength $blockages] hidden contacts held as blockages"
+    return $blockages
+}
+
+# router contacts that overlap a hidden contact or stand closer than the contact spacing
+proc free_hidden_contacts {blockages} {
+    foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+    set conflicts 0
+    set spacing 190
+    foreach contact [hidden_contacts] {
+        lassign $contact inst rect
+        lassign $rect hx0 hy0 hx1 hy1
+        set nets [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+        }
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            set decoder [odb::dbWireDecoder]
+            $decoder begin $wire
+            while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$op != $odb::dbWireDecoder_TECH_VIA || ![string match L1M1* [[$decoder getTechVia] getName]]} continue
+                lassign [$decoder getPoint] vx vy
+                set gap_x [expr {max($hx0 - ($vx + 85), ($vx - 85) - $hx1)}]
+                set gap_y [expr {max($hy0 - ($vy + 85), ($vy - 85) - $hy1)}]
+                set gap [expr {hypot(max($gap_x, 0), max($gap_y, 0))}]
+                if {($gap_x < 0 && $gap_y < 0) || $gap < $spacing} {
+                    puts "route: router contact of $name at [expr {$vx / 1000.0}] [expr {$vy / 1000.0}] beside a hidden contact of [$inst getName]"
+                    incr conflicts
+                }
+            }
+        }
+    }
+    return $conflicts
+}
