@@ -355,8 +355,8 @@ Its ``slack`` check passed 63 of 63 items and ``electrical`` every item but
 the pending rows it asked to remove. The core_clk insertion stays listed at
 4.072 ns, the third tree to miss 4.0 ns on its own layout.
 
-Fourth tree (R10)
------------------
+Fourth tree (R10, R11)
+----------------------
 
 The record above left two causes for the 4.072 ns of R9: the wire-bound
 parts were slow, and the rotator branch spent most of its time between its
@@ -494,7 +494,8 @@ of ten buffers over 908 um (634 to 650 ps)::
     [INFO CTS-0010]  Clock net "core_clk_tree_538_net" has 30 sinks.
     [INFO CTS-0901]  Latency 634.1 - 649.7 ps, skew 15.7 ps, largest slew at a register 88.9 ps, wire 908 um
 
-U14 drives such taps from inverters of their own and is the tree of R10.
+U14 drives such taps from inverters of their own and is the tree of R10
+and R11.
 Its trial (``make clock_trial``, skew 0.497 ns) is 3.869 ns against R8's
 4.034 ns at the same stage. It was taken on to routing at that figure,
 0.02 ns above the mark of 3.85 ns set for it, because the routed trees of
@@ -506,3 +507,61 @@ ss. The pin 0.39 ns earlier in the clock report's ``gate`` row is the
 clock mux's own input ``A0``, which the report counts with the gates, so
 the mux-to-gate stage needs no change; ``mux2_8`` and ``sdlclkp_4`` are
 the largest of their kinds.
+
+Routed result
+~~~~~~~~~~~~~
+
+R10 (commit 8a03b28) and R11 (commit 3515c37) carry the same tree. R11
+differs only in a few routes near the set flops (``runs/signoff_r11.rst``),
+and its clock report is read from the build of the whole sign-off run
+(``make clock_report``, routed and extracted, each corner's rules).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R9
+     - R11
+   * - core_clk insertion at ss (ns, limit 4.0)
+     - 4.072
+     - 3.794
+   * - core_clk insertion at tt, ff (ns)
+     - 2.281, 1.561
+     - 2.128, 1.454
+   * - core_clk skew at ss, tt, ff (ns, limit 0.6)
+     - 0.441, 0.238, 0.162
+     - 0.464, 0.251, 0.166
+   * - Trial at the tree stage, insertion and skew at ss (ns)
+     - not run on R9 (R8: 4.034, 0.432)
+     - 3.869, 0.497
+   * - Taps as built, spread (ns); delay cells
+     - 1.681; 634
+     - 1.392; 515
+   * - Tree inverters; clock cells in the flow's count
+     - 820; 2,280
+     - 832; 1,985
+   * - out_clk insertion and skew at ss (ns)
+     - 1.943, 0.106
+     - 1.907, 0.145
+   * - reg_clk and scan_clk skew at ss (ns)
+     - 0.051, 0.441
+     - 0.048, 0.464
+   * - Clock trees below the branch gates, load and idle at tt (mW)
+     - 102.1, 12.6
+     - 96.9, 12.0
+   * - Flow's worst setup and hold after the ECO, all views (ns)
+     - +0.353, +0.073
+     - +0.254, +0.050
+
+The routed tree comes 0.08 ns earlier than its trial, where R8 and R9 came
+0.07 to 0.08 ns later. The trial reads the platform's layer values, and
+the tree stage now balances on the extraction rules, which price the wide
+clock nets as they route. The latest sink at ss is
+``u_extractor0.nco_ahead[17]``, in lane 0's branch, so the rotator branch
+no longer sets the insertion. The core_clk skew is 0.02 ns wider than R9's. Its
+earliest sink is a read-data flop of ring 3 (``u_ring3.rd_data[19]``,
+3.330 ns), on one of the clusters driven without a leaf tree, which the tap
+balance leaves up to one delay step early. Setup in the flow is
+0.10 ns lower than R9's, on a path inside lane 1's FIR, and stays above
+the sign-off's bar. The power figures are those of the idle power report
+on R10's layout, which has the same tree and cells.

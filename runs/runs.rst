@@ -110,11 +110,34 @@ macros.
      - 0
      - 125,304
      - 5.75
+   * - R10
+     - 8a03b28
+     - ECO round, GDS, views
+     - +0.254
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 127,377
+     - 5.74
+   * - R11
+     - 3515c37
+     - ECO round, GDS, views
+     - +0.254
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 127,377
+     - 5.74
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture. The ECO round of commit
 f4a5877 reads sign-off's extraction in every mode and leaves R9's DEF as it
-was, with WNS +0.489 ns and hold +0.068 ns.
+was, with WNS +0.489 ns and hold +0.068 ns. R10 and R11 carry the fourth
+core_clk tree (``runs/clock_tree.rst``) and the ECO round of f4a5877; R11
+adds the blockages for the set flops' hidden contacts during routing, which
+moved the routes of a few nets and left the figures above unchanged.
 
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
@@ -122,4 +145,4 @@ every mode, SRAM drivers and DRC (R3, R4), Scan chain ends and enable flops
 (R5), Hand-off views of R5, Core reset release per unit group (R6), SRAM
 address pin drivers (R7), core_clk tree after the branch gates (R8, R9),
 Repeated clock lines at ss (a trial on the databases of R9),
-ECO slew report against sign-off (R9).
+ECO slew report against sign-off (R9), Whole sign-off of R10 and R11.
