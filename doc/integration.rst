@@ -2,7 +2,7 @@ Keithro-PNC integration
 =======================
 
 Keithro-PNC is placed in the chip as one hard block, ``pnc``, in sky130hd.
-Its 14 SRAM macros and 125,304 placed standard cells (run R9) run from one
+Its 14 SRAM macros and 127,377 placed standard cells (run R11) run from one
 1.8 V supply, VDD and VSS. Signals are routed on met1 to met4, and met5
 carries only the supply. The four sample lanes and core_clk enter on the west
 edge, the output stream and out_clk leave on the east edge, and the register
@@ -12,14 +12,14 @@ its ports are specified in the Keithro-PNC interface document, and the
 function, clocking and resets in the Keithro-PNC specification.
 
 Figures that are read from the layout name the run that gave them. Unless
-a figure names another run, it is one of the released layout, run R9
-(commit fdc8691). The block is not signed off, and its open items are
-listed under Known misses.
+a figure names another run, it is one of layout R11, run R11 (commit
+3515c37), which ``make signoff`` built from a clean clone. The
+state of sign-off is given under Sign-off.
 
 Outline and pins
 ----------------
 
-The die is 3443.10 by 2956.64 um (run R9). The core lies 10.12 um inside
+The die is 3443.10 by 2956.64 um (run R11). The core lies 10.12 um inside
 the west and east edges and 10.88 um inside the south and north edges. Every
 signal pin is one rectangle that touches the die edge. The pins on the west
 and east edges are on met3 (0.8 by 0.3 um), and those on the south edge on
@@ -32,7 +32,7 @@ edge). A bus runs from bit 0 at the lower position to its top bit at the
 higher one. Each sample lane is one group in the order data, valid, start
 and txid.
 
-.. list-table:: Signal pins (run R9, commit fdc8691)
+.. list-table:: Signal pins (run R11, commit 3515c37)
    :header-rows: 1
 
    * - Edge
@@ -177,7 +177,7 @@ Insertion is the latest arrival, and skew is the latest less the earliest
 arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
 (25 C, 1.80 V) and ff (-40 C, 1.95 V).
 
-.. list-table:: Insertion delay and skew (run R9, commit fdc8691)
+.. list-table:: Insertion delay and skew (run R11, commit 3515c37)
    :header-rows: 1
 
    * - Clock
@@ -192,104 +192,105 @@ arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
      - func
      - ss
      - 29,360
-     - 3.631
-     - 3.891
-     - 4.072
-     - 0.441
+     - 3.330
+     - 3.585
+     - 3.794
+     - 0.464
    * - core_clk
      - func
      - tt
      - 29,360
-     - 2.043
-     - 2.171
-     - 2.281
-     - 0.238
+     - 1.877
+     - 2.010
+     - 2.128
+     - 0.251
    * - core_clk
      - func
      - ff
      - 29,360
-     - 1.398
-     - 1.478
-     - 1.561
-     - 0.162
+     - 1.288
+     - 1.371
+     - 1.454
+     - 0.166
    * - out_clk
      - func
      - ss
      - 647
-     - 1.837
-     - 1.916
-     - 1.943
-     - 0.106
+     - 1.761
+     - 1.874
+     - 1.907
+     - 0.145
    * - out_clk
      - func
      - tt
      - 647
-     - 1.016
-     - 1.058
-     - 1.073
-     - 0.056
+     - 0.966
+     - 1.036
+     - 1.061
+     - 0.095
    * - out_clk
      - func
      - ff
      - 647
-     - 0.686
-     - 0.716
-     - 0.730
-     - 0.044
+     - 0.653
+     - 0.703
+     - 0.721
+     - 0.068
    * - reg_clk
      - func
      - ss
      - 496
-     - 1.598
+     - 1.600
      - 1.635
      - 1.648
-     - 0.051
+     - 0.048
    * - reg_clk
      - func
      - tt
      - 496
-     - 0.890
-     - 0.923
-     - 0.934
-     - 0.044
+     - 0.893
+     - 0.924
+     - 0.935
+     - 0.042
    * - reg_clk
      - func
      - ff
      - 496
-     - 0.601
-     - 0.629
-     - 0.640
-     - 0.038
+     - 0.604
+     - 0.631
+     - 0.641
+     - 0.037
    * - scan_clk
      - shift
      - ss
      - 30,503
-     - 4.242
-     - 4.496
-     - 4.684
-     - 0.441
+     - 3.947
+     - 4.201
+     - 4.410
+     - 0.464
    * - scan_clk
      - shift
      - tt
      - 30,503
-     - 2.354
-     - 2.523
-     - 2.638
-     - 0.283
+     - 2.225
+     - 2.357
+     - 2.477
+     - 0.251
    * - scan_clk
      - shift
      - ff
      - 30,503
-     - 1.563
-     - 1.704
-     - 1.791
-     - 0.227
+     - 1.507
+     - 1.600
+     - 1.685
+     - 0.178
 
 The specification limits insertion at ss to 4.0 ns on core_clk and 3.5 ns
-on out_clk, and skew to 0.6 ns in every domain at every corner. core_clk
-exceeds its insertion limit at ss by 0.072 ns, as Known misses records. Its
-latest sink is ``u_rotator1.is_low[17]`` in the rotator branch in the east
-region, and its earliest a macro clock pin. In capture mode core_clk and
+on out_clk, and skew to 0.6 ns in every domain at every corner. Every
+clock meets these limits at every corner. The latest core_clk sink at ss is
+``u_ring3.rd_data[19]`` at 3.794 ns, 0.206 ns inside the limit, and the
+earliest is ``u_extractor0.nco_ahead[17]``. The largest skew is
+0.464 ns. In capture mode core_clk and
 out_clk reach their flops through the same trees as in func mode, and
 scan_clk reaches the register file through the branch of
 ``u_reg_clk_mux`` that it takes in shift.
@@ -298,7 +299,7 @@ Each functional clock pin also drives the ten flops of its controller
 directly, which are not sinks of the balanced tree. In shift mode core_clk
 and out_clk reach only these flops.
 
-.. list-table:: Arrival at the controllers' own flops (run R9, commit fdc8691)
+.. list-table:: Arrival at the controllers' own flops (run R11, commit 3515c37)
    :header-rows: 1
 
    * - Clock
@@ -306,17 +307,19 @@ and out_clk reach only these flops.
      - tt (ns)
      - ff (ns)
    * - core_clk
-     - 0.682 to 0.686
-     - 0.391 to 0.394
-     - 0.270 to 0.272
+     - 0.616
+     - 0.359
+     - 0.248
    * - out_clk
-     - 0.440 to 0.442
-     - 0.251 to 0.253
-     - 0.173 to 0.175
+     - 0.428
+     - 0.245
+     - 0.170
 
-The slowest clock-pin transition at tt is 132.1 ps in every mode, at
-``u_estimator.angle_low[3][18]``, and none of the 30,495 clock pins of func
-mode exceeds the limit of 150 ps (sign-off ``clocks`` on run R9).
+Sign-off's ``clocks`` check has not been run on R11. On run R10 (commit
+8a03b28), which has the same placement and clock tree, the slowest
+clock-pin transition at tt is 128.3 ps in every mode, at
+``u_extractor0.line_q[136]``, and none of the 30,495 clock pins of func
+mode exceeds the limit of 150 ps.
 
 Port budgets
 ------------
@@ -328,10 +331,12 @@ out), midway between early and late arrival, and the constraints refer every
 input and output delay to a register whose arrival lies nearest that mean
 (``at_mean_arrival`` in ``constraints/ports.sdc`` and
 ``constraints/scan.sdc``). The table gives that mean as sign-off's
-``clocks`` check reports it on run R9. It lies within 0.04 ns of the mean
+``clocks`` check reports it on run R10, since that check has not been run on
+R11. R10 has the same placement and clock tree as R11, and the clock reports
+of the two runs agree within 5 ps. Its figures lie within 0.04 ns of the mean
 column of the clock table, which takes the late arrival without derates.
 
-.. list-table:: Mean clock arrival at the registers (run R9, commit fdc8691)
+.. list-table:: Mean clock arrival at the registers (run R10, commit 8a03b28)
    :header-rows: 1
 
    * - Clock
@@ -341,51 +346,51 @@ column of the clock table, which takes the late arrival without derates.
      - ff (ns)
    * - core_clk
      - func
-     - 3.855
-     - 2.182
-     - 1.491
+     - 3.548
+     - 2.019
+     - 1.387
    * - core_clk
      - capture
-     - 3.854
-     - 2.182
-     - 1.492
+     - 3.543
+     - 2.016
+     - 1.385
    * - out_clk
      - func
-     - 1.891
-     - 1.048
-     - 0.711
+     - 1.849
+     - 1.028
+     - 0.699
    * - out_clk
      - capture
-     - 1.875
-     - 1.041
-     - 0.709
+     - 1.859
+     - 1.034
+     - 0.704
    * - reg_clk
      - func
-     - 1.660
-     - 0.946
-     - 0.646
+     - 1.665
+     - 0.952
+     - 0.650
    * - scan_clk
      - capture
-     - 4.340
-     - 2.399
-     - 1.601
+     - 4.201
+     - 2.324
+     - 1.554
    * - scan_clk
      - shift
-     - 4.507
-     - 2.555
-     - 1.733
+     - 4.203
+     - 2.392
+     - 1.631
 
-An input delay of 4.1 ns on core_clk thus lets the data reach the pin
-4.1 ns after the clock edge reaches the block's average register, which at
-ss is 3.855 ns after the edge at the core_clk pin. A neighbour whose tree
-matches the block's insertion launches near that mean, so its
+An input delay of 4.1 ns on core_clk thus lets the data reach the pin 4.1 ns
+after the clock edge reaches the block's average register, which at ss is
+3.548 ns after the edge at the core_clk pin (run R10). A neighbour whose
+tree matches the block's insertion launches near that mean, so its
 clock-to-output delay and its wire to the pin must fit within 4.1 ns. The
 minimum delays of 0.0 ns mean that an input may change from that mean
 arrival on, and that an output holds its value at least until it. The
-registers on port paths lie within 0.2 ns of the mean in every mode and at
-every corner (0.198 ns at worst, on core_clk at ss), so the budgets hold at
-each of them within that margin. These figures change with every layout,
-since they follow the clock tree.
+registers on port paths lie within 0.25 ns of the mean in every mode and at
+every corner of run R10 (0.244 ns at worst, on core_clk in func at ss), so
+the budgets hold at each of them within that margin. These figures change
+with every layout, since they follow the clock tree.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -524,7 +529,7 @@ Within the block, met4 straps join met5 to the met1 rails of the cell rows,
 and met5 meets each macro's met4 supply columns through vias. The Floorplan
 document, section Power grid, derives the grid.
 
-.. list-table:: Supply straps on met5 (run R9, commit fdc8691)
+.. list-table:: Supply straps on met5 (run R11, commit 3515c37)
    :header-rows: 1
 
    * - Net
@@ -552,16 +557,18 @@ Sign-off judges the static drop with the supply taken as ideal over the
 whole length of every met5 strap, since a block is fed over its pins on
 their highest layer. It uses the power of the sustained workload at the
 typical corner, with 5 mW added for each SRAM macro as the specification
-assumes (``signoff/pnc.limits.toml``). The whole sign-off of run R9 gave
-0.093% on VDD and 0.125% on VSS, against a limit of 3% per rail, and
-453.9 mW for the sustained workload, 307.9 mW of it in the standard cells,
-with 24.9 mW of standard-cell power between frames.
+assumes (``signoff/pnc.limits.toml``). The static drop has not been judged
+on run R11. The whole sign-off of run R10 (commit 8a03b28), whose grid and
+placement R11 shares, gave 0.078% on VDD and 0.103% on VSS, against a limit
+of 3% per rail. The power of run R11 was not yet measured when these figures
+were taken. Run R10 gave 447.6 mW for the sustained workload, 301.6 mW of it
+in the standard cells.
 
 In the chip each strap is fed at its two ends only. The Floorplan document
 estimates that case, for a strap of resistance r per um that carries i per
-um over its length L, as i r L^2 / 8. With the 453.9 mW of run R9 spread
+um over its length L, as i r L^2 / 8. With the 447.6 mW of run R10 spread
 over the core it gives about 17 mV (0.9%) along a met5 strap of 3443.10 um
-(the die width of R9), and the met4 straps and met1 rails add less than
+(the die width), and the met4 straps and met1 rails add less than
 0.1 mV. The chip's own drop up to the strap ends adds to this, and the two
 levels share the IR-drop limit.
 
@@ -593,9 +600,9 @@ The crossings of the macro array's vertical gaps with its horizontal
 channels carry soft placement blockages. The router uses the space above
 pockets and crossings.
 
-In run R9 the farthest driver stands 12.5 um from its pin (floorplan
+In run R11 the farthest driver stands 12.5 um from its pin (floorplan
 check), and all 252 switching pins meet the macro's 0.04 ns transition at
-ss, the worst at 0.0375 ns (``checks/sram_pin_slew.tcl``). The pin
+ss, the worst at 0.0370 ns (``checks/sram_pin_slew.tcl``). The pin
 transitions rest on the macro's typical-only Liberty view, so they are
 estimates. The macro array and the pockets are given in the Floorplan
 document, sections Macro array and Drivers of the address and mask pins.
@@ -604,7 +611,7 @@ Test interface
 --------------
 
 The block has 24 scan chains, which hold all 30,466 scan flops of the
-core_clk, out_clk and reg_clk domains (run R9). The chains are stitched
+core_clk, out_clk and reg_clk domains (run R11). The chains are stitched
 by location after placement, and chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. The 27 flops that are kept plain are in no chain. They are
 the 20 flops that the two clock controllers run straight from the port
@@ -618,7 +625,7 @@ are made. The stitching report (``build/flow/reports/scan_stitch.txt``)
 numbers the chains in the order of its plan instead and gives the port of
 each.
 
-.. list-table:: Scan chains (run R9, commit fdc8691)
+.. list-table:: Scan chains (run R11, commit 3515c37)
    :header-rows: 1
 
    * - Chain
@@ -647,7 +654,7 @@ chains takes 1,270 scan_clk cycles (50.8 us at 25 MHz). The two lock-up
 latches are ``sky130_fd_sc_hd__dlxtn_2`` cells, transparent while their
 clock is low, on the clock of the flop before them. Each holds that flop's
 bit for half a cycle, so that a later clock edge in the next domain cannot
-take the new bit, and neither adds a shift cycle. In run R9
+take the new bit, and neither adds a shift cycle. In run R11
 ``scan_lockup_16`` lies between positions 494 and 495 of chain 16, and
 ``scan_lockup_21`` between positions 644 and 645 of chain 21.
 
@@ -688,8 +695,8 @@ macro must be masked as well, because the shift changes the macro
 contents. The at-speed simulation (``tests/atspeed``) runs this sequence on
 the RTL and on the routed netlist with the layout's delays at ss and ff, and
 checks the pulse counts, the launch to capture period of every branch and
-the captured values at several phases of ``scan_en``. Its netlist run was
-last made on layout R5 and has not been repeated on R9.
+the captured values at several phases of ``scan_en``. Its netlist run on
+run R11 had not finished when these figures were taken.
 
 Hand-off views
 --------------
@@ -699,8 +706,8 @@ routed database into ``build/flow/views/``: the merged GDS, an abstract LEF,
 the routed netlist with and without supply connections, SPEF at ss, tt and
 ff, the constraints of func, shift and capture, and Liberty models of func
 and capture at ss and ff. The README lists the files. The figures below are
-those of run R9 (commit fdc8691), whose views and checks were made from its
-routed database by ``make views views-check``.
+those of run R11 (commit 3515c37), whose views and checks ``make signoff``
+made from its routed database.
 
 The abstract holds every pin of the outline given under Outline and pins,
 the supply pins ``VDD`` and ``VSS`` as the met5 straps, and obstructions
@@ -724,9 +731,9 @@ macro's typical view and are estimates. No typical-corner model is written.
 The insertion in the models is the arrival at the block's register clock
 pins for a clock edge without slew at the port. It therefore lies below the
 figures under Clocks, which count the ``buf_4`` that drives each port in the
-constraints (3.842 against 4.072 ns for the latest core_clk arrival at ss).
+constraints (3.578 against 3.794 ns for the latest core_clk arrival at ss).
 
-.. list-table:: Clock insertion in the models, rising edge (run R9, commit fdc8691)
+.. list-table:: Clock insertion in the models, rising edge (run R11, commit 3515c37)
    :header-rows: 1
 
    * - Clock
@@ -735,20 +742,20 @@ constraints (3.842 against 4.072 ns for the latest core_clk arrival at ss).
      - ff, earliest and latest (ns)
    * - core_clk
      - func, capture
-     - 0.452, 3.842
-     - 0.181, 1.471
+     - 0.390, 3.578
+     - 0.168, 1.402
    * - out_clk
      - func, capture
-     - 0.207, 1.709
-     - 0.087, 0.643
+     - 0.193, 1.664
+     - 0.084, 0.636
    * - reg_clk
      - func
-     - 1.356, 1.407
-     - 0.514, 0.552
+     - 1.393, 1.438
+     - 0.535, 0.574
    * - scan_clk
      - capture
-     - 3.694, 3.745
-     - 1.342, 1.380
+     - 3.547, 3.592
+     - 1.302, 1.342
 
 The earliest core_clk and out_clk arrivals are those of the clock
 controllers' own flops, which the port clocks drive directly.
@@ -758,7 +765,7 @@ the models only as plain setup arcs against the port's clock. These are the
 three reset releases, which the block bounds at 9 ns in func and 20 ns in
 capture, and ``scan_in[16]`` and ``scan_in[21]``, whose chains start on
 reg_clk and out_clk rather than core_clk. Their model slacks are up to
-5.42 ns looser than the block's own (see the table below), so these ports
+5.70 ns looser than the block's own (see the table below), so these ports
 must be timed with the block's constraints, flat, and not through the
 models. The falling edges of the three resets, which assert them, have no
 arc in the func models.
@@ -769,7 +776,7 @@ Checks
 ``make views-check`` runs three checks on the views. Each was seen to fail
 on a changed input, as the run record Hand-off views of R5 shows.
 
-.. list-table:: View checks (run R9, commit fdc8691)
+.. list-table:: View checks (run R11, commit 3515c37)
    :header-rows: 1
 
    * - Check
@@ -805,7 +812,7 @@ of every port in the group. Ports that have no timed path on either side
 (``reg_addr[0]``, ``reg_addr[1]``, ``test_mode`` and ``scan_en``) are not
 compared.
 
-.. list-table:: Model against routed design, worst difference in ps (run R9, commit fdc8691)
+.. list-table:: Model against routed design, worst difference in ps (run R11, commit 3515c37)
    :header-rows: 1
 
    * - Ports
@@ -822,51 +829,49 @@ compared.
      - within 0.1
    * - ``m_axis_*`` (273)
      - setup, hold
-     - -3.5, -5.0
-     - -1.7, -1.7
-     - -3.5, -5.0
-     - -1.7, -1.7
+     - -3.1, -4.4
+     - -2.1, -1.6
+     - -3.1, -4.4
+     - -2.1, -1.6
    * - ``reg_*`` (81)
      - setup, hold
-     - -3.3, -3.9
-     - -2.0, -1.8
-     - -5.7, -8.5
-     - -2.8, -1.8
+     - -2.5, -4.2
+     - -2.1, -1.9
+     - -2.3, -9.1
+     - -2.0, -2.0
    * - ``scan_in``, ``scan_out`` on core_clk (46)
      - setup, hold
-     - -3.3, -7.6
-     - -2.3, -2.9
-     - -3.3, -7.6
-     - -2.3, -2.9
+     - -2.9, -8.4
+     - -1.2, -2.9
+     - -2.9, -8.4
+     - -1.2, -2.9
    * - Clock pins
      - early, late insertion
-     - 0.0, 0.0
+     - +0.1, 0.0
+     - +0.1, 0.0
      - +0.1, 0.0
      - 0.0, 0.0
-     - +0.1, 0.0
    * - Resets (3)
      - setup, by exception
-     - +5,417
-     - +1,871
-     - +3,548
-     - +1,310
+     - +5,699
+     - +2,005
+     - +3,411
+     - +1,282
    * - ``scan_in[16]``, ``scan_in[21]``
      - setup, by exception
-     - +1,624
-     - +590
-     - +3,544
-     - +1,300
+     - +1,500
+     - +568
+     - +3,404
+     - +1,263
 
-Known misses
-------------
+Sign-off
+--------
 
-The whole sign-off of run R9 (``make signoff`` on a clean clone of commit
-4f55c76) gave SIGNOFF PASS for ``pnc``. The design is still not signed off
-against every target of the specification, because the item below, which
-the project's own clock report measures, is open on R9 and is listed in
-``signoff/pending`` with its figure.
+The project's own clock report measures core_clk insertion at ss as
+3.794 ns on run R11, within the specification's 4.0 ns. This was the only
+item open on R9 (4.072 ns), and ``signoff/pending`` now lists nothing.
 
-.. list-table:: Open items (run R9, commit fdc8691)
+.. list-table:: Item open on R9 (run R11, commit 3515c37)
    :header-rows: 1
 
    * - Item
@@ -875,17 +880,29 @@ the project's own clock report measures, is open on R9 and is listed in
      - Source
    * - core_clk insertion at ss
      - at most 4.0 ns
-     - 4.072 ns, at ``u_rotator1.is_low[17]`` in the rotator branch
+     - 3.794 ns, at ``u_ring3.rd_data[19]``, met
      - ``checks/clock_report.tcl``
 
-Sign-off's ``slack``, ``clocks`` and ``electrical`` checks were run on R9
-apart from the whole sign-off. Every item of the design met its limit:
-setup and hold in every mode and corner (worst +0.490 ns setup at ss and
-+0.070 ns hold at ff), the clock-pin transitions and port skew of Clocks
-and Port budgets, and the transition, capacitance and fanout of every pin.
-The two checks that did not pass failed only on rows of
-``signoff/pending`` that no longer matched a miss, and those rows have
-been removed.
+The sign-off command has not judged run R11. ``make signoff`` on the clean
+clone of commit 3515c37 called it with ``--record`` and ``--release``
+together, and the command stopped at that configuration (SIGNOFF ERROR)
+before any check. The project's own checks then ran on R11. The clock
+report, scan shift simulation, floorplan check, SRAM pin transition check
+and view checks passed. The at-speed simulation on RTL and routed netlist,
+four-state simulation after reset, idle power check and flow report check
+had not finished when these figures were taken. R11 is not signed off until
+the command runs on it.
+
+The whole sign-off of run R10 (commit 8a03b28) gave SIGNOFF FAIL on one
+check, ``drc``, with two markers of rule ct.1_b (maximum length of mcon) at
+(2372.11, 2433.30). Every other check passed, among them setup and hold in
+every mode and corner (worst +0.254 ns setup at ss and +0.052 ns hold at ff),
+the clock-pin transitions and port skew of Clocks and Port budgets, and the
+transition, capacitance and fanout of every pin. R11 holds the contacts
+that the set flops' abstracts leave out as blockages while the router
+works, and the router reports no conflict with them, but no DRC deck has
+run on R11. The flow's own timing of R11 after the ECO round gives
++0.254 ns setup and +0.050 ns hold at worst over the three modes.
 
 The SRAM paths and pin transitions rest on the macro's typical-only view
 and are estimates at ss and ff. The block has no metal fill. The chip's
