@@ -285,15 +285,14 @@ arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
      - 1.685
      - 0.178
 
-The specification limits insertion at ss to 4.0 ns on core_clk and 3.5 ns
-on out_clk, and skew to 0.6 ns in every domain at every corner. Every
-clock meets these limits at every corner. The latest core_clk sink at ss is
+The specification limits insertion at ss to 4.0 ns on core_clk and 3.5 ns on
+out_clk, and skew to 0.6 ns in every domain at every corner. Every clock
+meets these limits at every corner. The latest core_clk sink at ss is
 ``u_ring3.rd_data[19]`` at 3.794 ns, 0.206 ns inside the limit, and the
-earliest is ``u_extractor0.nco_ahead[17]``. The largest skew is
-0.464 ns. In capture mode core_clk and
-out_clk reach their flops through the same trees as in func mode, and
-scan_clk reaches the register file through the branch of
-``u_reg_clk_mux`` that it takes in shift.
+earliest is ``u_extractor0.nco_ahead[17]``. The largest skew is 0.464 ns. In
+capture mode core_clk and out_clk reach their flops through the same trees
+as in func mode, and scan_clk reaches the register file through the branch
+of ``u_reg_clk_mux`` that it takes in shift.
 
 Each functional clock pin also drives the ten flops of its controller
 directly, which are not sinks of the balanced tree. In shift mode core_clk
@@ -696,7 +695,8 @@ contents. The at-speed simulation (``tests/atspeed``) runs this sequence on
 the RTL and on the routed netlist with the layout's delays at ss and ff, and
 checks the pulse counts, the launch to capture period of every branch and
 the captured values at several phases of ``scan_en``. Its netlist run on
-run R11 had not finished when these figures were taken.
+run R11 passed at ss and ff, with 8 patterns, 114,452 branch clock edges
+and 233,472 captured bits compared at each corner, none of them wrong.
 
 Hand-off views
 --------------
@@ -887,9 +887,9 @@ The sign-off command has not judged run R11. ``make signoff`` on the clean
 clone of commit 3515c37 called it with ``--record`` and ``--release``
 together, and the command stopped at that configuration (SIGNOFF ERROR)
 before any check. The project's own checks then ran on R11. The clock
-report, scan shift simulation, floorplan check, SRAM pin transition check
-and view checks passed. The at-speed simulation on RTL and routed netlist,
-four-state simulation after reset, idle power check and flow report check
+report, scan shift simulation, floorplan check, SRAM pin transition check,
+view checks, at-speed simulation on RTL and routed netlist and four-state
+simulation after reset passed. The idle power check and flow report check
 had not finished when these figures were taken. R11 is not signed off until
 the command runs on it.
 
