@@ -288,8 +288,8 @@ arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
 The specification limits insertion at ss to 4.0 ns on core_clk and 3.5 ns on
 out_clk, and skew to 0.6 ns in every domain at every corner. Every clock
 meets these limits at every corner. The latest core_clk sink at ss is
-``u_ring3.rd_data[19]`` at 3.794 ns, 0.206 ns inside the limit, and the
-earliest is ``u_extractor0.nco_ahead[17]``. The largest skew is 0.464 ns. In
+``u_extractor0.nco_ahead[17]`` at 3.794 ns, 0.206 ns inside the limit, and
+the earliest is ``u_ring3.rd_data[19]`` at 3.330 ns. The largest skew is 0.464 ns. In
 capture mode core_clk and out_clk reach their flops through the same trees
 as in func mode, and scan_clk reaches the register file through the branch
 of ``u_reg_clk_mux`` that it takes in shift.
@@ -882,7 +882,7 @@ item open on R9 (4.072 ns), and ``signoff/pending`` now lists nothing.
      - Source
    * - core_clk insertion at ss
      - at most 4.0 ns
-     - 3.794 ns, at ``u_ring3.rd_data[19]``, met
+     - 3.794 ns, at ``u_extractor0.nco_ahead[17]``, met
      - ``checks/clock_report.tcl``
 
 The sign-off command has not judged run R11. ``make signoff`` on the clean

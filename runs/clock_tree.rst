@@ -563,5 +563,6 @@ earliest sink is a read-data flop of ring 3 (``u_ring3.rd_data[19]``,
 3.330 ns), on one of the clusters driven without a leaf tree, which the tap
 balance leaves up to one delay step early. Setup in the flow is
 0.10 ns lower than R9's, on a path inside lane 1's FIR, and stays above
-the sign-off's bar. The power figures are those of the idle power report
-on R10's layout, which has the same tree and cells.
+the sign-off's bar. The power figures are those of R11's idle power report
+(``make idle-power``), in which the 515 delay cells take 4.2 mW under load
+and 1.3 mW between frames.
