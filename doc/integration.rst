@@ -314,11 +314,9 @@ and out_clk reach only these flops.
      - 0.245
      - 0.170
 
-Sign-off's ``clocks`` check has not been run on R11. On run R10 (commit
-8a03b28), which has the same placement and clock tree, the slowest
-clock-pin transition at tt is 128.3 ps in every mode, at
+The slowest clock-pin transition at tt is 128.2 ps in every mode, at
 ``u_extractor0.line_q[136]``, and none of the 30,495 clock pins of func
-mode exceeds the limit of 150 ps.
+mode exceeds the limit of 150 ps (sign-off ``clocks`` on run R11).
 
 Port budgets
 ------------
@@ -330,12 +328,10 @@ out), midway between early and late arrival, and the constraints refer every
 input and output delay to a register whose arrival lies nearest that mean
 (``at_mean_arrival`` in ``constraints/ports.sdc`` and
 ``constraints/scan.sdc``). The table gives that mean as sign-off's
-``clocks`` check reports it on run R10, since that check has not been run on
-R11. R10 has the same placement and clock tree as R11, and the clock reports
-of the two runs agree within 5 ps. Its figures lie within 0.04 ns of the mean
+``clocks`` check reports it on run R11. Its figures lie within 0.04 ns of the mean
 column of the clock table, which takes the late arrival without derates.
 
-.. list-table:: Mean clock arrival at the registers (run R10, commit 8a03b28)
+.. list-table:: Mean clock arrival at the registers (run R11, commit 3515c37)
    :header-rows: 1
 
    * - Clock
@@ -375,19 +371,19 @@ column of the clock table, which takes the late arrival without derates.
      - 1.554
    * - scan_clk
      - shift
-     - 4.203
-     - 2.392
-     - 1.631
+     - 4.207
+     - 2.394
+     - 1.633
 
 An input delay of 4.1 ns on core_clk thus lets the data reach the pin 4.1 ns
 after the clock edge reaches the block's average register, which at ss is
-3.548 ns after the edge at the core_clk pin (run R10). A neighbour whose
+3.548 ns after the edge at the core_clk pin (run R11). A neighbour whose
 tree matches the block's insertion launches near that mean, so its
 clock-to-output delay and its wire to the pin must fit within 4.1 ns. The
 minimum delays of 0.0 ns mean that an input may change from that mean
 arrival on, and that an output holds its value at least until it. The
 registers on port paths lie within 0.25 ns of the mean in every mode and at
-every corner of run R10 (0.244 ns at worst, on core_clk in func at ss), so
+every corner of run R11 (0.244 ns at worst, on core_clk in func at ss), so
 the budgets hold at each of them within that margin. These figures change
 with every layout, since they follow the clock tree.
 
@@ -556,11 +552,9 @@ Sign-off judges the static drop with the supply taken as ideal over the
 whole length of every met5 strap, since a block is fed over its pins on
 their highest layer. It uses the power of the sustained workload at the
 typical corner, with 5 mW added for each SRAM macro as the specification
-assumes (``signoff/pnc.limits.toml``). The static drop has not been judged
-on run R11. The whole sign-off of run R10 (commit 8a03b28), whose grid and
-placement R11 shares, gave 0.078% on VDD and 0.103% on VSS, against a limit
-of 3% per rail. For run R11 the sign-off command's power check, run by the
-idle power check on the routed layout, gives 447.6 mW for the sustained
+assumes (``signoff/pnc.limits.toml``). The whole sign-off of run R11 gave
+0.078% on VDD and 0.103% on VSS, against a limit of 3% per rail, and
+447.6 mW for the sustained
 workload, 301.6 mW of it in the standard cells, with 24.2 mW of
 standard-cell power between frames (8.0% of full load, against the
 specification's 15%).
@@ -885,22 +879,13 @@ item open on R9 (4.072 ns), and ``signoff/pending`` now lists nothing.
      - 3.794 ns, at ``u_extractor0.nco_ahead[17]``, met
      - ``checks/clock_report.tcl``
 
-The sign-off command has not judged run R11. ``make signoff`` on the clean
-clone of commit 3515c37 called it with ``--record`` and ``--release``
-together, and the command stopped at that configuration (SIGNOFF ERROR)
-before any check. The project's own checks then ran on R11, and every one of
-them passed. R11 is not signed off until the command runs on it.
-
-The whole sign-off of run R10 (commit 8a03b28) gave SIGNOFF FAIL on one
-check, ``drc``, with two markers of rule ct.1_b (maximum length of mcon) at
-one place, (2372.11, 2433.30) and (2372.11, 2433.12). Every other check passed, among them setup and hold in
-every mode and corner (worst +0.254 ns setup at ss and +0.052 ns hold at ff),
-the clock-pin transitions and port skew of Clocks and Port budgets, and the
-transition, capacitance and fanout of every pin. R11 holds the contacts
-that the set flops' abstracts leave out as blockages while the router
-works, and the router reports no conflict with them, but no DRC deck has
-run on R11. The flow's own timing of R11 after the ECO round gives
-+0.254 ns setup and +0.050 ns hold at worst over the three modes.
+The whole sign-off of run R11 (``signoff run signoff/pnc.toml --record``
+on a clean clone of commit 3515c37) gave SIGNOFF PASS, with 29 checks
+passed: setup and hold in every mode and corner (worst +0.254 ns setup at
+ss and +0.052 ns hold at ff), the clock-pin transitions and port skew of
+Clocks and Port budgets, the transition, capacitance and fanout of every
+pin, DRC and LVS. Every own check of the project passed on the same clone.
+The release bars (``signoff run --release``) have not been run.
 
 The SRAM paths and pin transitions rest on the macro's typical-only view
 and are estimates at ss and ff. The block has no metal fill. The chip's
