@@ -885,7 +885,11 @@ passed: setup and hold in every mode and corner (worst +0.254 ns setup at
 ss and +0.052 ns hold at ff), the clock-pin transitions and port skew of
 Clocks and Port budgets, the transition, capacitance and fanout of every
 pin, DRC and LVS. Every own check of the project passed on the same clone.
-The release bars (``signoff run --release``) have not been run.
+The same command with its release bars (``signoff run signoff/pnc.toml
+--release``), run after a clean rebuild of R11 from commit e463043, gave
+SIGNOFF PASS with 30 checks passed, the comparison of its main figures with
+the committed record among them (``runs/signoff_r11.rst``, section Clean
+rebuild and release bars).
 
 The SRAM paths and pin transitions rest on the macro's typical-only view
 and are estimates at ss and ff. The block has no metal fill. The chip's

@@ -126,4 +126,41 @@ simulations 20, the idle power report 20), and the sign-off command
 51 minutes. The command's checks run side by side; the longest were
 drc (51 minutes), routing (49), and constrained, sdc, clocks and exceptions (37 each).
 
-Not run: the release bars (``signoff run --release``).
+Clean rebuild and release bars
+------------------------------
+
+Commit e463043 changes only documents and run records after 3515c37, so
+its build is R11. On a machine with 15 cores and 47 GB and an empty build
+folder, ``make signoff`` ran on a clean clone of e463043 beside the locked limits,
+with the default ``SIGNOFF_RECORD=--record``. It rebuilt R11 from the RTL,
+and the sign-off command gave the same verdict and figures as above::
+
+    SIGNOFF PASS pnc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... power_mw=447.58 period_ns=9.091 setup_slack_ns=0.25399 hold_slack_ns=0.051527 timed_endpoints=2.4635e+05 exceptions=25 ...
+
+The renewed ``runs/signoff.csv`` equalled the committed one byte for
+byte, and every own check passed with the figures above (``flow check: 0
+failed``). The whole target took 111 minutes: the flow to GDS 15, the
+views and the sign-off command 53, the own checks 44, and it ended with
+exit 0.
+
+The release bars then ran on the same clone and build, with an output
+folder of their own:
+``signoff run signoff/pnc.toml --release --out build/signoff/pnc_release``.
+They passed in 46 minutes, and the record check found each of the run's
+20 main figures within 2% of ``runs/signoff.csv``::
+
+    PASS  mutants      3 of 3 items passed, 188 s
+            note: survivor 3 (all): rtl/pnc_out_fifo.v:159: 'rd_run & ~rd_seen_req' stuck at 1 in 'rd_run & ~rd_seen_req & (rd_seen_gray != rd_gray)', in the logic of u_out_fifo1.rd_valid
+    PASS  slack        63 of 63 items passed, 1086 s
+    PASS  lvs          10 of 10 items passed, 1524 s
+    PASS  routing      6 of 6 items passed, 2601 s
+    PASS  drc          3 of 3 items passed, 2723 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pnc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The report marks the run as a release (``"release": true``) with no check
+left out. The project lists no fault of its own, so the release adds no
+planted fault to the run.
