@@ -160,3 +160,28 @@ signoff: gds views
 
 signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop idle-power
 	$(PYTHON) checks/flow_check.py $(REPORTS_DIR) signoff/pending
+
+# power by unit and kind on the load window, and the saving of leaf clock gates per register group
+# from the enable duty of an RTL run of the same workload and window
+SPLIT_DIR = $(CHECK_DIR)/power_split
+SPLIT_DB ?= $(RESULTS_DIR)/9_eco.odb
+SPLIT_ACTIVITY ?= $(POWER_DIR)/load.saif
+SPLIT_WORKLOAD ?= $(POWER_DIR)/workload.log
+SPLIT_BENCH = build/bench/bench.f
+split_figure = $$(awk -v name=$(1) '$$1 == "FIGURE" && $$2 == name { printf "%.0f", $$3 * 1000 }' $(SPLIT_WORKLOAD))
+
+.PHONY: power-split
+power-split:
+	@mkdir -p $(SPLIT_DIR)
+	LAYOUT_DB=$(SPLIT_DB) POWER_SDC="$(MODE_SDC_func)" POWER_ACTIVITY=$(SPLIT_ACTIVITY) ACTIVITY_SCOPE=pnc_tb/dut \
+	SPLIT_REPORT=$(SPLIT_DIR)/split.txt REGISTER_REPORT=$(SPLIT_DIR)/registers.txt \
+	    $(PNR_RUN) -log $(SPLIT_DIR)/split.log checks/power_split.tcl
+	grep -q '^written ' $(SPLIT_DIR)/split.log
+	$(MAKE) --no-print-directory -f tools/sim.mk $(SPLIT_BENCH)
+	start=$(call split_figure,load_start_ns); end=$(call split_figure,load_end_ns); \
+	test -n "$$start" && test -n "$$end" || { echo "no load window in $(SPLIT_WORKLOAD)"; exit 1; }; \
+	$(MAKE) --no-print-directory -f tools/sim.mk sim_activity SIM_TOP=pnc_tb SIM_FILES=$(SPLIT_BENCH) \
+	    SIM_PLUSARGS='+test=workload +period_ns=9.091' SIM_LOG=$(SPLIT_DIR)/rtl_load.log SIM_ACTIVITY=$(SPLIT_DIR)/rtl_load.saif \
+	    SIM_ACTIVITY_SCOPE=pnc_tb.dut SIM_ACTIVITY_FROM=$$start SIM_ACTIVITY_TO=$$end
+	$(PYTHON) checks/gating_estimate.py --registers $(SPLIT_DIR)/registers.txt --activity $(SPLIT_DIR)/rtl_load.saif \
+	    --liberty $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib --output $(SPLIT_DIR)/gating.txt
