@@ -420,7 +420,9 @@ FIFO depth and tready
 
 Each output FIFO holds 8 entries. An entry is one sample index of one lane:
 four words (channel ``c`` in bits ``32c+31:32c``), first and last marks, the
-absent mark and the overflow mark. A lane fills one entry every 4 core
+absent mark, the overflow mark, the chirp number (8 bits) and the chirp's
+``txid`` (2 bits), 142 bits in all. The rotator gathers the four words in
+a register of its own and writes the entry in one cycle. A lane fills one entry every 4 core
 cycles (36.4 ns), and the packer drains one entry of every lane in two
 out_clk cycles when tready is high.
 
@@ -533,7 +535,8 @@ while every gate is closed:
    controller, not by ``scan_en`` directly.
 
 The tester must wait 200 ns after each ``scan_en`` edge before the next
-``scan_clk`` edge, and hold ``scan_clk`` low meanwhile. With ``test_mode``
+``scan_clk`` edge, and hold ``scan_clk`` low meanwhile. ``scan_en`` stays
+low for at least 200 ns, so capture (at most 80 ns) ends before it rises. With ``test_mode``
 low the mux selects ``fclk`` and ``SCE`` is low.
 
 Leaf clock gates
@@ -568,11 +571,13 @@ justifies each, are given under Power.
 
 ``SCE`` is the leaf test enable, ``test_mode`` and ``scan_en`` both high,
 so in shift every gate is open and every gated flop shifts with its chain.
-In capture the write enable decides, exactly as in the RTL. The leaf test
-enable changes only while ``scan_clk`` is held low and the branch gates are
-closed (see the tester's waits above), and each leaf gate's latch is
-transparent while its clock is low, so no change of ``scan_en`` makes a
-pulse at a leaf.
+In capture the write enable decides, exactly as in the RTL. A change of
+``GATE`` or ``SCE`` reaches the gate's output only through its latch, which
+is transparent only while the clock is low, so neither makes a short pulse.
+The leaf test enable falls and rises with ``scan_en`` while ``scan_clk`` is
+held low and the branch gates are closed, and ``scan_en`` stays low for the
+whole capture (see the tester's waits above), so every gated word captures
+on its own write enable.
 
 The write enable is decoded from flops of the same branch and goes to the
 ``GATE`` pin without a register of its own. The gate's latch holds it while
@@ -583,10 +588,11 @@ The window for the decode and its wires to the next rising edge at the gate
 is therefore the period less the stage, the setup uncertainty, the clock to
 output delay and the gate's setup, about 9.091 - 0.3 - 0.27 - 0.5 - 0.3 =
 7.7 ns. That is long enough for a 7-bit decode spread over one lane's bank,
-so no enable is registered near its gate. The enable launches about 0.3 ns
-after the gate's clock edge, which is the hold margin at the gate. The
-layout times every leaf gate with the clock-gating checks of the Liberty in
-func and capture.
+so no enable is registered near its gate. The hold check at the gate is met by the enable's clock to
+output and decode delay alone, because its source flops may clock up to the
+0.6 ns skew limit before the gated word, and the gate's clock pin comes a
+stage earlier still. The layout times every leaf gate with the clock-gating
+checks of the Liberty in func and capture and repairs hold there at ff.
 
 Each leaf gate is placed at the centroid of its flops. The tree builder
 counts the gate's delay and its output net as the insertion delay of the
@@ -734,9 +740,77 @@ most 24.2 mW and at most 15% of the full load. Release 1.1 (layout R11) gave
 branch gates, with every one of its 30,466 flops clocked at every edge of a
 frame.
 
-The gated groups are storage written a word at a time:
+R11's standard-cell power splits by kind as 97.4 mW in the clock trees,
+148.7 mW inside the registers and 57.4 mW in logic and data nets, by the
+layout's own analysis on the load window (303.7 mW in all, 0.7% above the
+sign-off figure, see the run record on R11's power). Of the registers' own
+power, 95% is the clock edge alone, 24.7 fJ an edge in a ``sedfxtp_1`` and
+19.9 fJ in a ``sdfxtp_1``. The table gives the register groups by the
+expected saving of a leaf gate for every 24 flops or fewer, with each
+word's write duty from an RTL run of the same workload and window. The
+saving counts the gated flops' clock power at their duty, the smaller flop
+without enable, and the gates' own clock pins and internal power at every
+edge of their branch. The estimate's clock figure reads 2.8% (2.7 mW) above
+the sign-off's, so a saving below 3 mW is not shown.
 
-.. list-table::
+.. list-table:: Leaf gate savings expected on R11, load window, tt
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Gates
+     - Write duty of a word
+     - Saving (mW)
+     - Gated
+   * - Estimate bank words, four extractors
+     - 12,288
+     - 512
+     - 0.00046
+     - 73.0
+     - yes
+   * - Output FIFO entries, four FIFOs
+     - 4,544
+     - 192
+     - 0.029
+     - 26.2
+     - yes
+   * - Filter delay line taps, four extractors
+     - 2,176
+     - 128
+     - 0.234
+     - 9.9
+     - yes
+   * - Line-fit sums, four extractors
+     - 536
+     - 32
+     - 0.029
+     - 3.1
+     - yes
+   * - Rotator output words
+     - 512
+     - 32
+     - 0.234
+     - 1.8
+     - no
+   * - Packer's held lanes
+     - 256
+     - 11
+     - 0.257
+     - 1.1
+     - no
+   * - Ten smaller groups
+     - 2,961
+     - 147
+     - 0.0 to 0.93
+     - -0.3 to 0.9
+     - no
+
+The gated groups save about 112 mW by this estimate, which would bring the
+load to about 190 mW, well inside the target. A gated word takes its data
+at every edge of its gate, so its enable mux goes and the scan flop without
+enable (``sdfxtp``) takes the place of the one with enable.
+
+.. list-table:: Gated words
    :header-rows: 1
 
    * - Group
@@ -754,10 +828,21 @@ The gated groups are storage written a word at a time:
      - 142
      - 6 (five of 24 flops, one of 22)
      - the write strobe and the entry's write pointer
+   * - Filter delay line taps, each extractor
+     - 16
+     - 34
+     - 2 (the I and Q halves, 17 flops each)
+     - the tap's move, ``line_move[n]``
+   * - Line-fit sums, each extractor
+     - 2 (one for each bank)
+     - 67
+     - 4 (30-bit and 37-bit sums, two gates each)
+     - ``unwrap_live`` and the bank's parity
 
 A bank word is written once every 16 core cycles of a chirp, at one word
-of 128, and a FIFO entry takes four corrected words at once, at one entry of 8. The measured
-duties and savings are given in the table below.
+of 128, and a FIFO entry takes four corrected words at once from the
+rotator's gathering register, at one entry of 8. A tap moves with each
+sample that the line takes, about one cycle in four.
 
 RTL freeze
 ----------
