@@ -569,12 +569,15 @@ justifies each, are given under Power.
      - 1
      - 0
 
-``SCE`` is the leaf test enable, ``test_mode`` and ``scan_en`` both high,
-so in shift every gate is open and every gated flop shifts with its chain.
-In capture the write enable decides, exactly as in the RTL. A change of
+``SCE`` is tied low in the RTL, and the scan insertion joins it to
+``scan_en`` together with the flops' own scan enables, so in shift every
+gate is open and every gated flop shifts with its chain. In capture the
+write enable decides, exactly as in the RTL, and the RTL on ``scan_clk``
+with ``scan_en`` high keeps its function, as the flops without scan muxes
+do. A change of
 ``GATE`` or ``SCE`` reaches the gate's output only through its latch, which
 is transparent only while the clock is low, so neither makes a short pulse.
-The leaf test enable falls and rises with ``scan_en`` while ``scan_clk`` is
+``SCE`` falls and rises with ``scan_en`` while ``scan_clk`` is
 held low and the branch gates are closed, and ``scan_en`` stays low for the
 whole capture (see the tester's waits above), so every gated word captures
 on its own write enable.
@@ -782,7 +785,7 @@ the sign-off's, so a saving below 3 mW is not shown.
      - yes
    * - Line-fit sums, four extractors
      - 536
-     - 32
+     - 24
      - 0.029
      - 3.1
      - yes
@@ -835,8 +838,8 @@ enable (``sdfxtp``) takes the place of the one with enable.
      - the tap's move, ``line_move[n]``
    * - Line-fit sums, each extractor
      - 2 (one for each bank)
-     - 67
-     - 4 (30-bit and 37-bit sums, two gates each)
+     - 67 (the 30-bit and 37-bit sums)
+     - 3 (two of 24 flops, one of 19)
      - ``unwrap_live`` and the bank's parity
 
 A bank word is written once every 16 core cycles of a chirp, at one word
