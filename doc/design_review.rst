@@ -178,3 +178,82 @@ A finding of the layout that changes the RTL gets the same kind of row.
      - Bench runs ``resets``, whose mid-chirp rounds fail on a group that
        misses the reset, and ``out_resets``, an assertion in ``pnc`` that
        all groups leave reset together, flow recovery slack
+
+Leaf clock gate review
+----------------------
+
+The leaf clock gates of release 1.2 change the clocking, so the plan's
+sections on them (Leaf clock gates, Power) were read once more against the
+requirements by a reader who had no part in them, before the RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan gave an entry 142 flops where the Output section listed
+       132 bits, and said that an entry takes four words at once without
+       saying where they wait. Written word by word, a gate of 24 flops
+       that straddles two words would clock the first word's top byte
+       again when the second is written.
+     - Low
+     - The Output section lists the 142 bits (with the chirp number and
+       ``txid``) and the rotator's gathering register, which writes the
+       whole entry in one cycle, so the six gates of an entry share one
+       enable and no gate straddles a write.
+     - Bench runs ``workload``, ``profiles`` and ``tready_over`` (every
+       entry compared with the model)
+   * - 2
+     - The same case shows that word 0 of an entry reaches the FIFO 10
+       cycles after its ring read (7 pipeline cycles and 3 in the
+       gathering register), where the requirements give at most 8. The
+       plan's 7 cycles count the entry's last word.
+     - Medium
+     - None in this release: the gathering register is unchanged since
+       the first RTL and no test reads the latency per word. Listed open.
+     - None (open)
+   * - 3
+     - The clock budget had no row for a leaf gate. ``sdlclkp_2`` with 24
+       flops takes about 0.55 ns at ss by its Liberty, against 0.2 ns for
+       a level of the leaf tree, so gated words balanced against the rest
+       could push insertion past 4.0 ns on the rotator branch.
+     - Medium
+     - The tree builder counts the gate's delay as its sink's insertion
+       delay and drives it earlier. The tree stage is judged against the
+       3.85 ns mark before routing.
+     - Clock reports of the tree stage and of the routed layout at ss
+   * - 4
+     - The plan counted the stage between the gate's clock pin and the
+       gated flops as hold margin at the gate. With the enable's source
+       flops up to the skew limit ahead, that stage works against hold.
+     - Low
+     - The plan states that the enable's own delay meets hold, and the
+       layout repairs hold at the gates at ff in func and capture.
+     - Sign-off timing at ff in func and capture (clock-gating hold)
+   * - 5
+     - The Power section promised a table of duties and savings that was
+       not there, and 256 mW was not shown to be reachable.
+     - Medium
+     - The table of savings per register group on R11 is in the Power
+       section, from the layout's own power split and an RTL run of the
+       same workload.
+     - Idle power report of the new layout (load and idle windows)
+   * - 6
+     - The change was not placed against the RTL freeze.
+     - Low
+     - The RTL freeze section gives the reason (R11's power report) and
+       the new freeze point.
+     - Equivalence of the routed netlist, whole sign-off
+   * - 7
+     - A tester that raises ``scan_en`` 50 ns after its fall obeys the
+       stated waits, and the leaf gates would then open before the
+       capture edge.
+     - Low
+     - The plan states that ``scan_en`` stays low for at least 200 ns.
+       The scan flops' own scan enables already depended on it.
+     - At-speed simulations, whose ``scan_en`` stays low for 200 ns
