@@ -544,10 +544,14 @@ Leaf clock gates
 
 Most of the block's flops are storage written a word at a time, and below
 the branch gates they would otherwise take every clock edge of a frame and
-recirculate. Each such word has a leaf clock gate of its own, a
-``sky130_fd_sc_hd__sdlclkp_2`` behind the wrapper ``pnc_leaf_gate``, with
-at most 24 flops behind it. The groups that are gated, and the saving that
-justifies each, are given under Power.
+recirculate. Each such word is a ``pnc_gated_register``, whose flops stand
+behind leaf clock gates (``sky130_fd_sc_hd__sdlclkp_2`` behind the wrapper
+``pnc_leaf_gate``, which the layout sizes up to ``sdlclkp_4``) that share
+the word's write enable, with at most eight flops behind each gate. A word's flops spread over the bit columns of the
+multiplexer that reads it, so a gate of 24 flops drove about 0.12 pF and
+took 0.9 ns at ss in the first trial layout, where a tree stage takes about
+0.25 ns. Eight flops keep the gate near a stage. The groups that are gated,
+and the saving that justifies each, are given under Power.
 
 .. list-table::
    :header-rows: 1
@@ -597,14 +601,16 @@ output and decode delay alone, because its source flops may clock up to the
 stage earlier still. The layout times every leaf gate with the clock-gating
 checks of the Liberty in func and capture and repairs hold there at ff.
 
-Each leaf gate is placed at the centroid of its flops. The tree builder
-counts the gate's delay and its output net as the insertion delay of the
-gate's clock pin, and drives that pin one stage earlier than an ungated
-register, so a gated word arrives with its ungated neighbours. Nothing is
-inserted below a leaf gate, which drives its flops as a leaf cluster of the
-tree does. The leaf gates and the nets below them are part of their
-branch's tree below the branch gate, in the clock reports and in the idle
-power report alike.
+Each leaf gate is placed at the centroid of its flops and stands in for
+the leaf tree below a tap. At each tap point of the core_clk distribution,
+the leaf gates get a tap inverter of their own, beside the one that drives
+the tree builder's leaf tree for the ungated flops, and both inverters take
+the same net. The tap balance then delays either one apart, so a gated word
+arrives with its ungated neighbours. A gate counts as three times its flops
+when a branch's sinks are split into taps, which keeps each gate tap's net
+short. Nothing is inserted below a leaf gate. The leaf gates and the nets
+below them are part of their branch's tree below the branch gate, in the
+clock reports and in the idle power report alike.
 
 A gated flop has no recirculation, so the scan flop without enable
 (``sdfxtp``) takes the place of the one with enable (``sedfxtp``). Between
@@ -720,11 +726,12 @@ rotator branch in the east region, follows from these two figures:
        tap inverter
      - 1.8
    * - Leaf tree under the tap
-     - two levels of buffers within 450 um
-     - 0.4
+     - two levels of buffers within 450 um, or a leaf gate (``sdlclkp_4``
+       with eight flops, about 0.5 ns at ss) on a tap inverter of its own
+     - 0.5
    * - Total, against the limit of 4.0
      -
-     - 3.85
+     - 3.95
 
 out_clk has a shorter path (pin to its OCC in the east region) and a budget
 of 3.5 ns. Skew is at most 0.6 ns in each domain, counted over every sink
@@ -749,12 +756,14 @@ layout's own analysis on the load window (303.7 mW in all, 0.7% above the
 sign-off figure, see the run record on R11's power). Of the registers' own
 power, 95% is the clock edge alone, 24.7 fJ an edge in a ``sedfxtp_1`` and
 19.9 fJ in a ``sdfxtp_1``. The table gives the register groups by the
-expected saving of a leaf gate for every 24 flops or fewer, with each
-word's write duty from an RTL run of the same workload and window. The
-saving counts the gated flops' clock power at their duty, the smaller flop
-without enable, and the gates' own clock pins and internal power at every
-edge of their branch. The estimate's clock figure reads 2.8% (2.7 mW) above
-the sign-off's, so a saving below 3 mW is not shown.
+expected saving of leaf gates, with each word's write duty from an RTL run
+of the same workload and window. The saving counts the gated flops' clock
+power at their duty, the smaller flop without enable, and the gates' own
+clock pins and internal power at every edge of their branch, about 4 uW a
+gate. It was first estimated with a gate for every 24 flops, and the
+figures below take off the 4 uW of each further gate that eight flops a
+gate need. Groups that save less than 2 mW are left as they are, because
+each would add tens of gates to the trees for well under 1% of the load.
 
 .. list-table:: Leaf gate savings expected on R11, load window, tt
    :header-rows: 1
@@ -767,49 +776,49 @@ the sign-off's, so a saving below 3 mW is not shown.
      - Gated
    * - Estimate bank words, four extractors
      - 12,288
-     - 512
+     - 1,536
      - 0.00046
-     - 73.0
+     - 68.9
      - yes
    * - Output FIFO entries, four FIFOs
      - 4,544
-     - 192
+     - 576
      - 0.029
-     - 26.2
+     - 24.7
      - yes
    * - Filter delay line taps, four extractors
      - 2,176
-     - 128
+     - 320
      - 0.234
-     - 9.9
+     - 9.1
      - yes
    * - Line-fit sums, four extractors
      - 536
-     - 24
+     - 72
      - 0.029
-     - 3.1
+     - 2.9
      - yes
    * - Rotator output words
      - 512
-     - 32
+     - 64
      - 0.234
-     - 1.8
+     - 1.6
      - no
    * - Packer's held lanes
      - 256
-     - 11
+     - 32
      - 0.257
-     - 1.1
+     - 1.0
      - no
    * - Ten smaller groups
      - 2,961
-     - 147
+     - about 380
      - 0.0 to 0.93
-     - -0.3 to 0.9
+     - below 0.9
      - no
 
-The gated groups save about 112 mW by this estimate, which would bring the
-load to about 190 mW, well inside the target. A gated word takes its data
+The gated groups save about 106 mW by this estimate, which would bring the
+load to about 196 mW, well inside the target. A gated word takes its data
 at every edge of its gate, so its enable mux goes and the scan flop without
 enable (``sdfxtp``) takes the place of the one with enable.
 
@@ -824,22 +833,22 @@ enable (``sdfxtp``) takes the place of the one with enable.
    * - Estimate banks, each extractor
      - 128 (two banks of 64)
      - 24
-     - 1
+     - 3
      - ``unwrap_live`` and the word's address ``{parity, index}``
    * - Output FIFO entries, each FIFO
      - 8
      - 142
-     - 6 (five of 24 flops, one of 22)
+     - 18 (16 of 8 flops, 2 of 7)
      - the write strobe and the entry's write pointer
    * - Filter delay line taps, each extractor
      - 16
-     - 34
-     - 2 (the I and Q halves, 17 flops each)
+     - 34 (the I and Q halves)
+     - 5 (four of 7 flops, one of 6)
      - the tap's move, ``line_move[n]``
    * - Line-fit sums, each extractor
      - 2 (one for each bank)
      - 67 (the 30-bit and 37-bit sums)
-     - 3 (two of 24 flops, one of 19)
+     - 9 (four of 7 flops, five of 8)
      - ``unwrap_live`` and the bank's parity
 
 A bank word is written once every 16 core cycles of a chirp, at one word
