@@ -69,6 +69,9 @@ module pnc #(
   wire out_rst_n_s;
   wire reg_rst_n_s;
 
+  // leaf gates open in shift, so that every gated flop shifts with its chain
+  wire leaf_test_enable = test_mode & scan_en;
+
   pnc_occ #(
     .BRANCHES (7),
     .FREE     (6)
@@ -587,6 +590,7 @@ module pnc #(
   ) u_extractor0 (
     .clk             (clk_lane0),
     .rst_n           (rst_lane_n[0]),
+    .test_enable     (leaf_test_enable),
     .x_valid         (x_valid[0]),
     .x_data          (x_data[31:0]),
     .x_index         (x_index[7:0]),
@@ -610,6 +614,7 @@ module pnc #(
   ) u_extractor1 (
     .clk             (clk_lane1),
     .rst_n           (rst_lane_n[1]),
+    .test_enable     (leaf_test_enable),
     .x_valid         (x_valid[1]),
     .x_data          (x_data[63:32]),
     .x_index         (x_index[15:8]),
@@ -633,6 +638,7 @@ module pnc #(
   ) u_extractor2 (
     .clk             (clk_lane2),
     .rst_n           (rst_lane_n[2]),
+    .test_enable     (leaf_test_enable),
     .x_valid         (x_valid[2]),
     .x_data          (x_data[95:64]),
     .x_index         (x_index[23:16]),
@@ -656,6 +662,7 @@ module pnc #(
   ) u_extractor3 (
     .clk             (clk_lane3),
     .rst_n           (rst_lane_n[3]),
+    .test_enable     (leaf_test_enable),
     .x_valid         (x_valid[3]),
     .x_data          (x_data[127:96]),
     .x_index         (x_index[31:24]),

@@ -3,6 +3,7 @@ module pnc_extractor #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_enable,
     input  wire        x_valid,
     input  wire [31:0] x_data,
     input  wire [7:0]  x_index,
@@ -407,7 +408,6 @@ module pnc_extractor #(
     end
 
     // estimate buffers
-    reg [23:0] u_bank [0:127];
     reg signed [29:0] s1_bank [0:1];
     reg signed [36:0] s2_bank [0:1];
 
@@ -422,13 +422,37 @@ module pnc_extractor #(
             last_u <= unwrapped;
         end
         if (unwrap_live) begin
-            u_bank[{unwrap_parity, unwrap_index}] <= last_u;
             s1_bank[unwrap_parity] <= ((unwrap_index == 6'd0) ? 30'sd0 : s1_bank[unwrap_parity]) + {{6{last_u[23]}}, last_u};
             s2_bank[unwrap_parity] <= ((unwrap_index == 6'd0) ? 37'sd0 : s2_bank[unwrap_parity]) + {{6{weighted_u[30]}}, weighted_u};
         end
     end
 
-    assign est_rd_u = u_bank[{est_rd_bank, est_rd_index}];
+    // bank words, each behind its own leaf gate
+    wire [6:0] unwrap_address = {unwrap_parity, unwrap_index};
+    wire [23:0] bank_word [0:127];
+
+    genvar w;
+    generate
+        for (w = 0; w < 128; w = w + 1) begin : g_word
+            wire gclk;
+            reg [23:0] estimate;
+
+            pnc_leaf_gate u_gate (
+                .clk         (clk),
+                .enable      (unwrap_live & (unwrap_address == w)),
+                .test_enable (test_enable),
+                .gclk        (gclk)
+            );
+
+            always @(posedge gclk) begin
+                estimate <= last_u;
+            end
+
+            assign bank_word[w] = estimate;
+        end
+    endgenerate
+
+    assign est_rd_u = bank_word[{est_rd_bank, est_rd_index}];
     assign est_s1 = s1_bank[est_rd_bank];
     assign est_s2 = s2_bank[est_rd_bank];
 
