@@ -2,6 +2,7 @@ module pnc_out_fifo (
     input  wire         clk_rot,
     input  wire         clk_free,
     input  wire         core_rst_n_s,
+    input  wire         test_enable,
     input  wire         wr_en,
     input  wire [127:0] wr_data,
     input  wire         wr_first,
@@ -62,7 +63,7 @@ module pnc_out_fifo (
     wire [3:0]   rd_seen_gray_sync;
     wire         rd_seen_req;
 
-    reg  [141:0] entry [0:7];
+    wire [141:0] stored [0:7];
 
     // Each pointer passes a third flop after its synchronizer. A pointer jumps when its side is reset, and
     // the third flop keeps that jump from being used before the reset's own level (wr_req, rd_up) is seen.
@@ -122,10 +123,40 @@ module pnc_out_fifo (
         end
     end
 
-    always @(posedge clk_rot) begin
-        if (wr_accept)
-            entry[wr_bin[2:0]] <= {wr_txid, wr_chirp, wr_overflow, wr_absent, wr_last, wr_first, wr_data};
-    end
+    // Each entry is split into six parts of at most 24 flops, each behind a leaf gate of its own that
+    // opens on the entry's write.
+    wire [141:0] wr_word = {wr_txid, wr_chirp, wr_overflow, wr_absent, wr_last, wr_first, wr_data};
+
+    genvar e;
+    genvar p;
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : g_entry
+            wire write = wr_accept & (wr_bin[2:0] == e);
+            wire [141:0] word;
+
+            for (p = 0; p < 6; p = p + 1) begin : g_part
+                localparam integer LOW = 24 * p;
+                localparam integer WIDTH = (p == 5) ? 22 : 24;
+                wire gclk;
+                reg [WIDTH-1:0] entry;
+
+                pnc_leaf_gate u_gate (
+                    .clk         (clk_rot),
+                    .enable      (write),
+                    .test_enable (test_enable),
+                    .gclk        (gclk)
+                );
+
+                always @(posedge gclk) begin
+                    entry <= wr_word[LOW +: WIDTH];
+                end
+
+                assign word[LOW +: WIDTH] = entry;
+            end
+
+            assign stored[e] = word;
+        end
+    endgenerate
 
     // The synchronized reset can rise out of the unknown start state before any reset, so the check also
     // waits for the first one. Nothing but the check reads the flag, so synthesis leaves it out.
@@ -158,7 +189,7 @@ module pnc_out_fifo (
     // head and pop
     assign rd_valid = rd_run & ~rd_seen_req & (rd_seen_gray != rd_gray);
     assign rd_flush_req = ~rd_run | rd_seen_req;
-    assign {rd_txid, rd_chirp, rd_overflow, rd_absent, rd_last, rd_first, rd_data} = entry[rd_bin[2:0]];
+    assign {rd_txid, rd_chirp, rd_overflow, rd_absent, rd_last, rd_first, rd_data} = stored[rd_bin[2:0]];
 
     // Outside normal running the read pointer follows the write pointer, so the FIFO is empty when the
     // handshake ends whatever either side held before its reset.
