@@ -69,9 +69,6 @@ module pnc #(
   wire out_rst_n_s;
   wire reg_rst_n_s;
 
-  // leaf gates open in shift, so that every gated flop shifts with its chain
-  wire leaf_test_enable = test_mode & scan_en;
-
   pnc_occ #(
     .BRANCHES (7),
     .FREE     (6)
@@ -590,7 +587,6 @@ module pnc #(
   ) u_extractor0 (
     .clk             (clk_lane0),
     .rst_n           (rst_lane_n[0]),
-    .test_enable     (leaf_test_enable),
     .x_valid         (x_valid[0]),
     .x_data          (x_data[31:0]),
     .x_index         (x_index[7:0]),
@@ -614,7 +610,6 @@ module pnc #(
   ) u_extractor1 (
     .clk             (clk_lane1),
     .rst_n           (rst_lane_n[1]),
-    .test_enable     (leaf_test_enable),
     .x_valid         (x_valid[1]),
     .x_data          (x_data[63:32]),
     .x_index         (x_index[15:8]),
@@ -638,7 +633,6 @@ module pnc #(
   ) u_extractor2 (
     .clk             (clk_lane2),
     .rst_n           (rst_lane_n[2]),
-    .test_enable     (leaf_test_enable),
     .x_valid         (x_valid[2]),
     .x_data          (x_data[95:64]),
     .x_index         (x_index[23:16]),
@@ -662,7 +656,6 @@ module pnc #(
   ) u_extractor3 (
     .clk             (clk_lane3),
     .rst_n           (rst_lane_n[3]),
-    .test_enable     (leaf_test_enable),
     .x_valid         (x_valid[3]),
     .x_data          (x_data[127:96]),
     .x_index         (x_index[31:24]),
@@ -943,7 +936,6 @@ module pnc #(
     .clk_rot      (clk_rot),
     .clk_free     (clk_free),
     .core_rst_n_s (rst_output_n[0]),
-    .test_enable  (leaf_test_enable),
     .wr_en        (fifo_wr_en[0]),
     .wr_data      (fifo_wr_data[127:0]),
     .wr_first     (fifo_wr_first[0]),
@@ -973,7 +965,6 @@ module pnc #(
     .clk_rot      (clk_rot),
     .clk_free     (clk_free),
     .core_rst_n_s (rst_output_n[1]),
-    .test_enable  (leaf_test_enable),
     .wr_en        (fifo_wr_en[1]),
     .wr_data      (fifo_wr_data[255:128]),
     .wr_first     (fifo_wr_first[1]),
@@ -1003,7 +994,6 @@ module pnc #(
     .clk_rot      (clk_rot),
     .clk_free     (clk_free),
     .core_rst_n_s (rst_output_n[2]),
-    .test_enable  (leaf_test_enable),
     .wr_en        (fifo_wr_en[2]),
     .wr_data      (fifo_wr_data[383:256]),
     .wr_first     (fifo_wr_first[2]),
@@ -1033,7 +1023,6 @@ module pnc #(
     .clk_rot      (clk_rot),
     .clk_free     (clk_free),
     .core_rst_n_s (rst_output_n[3]),
-    .test_enable  (leaf_test_enable),
     .wr_en        (fifo_wr_en[3]),
     .wr_data      (fifo_wr_data[511:384]),
     .wr_first     (fifo_wr_first[3]),

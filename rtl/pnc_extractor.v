@@ -3,7 +3,6 @@ module pnc_extractor #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        test_enable,
     input  wire        x_valid,
     input  wire [31:0] x_data,
     input  wire [7:0]  x_index,
@@ -25,8 +24,6 @@ module pnc_extractor #(
     localparam HALF = REF_TAPS / 2;
     localparam [8:0] FIRST_POSITION = HALF[8:0] + 9'd1;
     localparam [8:0] LAST_POSITION = HALF[8:0] + 9'd253;
-
-    integer n;
 
     // chirp tags
     // Samples, taps and estimates carry a one-bit tag. The tag flips at a chirp's last sample, so the
@@ -253,8 +250,8 @@ module pnc_extractor #(
     end
 
     // delay line
-    reg [REF_TAPS*17-1:0] line_i;
-    reg [REF_TAPS*17-1:0] line_q;
+    wire [REF_TAPS*17-1:0] line_i;
+    wire [REF_TAPS*17-1:0] line_q;
     reg [REF_TAPS-1:0] line_valid;
     reg [REF_TAPS-1:0] line_tag;
 
@@ -276,18 +273,42 @@ module pnc_extractor #(
         end
     end
 
-    always @(posedge clk) begin
-        if (line_move[0]) begin
-            line_i[16:0] <= y_i;
-            line_q[16:0] <= candidate_q;
-        end
-        for (n = 1; n < REF_TAPS; n = n + 1) begin
-            if (line_move[n]) begin
-                line_i[n*17 +: 17] <= line_i[(n-1)*17 +: 17];
-                line_q[n*17 +: 17] <= line_q[(n-1)*17 +: 17];
+    // taps, each half behind its own leaf gate
+    wire [REF_TAPS*17-1:0] line_i_in = {line_i[(REF_TAPS-1)*17-1:0], y_i};
+    wire [REF_TAPS*17-1:0] line_q_in = {line_q[(REF_TAPS-1)*17-1:0], candidate_q};
+
+    genvar k;
+    generate
+        for (k = 0; k < REF_TAPS; k = k + 1) begin : g_tap
+            wire clk_i;
+            wire clk_q;
+            reg [16:0] tap_i;
+            reg [16:0] tap_q;
+
+            pnc_leaf_gate u_gate_i (
+                .clk    (clk),
+                .enable (line_move[k]),
+                .gclk   (clk_i)
+            );
+
+            pnc_leaf_gate u_gate_q (
+                .clk    (clk),
+                .enable (line_move[k]),
+                .gclk   (clk_q)
+            );
+
+            always @(posedge clk_i) begin
+                tap_i <= line_i_in[k*17 +: 17];
             end
+
+            always @(posedge clk_q) begin
+                tap_q <= line_q_in[k*17 +: 17];
+            end
+
+            assign line_i[k*17 +: 17] = tap_i;
+            assign line_q[k*17 +: 17] = tap_q;
         end
-    end
+    endgenerate
 
     // estimate due
     reg fir_live;
@@ -408,8 +429,8 @@ module pnc_extractor #(
     end
 
     // estimate buffers
-    reg signed [29:0] s1_bank [0:1];
-    reg signed [36:0] s2_bank [0:1];
+    wire [29:0] s1_bank [0:1];
+    wire [36:0] s2_bank [0:1];
 
     wire unwrap_parity = tag_parity[unwrap_tag];
 
@@ -421,11 +442,42 @@ module pnc_extractor #(
         if (unwrap_load) begin
             last_u <= unwrapped;
         end
-        if (unwrap_live) begin
-            s1_bank[unwrap_parity] <= ((unwrap_index == 6'd0) ? 30'sd0 : s1_bank[unwrap_parity]) + {{6{last_u[23]}}, last_u};
-            s2_bank[unwrap_parity] <= ((unwrap_index == 6'd0) ? 37'sd0 : s2_bank[unwrap_parity]) + {{6{weighted_u[30]}}, weighted_u};
-        end
     end
+
+    // line-fit sums of each bank, in three parts of at most 24 flops behind leaf gates
+    genvar b;
+    genvar part;
+    generate
+        for (b = 0; b < 2; b = b + 1) begin : g_sums
+            wire write = unwrap_live & (unwrap_parity == b);
+            wire [29:0] s1_next = ((unwrap_index == 6'd0) ? 30'd0 : s1_bank[b]) + {{6{last_u[23]}}, last_u};
+            wire [36:0] s2_next = ((unwrap_index == 6'd0) ? 37'd0 : s2_bank[b]) + {{6{weighted_u[30]}}, weighted_u};
+            wire [66:0] sums_next = {s2_next, s1_next};
+            wire [66:0] sums;
+
+            for (part = 0; part < 3; part = part + 1) begin : g_part
+                localparam integer LOW = 24 * part;
+                localparam integer WIDTH = (part == 2) ? 19 : 24;
+                wire gclk;
+                reg [WIDTH-1:0] sum;
+
+                pnc_leaf_gate u_gate (
+                    .clk    (clk),
+                    .enable (write),
+                    .gclk   (gclk)
+                );
+
+                always @(posedge gclk) begin
+                    sum <= sums_next[LOW +: WIDTH];
+                end
+
+                assign sums[LOW +: WIDTH] = sum;
+            end
+
+            assign s1_bank[b] = sums[29:0];
+            assign s2_bank[b] = sums[66:30];
+        end
+    endgenerate
 
     // bank words, each behind its own leaf gate
     wire [6:0] unwrap_address = {unwrap_parity, unwrap_index};
@@ -438,10 +490,9 @@ module pnc_extractor #(
             reg [23:0] estimate;
 
             pnc_leaf_gate u_gate (
-                .clk         (clk),
-                .enable      (unwrap_live & (unwrap_address == w)),
-                .test_enable (test_enable),
-                .gclk        (gclk)
+                .clk    (clk),
+                .enable (unwrap_live & (unwrap_address == w)),
+                .gclk   (gclk)
             );
 
             always @(posedge gclk) begin

@@ -2,7 +2,6 @@ module pnc_out_fifo (
     input  wire         clk_rot,
     input  wire         clk_free,
     input  wire         core_rst_n_s,
-    input  wire         test_enable,
     input  wire         wr_en,
     input  wire [127:0] wr_data,
     input  wire         wr_first,
@@ -141,10 +140,9 @@ module pnc_out_fifo (
                 reg [WIDTH-1:0] entry;
 
                 pnc_leaf_gate u_gate (
-                    .clk         (clk_rot),
-                    .enable      (write),
-                    .test_enable (test_enable),
-                    .gclk        (gclk)
+                    .clk    (clk_rot),
+                    .enable (write),
+                    .gclk   (gclk)
                 );
 
                 always @(posedge gclk) begin
