@@ -3,6 +3,7 @@ rtl/pnc_reset_sync.v
 rtl/pnc_reset_stage.v
 rtl/pnc_clock_gate.v
 rtl/pnc_leaf_gate.v
+rtl/pnc_gated_register.v
 rtl/pnc_clock_mux.v
 rtl/pnc_occ.v
 rtl/pnc_sram.v

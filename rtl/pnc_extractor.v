@@ -273,40 +273,21 @@ module pnc_extractor #(
         end
     end
 
-    // taps, each half behind its own leaf gate
+    // taps
     wire [REF_TAPS*17-1:0] line_i_in = {line_i[(REF_TAPS-1)*17-1:0], y_i};
     wire [REF_TAPS*17-1:0] line_q_in = {line_q[(REF_TAPS-1)*17-1:0], candidate_q};
 
     genvar k;
     generate
         for (k = 0; k < REF_TAPS; k = k + 1) begin : g_tap
-            wire clk_i;
-            wire clk_q;
-            reg [16:0] tap_i;
-            reg [16:0] tap_q;
-
-            pnc_leaf_gate u_gate_i (
+            pnc_gated_register #(
+                .WIDTH (34)
+            ) u_tap (
                 .clk    (clk),
                 .enable (line_move[k]),
-                .gclk   (clk_i)
+                .d      ({line_q_in[k*17 +: 17], line_i_in[k*17 +: 17]}),
+                .q      ({line_q[k*17 +: 17], line_i[k*17 +: 17]})
             );
-
-            pnc_leaf_gate u_gate_q (
-                .clk    (clk),
-                .enable (line_move[k]),
-                .gclk   (clk_q)
-            );
-
-            always @(posedge clk_i) begin
-                tap_i <= line_i_in[k*17 +: 17];
-            end
-
-            always @(posedge clk_q) begin
-                tap_q <= line_q_in[k*17 +: 17];
-            end
-
-            assign line_i[k*17 +: 17] = tap_i;
-            assign line_q[k*17 +: 17] = tap_q;
         end
     endgenerate
 
@@ -444,62 +425,40 @@ module pnc_extractor #(
         end
     end
 
-    // line-fit sums of each bank, in three parts of at most 24 flops behind leaf gates
+    // line-fit sums of each bank
     genvar b;
-    genvar part;
     generate
         for (b = 0; b < 2; b = b + 1) begin : g_sums
             wire write = unwrap_live & (unwrap_parity == b);
             wire [29:0] s1_next = ((unwrap_index == 6'd0) ? 30'd0 : s1_bank[b]) + {{6{last_u[23]}}, last_u};
             wire [36:0] s2_next = ((unwrap_index == 6'd0) ? 37'd0 : s2_bank[b]) + {{6{weighted_u[30]}}, weighted_u};
-            wire [66:0] sums_next = {s2_next, s1_next};
-            wire [66:0] sums;
 
-            for (part = 0; part < 3; part = part + 1) begin : g_part
-                localparam integer LOW = 24 * part;
-                localparam integer WIDTH = (part == 2) ? 19 : 24;
-                wire gclk;
-                reg [WIDTH-1:0] sum;
-
-                pnc_leaf_gate u_gate (
-                    .clk    (clk),
-                    .enable (write),
-                    .gclk   (gclk)
-                );
-
-                always @(posedge gclk) begin
-                    sum <= sums_next[LOW +: WIDTH];
-                end
-
-                assign sums[LOW +: WIDTH] = sum;
-            end
-
-            assign s1_bank[b] = sums[29:0];
-            assign s2_bank[b] = sums[66:30];
+            pnc_gated_register #(
+                .WIDTH (67)
+            ) u_sums (
+                .clk    (clk),
+                .enable (write),
+                .d      ({s2_next, s1_next}),
+                .q      ({s2_bank[b], s1_bank[b]})
+            );
         end
     endgenerate
 
-    // bank words, each behind its own leaf gate
+    // bank words
     wire [6:0] unwrap_address = {unwrap_parity, unwrap_index};
     wire [23:0] bank_word [0:127];
 
     genvar w;
     generate
         for (w = 0; w < 128; w = w + 1) begin : g_word
-            wire gclk;
-            reg [23:0] estimate;
-
-            pnc_leaf_gate u_gate (
+            pnc_gated_register #(
+                .WIDTH (24)
+            ) u_word (
                 .clk    (clk),
                 .enable (unwrap_live & (unwrap_address == w)),
-                .gclk   (gclk)
+                .d      (last_u),
+                .q      (bank_word[w])
             );
-
-            always @(posedge gclk) begin
-                estimate <= last_u;
-            end
-
-            assign bank_word[w] = estimate;
         end
     endgenerate
 

@@ -122,37 +122,20 @@ module pnc_out_fifo (
         end
     end
 
-    // Each entry is split into six parts of at most 24 flops, each behind a leaf gate of its own that
-    // opens on the entry's write.
+    // entries
     wire [141:0] wr_word = {wr_txid, wr_chirp, wr_overflow, wr_absent, wr_last, wr_first, wr_data};
 
     genvar e;
-    genvar p;
     generate
         for (e = 0; e < 8; e = e + 1) begin : g_entry
-            wire write = wr_accept & (wr_bin[2:0] == e);
-            wire [141:0] word;
-
-            for (p = 0; p < 6; p = p + 1) begin : g_part
-                localparam integer LOW = 24 * p;
-                localparam integer WIDTH = (p == 5) ? 22 : 24;
-                wire gclk;
-                reg [WIDTH-1:0] entry;
-
-                pnc_leaf_gate u_gate (
-                    .clk    (clk_rot),
-                    .enable (write),
-                    .gclk   (gclk)
-                );
-
-                always @(posedge gclk) begin
-                    entry <= wr_word[LOW +: WIDTH];
-                end
-
-                assign word[LOW +: WIDTH] = entry;
-            end
-
-            assign stored[e] = word;
+            pnc_gated_register #(
+                .WIDTH (142)
+            ) u_entry (
+                .clk    (clk_rot),
+                .enable (wr_accept & (wr_bin[2:0] == e)),
+                .d      (wr_word),
+                .q      (stored[e])
+            );
         end
     endgenerate
 
