@@ -62,7 +62,7 @@ module pnc_out_fifo (
     wire [3:0]   rd_seen_gray_sync;
     wire         rd_seen_req;
 
-    reg  [141:0] entry [0:7];
+    wire [141:0] stored [0:7];
 
     // Each pointer passes a third flop after its synchronizer. A pointer jumps when its side is reset, and
     // the third flop keeps that jump from being used before the reset's own level (wr_req, rd_up) is seen.
@@ -122,10 +122,22 @@ module pnc_out_fifo (
         end
     end
 
-    always @(posedge clk_rot) begin
-        if (wr_accept)
-            entry[wr_bin[2:0]] <= {wr_txid, wr_chirp, wr_overflow, wr_absent, wr_last, wr_first, wr_data};
-    end
+    // entries
+    wire [141:0] wr_word = {wr_txid, wr_chirp, wr_overflow, wr_absent, wr_last, wr_first, wr_data};
+
+    genvar e;
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : g_entry
+            pnc_gated_register #(
+                .WIDTH (142)
+            ) u_entry (
+                .clk    (clk_rot),
+                .enable (wr_accept & (wr_bin[2:0] == e)),
+                .d      (wr_word),
+                .q      (stored[e])
+            );
+        end
+    endgenerate
 
     // The synchronized reset can rise out of the unknown start state before any reset, so the check also
     // waits for the first one. Nothing but the check reads the flag, so synthesis leaves it out.
@@ -158,7 +170,7 @@ module pnc_out_fifo (
     // head and pop
     assign rd_valid = rd_run & ~rd_seen_req & (rd_seen_gray != rd_gray);
     assign rd_flush_req = ~rd_run | rd_seen_req;
-    assign {rd_txid, rd_chirp, rd_overflow, rd_absent, rd_last, rd_first, rd_data} = entry[rd_bin[2:0]];
+    assign {rd_txid, rd_chirp, rd_overflow, rd_absent, rd_last, rd_first, rd_data} = stored[rd_bin[2:0]];
 
     // Outside normal running the read pointer follows the write pointer, so the FIFO is empty when the
     // handshake ends whatever either side held before its reset.
