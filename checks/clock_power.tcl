@@ -41,10 +41,11 @@ set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 
 # clock network
-# buffers and inverters are followed from each start net to the first other cell, so the tree
+# buffers, inverters and leaf clock gates are followed from each start net to the first other cell, so the tree
 # below a branch gate ends at the register and macro clock pins
 proc repeater {inst} {
     set master [$inst getMaster]
+    if {[string match *__sdlclkp_* [$master getName]] && ![string match u_occ_* [$inst getName]]} { return 1 }
     if {![regexp {__(clk)?(buf|inv|bufbuf|clkinv|clkbuf|dlygate|clkdlybuf|clkdlyinv|dlymetal)} [$master getName]]} {
         return 0
     }

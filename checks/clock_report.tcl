@@ -149,16 +149,20 @@ foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
             lappend leaf [list $arrival $name $slew]
         }
     }
+    set leaf_gates {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![string match *u_gate* $name] && ![string match *u_mux.u_cell $name] && $name ne "u_reg_clk_mux.u_cell"} continue
+        set leaf_gate [expr {[string match *__sdlclkp_* [[$inst getMaster] getName]] && ![string match u_occ_* $name]}]
+        if {!$leaf_gate && ![string match u_occ_*.u_gate* $name] && ![string match *u_mux.u_cell $name] && $name ne "u_reg_clk_mux.u_cell"} continue
         foreach pin_name {CLK A0 A1} {
             set iterm [$inst findITerm $pin_name]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
             set pin [get_pins -quiet "[$inst getName]/$pin_name"]
             if {$pin eq ""} continue
             set arrival [rise_arrival $pin $clock]
-            if {$arrival ne ""} { lappend gates [list $arrival [get_full_name $pin] [expr {[sta::Pin_slew $pin rise max] * 1e9}]] }
+            if {$arrival eq ""} continue
+            set sink [list $arrival [get_full_name $pin] [expr {[sta::Pin_slew $pin rise max] * 1e9}]]
+            if {$leaf_gate} { lappend leaf_gates $sink } else { lappend gates $sink }
         }
     }
     if {[llength $leaf] == 0} {
@@ -167,7 +171,7 @@ foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
     }
     incr checked
 
-    foreach class {leaf root gate} sinks [list $leaf $root $gates] {
+    foreach class {leaf root gate leaf_gate} sinks [list $leaf $root $gates $leaf_gates] {
         if {[llength $sinks] == 0} continue
         set sorted [lsort -real -index 0 $sinks]
         set times [lmap sink $sorted { lindex $sink 0 }]

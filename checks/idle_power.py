@@ -299,7 +299,7 @@ def main():
             "the activity of the same windows from the simulator's SAIF of the workload run, set on every pin of "
             "each net. Above the branch gates are the buffers from the clock ports to the controllers, the "
             "clock muxes with the gates themselves, and the buffers between each mux and its gates. Below a gate "
-            "are the buffers and inverters that it drives, down to the register and macro clock pins. A group's "
+            "are the buffers, inverters and leaf clock gates that it drives, down to the register and macro clock pins. A group's "
             "power is that of its own cells, with the switching power of the nets that they drive (wires and "
             "clock pins). The internal clock power of the registers stays with the registers and is not "
             "counted in any group, and neither are the controllers' own flops and logic, which the table gives "

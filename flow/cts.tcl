@@ -217,6 +217,26 @@ proc build_trunk {port_name} {
     puts "cts: trunk of $port_name has $count cells in $branch branches"
 }
 
+# leaf gates
+# each leaf gate moves to the centroid of the flops that it drives, since nothing is built below
+# it and its output net stands as a leaf cluster of the tree
+set leaf_gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_2]
+set leaf_gate_cells [leaf_gates]
+foreach gate $leaf_gate_cells {
+    $gate swapMaster $leaf_gate_master
+    set points {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend points [iterm_point $iterm] }
+    }
+    if {[llength $points] == 0} { error "cts: leaf gate [$gate getName] drives no flop" }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    $gate setLocation [expr {round($x - [$leaf_gate_master getWidth] / 2)}] [expr {round($y - [$leaf_gate_master getHeight] / 2)}]
+    $gate setPlacementStatus PLACED
+}
+if {[llength $leaf_gate_cells]} { detailed_placement }
+puts "cts: [llength $leaf_gate_cells] leaf gates at the centroids of their flops"
+
 foreach port_name {core_clk out_clk reg_clk scan_clk} { build_trunk $port_name }
 source [file join [file dirname [info script]] clock_tree.tcl]
 global_connect
@@ -265,7 +285,7 @@ foreach inst $tap_cells {
             if {[$iterm isOutputSignal]} continue
             set load [$iterm getInst]
             set master [[$load getMaster] getName]
-            if {[regexp {__(clk)?(buf|inv|bufbuf|dlygate|clkdlybuf)} $master]} {
+            if {[regexp {__((clk)?(buf|inv|bufbuf|dlygate|clkdlybuf)|sdlclkp)} $master]} {
                 lappend nets [[$load getFirstOutput] getNet]
             } elseif {[regexp {__dlx} $master]} {
                 # a lock-up latch's enable pin reports its rising edge from the falling clock edge

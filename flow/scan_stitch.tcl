@@ -26,6 +26,11 @@ proc clock_root {net} {
         if {$driver eq ""} { return "" }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
+        if {[regexp {__sdlclkp_} $master] && ![string match u_occ_* [$inst getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            if {$net eq "NULL"} { return "" }
+            continue
+        }
         if {![regexp {__(clk)?(buf|inv)_} $master]} { return [$inst getName] }
         set net [[$inst findITerm A] getNet]
         if {$net eq "NULL"} { return "" }

@@ -87,6 +87,15 @@ proc find_insts {pattern} {
     return $found
 }
 
+# leaf clock gates: the integrated gates below the branch gates, outside the clock controllers
+proc leaf_gates {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *__sdlclkp_* [[$inst getMaster] getName]] && ![string match u_occ_* [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
 # scan twin of a flip-flop: dfxtp_2 becomes sdfxtp_2, dfrtp_1 sdfrtp_1, edfxtp_1 sedfxtp_1
 proc scan_master {master} {
     if {![regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+_[0-9]+)$} [$master getName] -> prefix name]} { return "" }
