@@ -417,6 +417,22 @@ while {[llength $nets]} {
 puts $report "scan_enable_tree_cells\t$tree_cells"
 puts $report "scan_enable_largest_net_pins\t$widest"
 puts $report "scan_enable_flop_pins\t$enable_pins"
+# flops behind leaf gates, which shift only while the leaf test enable holds their gates open
+set gated_of [dict create]
+set chain_file [open $results_dir/scan_chains.txt]
+set chain_lines [split [string trim [read $chain_file]] \n]
+close $chain_file
+foreach line $chain_lines {
+    lassign [split $line \t] chain position name
+    if {![string is integer -strict $position]} continue
+    set clock_net [[[$block findInst $name] findITerm CLK] getNet]
+    set driver [$clock_net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set gate [$driver getInst]
+    if {[string match *__sdlclkp_* [[$gate getMaster] getName]] && ![string match u_occ_* [$gate getName]]} { dict incr gated_of $chain }
+}
+puts $report "gated_cells\t[tcl::mathop::+ 0 {*}[dict values $gated_of]]"
+puts $report "chains_with_gated_cells\t[dict size $gated_of]\t[join [lmap chain [lsort -integer [dict keys $gated_of]] { string cat $chain : [dict get $gated_of $chain] }] ,]"
 puts $report "chain\tport\tlength\tsegments\tscan_wire_um"
 foreach c [lsort -integer [dict keys $port_of]] {
     set length 0

@@ -24,12 +24,13 @@ foreach inst [$block getInsts] {
     }
 
     # the enable flops of the branch gates stay out of the chains too, because a shifted 1 there
-    # would open a gate while the controller's mux changes
+    # would open a gate while the controller's mux changes; the leaf gates' enables are scanned
     set output_net [[$inst findITerm Q] getNet]
     set drives_gate 0
     if {$output_net ne "NULL"} {
         foreach iterm [$output_net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "GATE" && [string match *__*lclkp_* [[[$iterm getInst] getMaster] getName]]} { set drives_gate 1 }
+            set gate [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "GATE" && [string match *__*lclkp_* [[$gate getMaster] getName]] && [string match u_occ_* [$gate getName]]} { set drives_gate 1 }
         }
     }
     if {$drives_gate} {
