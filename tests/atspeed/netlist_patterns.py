@@ -11,6 +11,7 @@ from pathlib import Path
 SEQUENTIAL = re.compile(r"__(s?e?df[a-z]*|dlx[a-z]*|dlr[a-z]*|s?dlclkp)_\d+$|^sky130_sram")
 # pins that never carry capture data into a flop
 CONTROL_PINS = {"CLK", "CLK_N", "GATE", "GATE_N", "SCD", "SCE", "RESET_B", "SET_B"}
+LEAF_GATE = re.compile(r"__sdlclkp_\d+$")
 CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 
 
@@ -72,6 +73,7 @@ def read_netlist(path, outputs):
     driver = {}
     inputs = {}
     kind = {}
+    clock = {}
     for match in re.finditer(r"^\s*assign\s+(\S+(?: )?)\s*=\s*(\S+(?: )?)\s*;", text, re.M):
         name = f"assign {match.group(1).strip()}"
         driver[match.group(1).strip()] = name
@@ -90,10 +92,12 @@ def read_netlist(path, outputs):
             for net in split_nets(nets):
                 if pin in outputs[master]:
                     driver[net.strip()] = name
+                elif pin == "CLK":
+                    clock[name] = net.strip()
                 elif pin not in CONTROL_PINS:
                     pins.append(net.strip())
         inputs[name] = pins
-    return driver, inputs, kind
+    return driver, inputs, kind, clock
 
 
 def source_domains(driver, inputs, kind, domain_of):
@@ -155,7 +159,7 @@ def main():
     longest = max(len(chain) for chain in chains)
 
     outputs = read_outputs(args.liberty)
-    driver, inputs, kind = read_netlist(args.netlist, outputs)
+    driver, inputs, kind, clock_of = read_netlist(args.netlist, outputs)
     missing = [name for name in index_of if name not in kind]
     if missing:
         fail(f"{len(missing)} chain cells are not in the netlist, first {missing[0]}")
@@ -248,7 +252,15 @@ def main():
             handle.write(f"    bits[{i}] = dut.{rtl_path(name)};\n")
         handle.write("endtask\n")
 
+    # flops behind leaf clock gates, whose capture depends on the write enable at the gate
+    leaf_gates = {name for name, master in kind.items() if LEAF_GATE.search(master) and not name.startswith("u_occ_")}
+    gated = [i for i, (name, _) in enumerate(flops) if driver.get(clock_of.get(name)) in leaf_gates]
+    gated_compared = sum(compare[i] for i in gated)
+
     print(f"chains {len(chains)}, longest {longest}, flops {len(flops)}, compared {sum(compare)}")
+    print(f"leaf gates {len(leaf_gates)}, flops behind them {len(gated)}, compared {gated_compared}")
+    if leaf_gates and gated_compared == 0:
+        fail("no flop behind a leaf gate is compared")
     for reason, count in sorted(reasons.items()):
         print(f"not compared: {count} {reason}")
 
