@@ -60,6 +60,17 @@ foreach inst [$block getInsts] {
     if {$group ne "NULL"} { $group addInst $inst }
     dict incr swapped [$twin getName]
 }
+
+# leaf gates
+# the RTL ties each leaf gate's SCE low, and here it joins the scan enable, so every gate is open
+# while the chains shift and its flops shift with them
+set leaf_gate_count 0
+foreach gate [leaf_gates] {
+    set pin [$gate findITerm SCE]
+    $pin disconnect
+    $pin connect $enable_net
+    incr leaf_gate_count
+}
 global_connect
 
 set report [open $reports_dir/scan_swap.txt w]
@@ -71,7 +82,8 @@ dict for {name count} $swapped {
 }
 puts $report "swapped\t$total"
 dict for {name count} $kept { puts $report "kept $name\t$count" }
+puts $report "leaf_gates_on_scan_enable\t$leaf_gate_count"
 close $report
-puts "scan swap: $total flops take their scan twins"
+puts "scan swap: $total flops take their scan twins, $leaf_gate_count leaf gates open on the scan enable"
 
 save_stage 4_scan
