@@ -84,6 +84,20 @@ proc tree_stretch {net from to {extra 0}} {
     return [list $net $count]
 }
 
+# a leaf gate counts as the flops behind it, so that a tap holds as many clock pins as before
+proc sink_weight {sinks} {
+    return [tcl::mathop::+ 0 {*}[lmap sink $sinks { lindex $sink 3 }]]
+}
+
+proc clock_sink {iterm} {
+    set inst [$iterm getInst]
+    set weight 1
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        set weight [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    }
+    return [list {*}[pin_point $iterm] $iterm $weight]
+}
+
 # sinks split into quarters until each part is small enough for two leaf levels
 proc split_sinks {sinks {max_tap_sinks ""} {max_tap_span ""}} {
     global dbu
@@ -96,7 +110,7 @@ proc split_sinks {sinks {max_tap_sinks ""} {max_tap_span ""}} {
     set y0 [tcl::mathfunc::min {*}$ys]
     set y1 [tcl::mathfunc::max {*}$ys]
     set span [expr {max($x1 - $x0, $y1 - $y0)}]
-    if {[llength $sinks] <= $max_tap_sinks && $span <= $max_tap_span * $dbu} { return [list $sinks] }
+    if {[sink_weight $sinks] <= $max_tap_sinks && $span <= $max_tap_span * $dbu} { return [list $sinks] }
     if {$span < [dbu 20.0]} { return [list $sinks] }
     set xm [expr {($x0 + $x1) / 2.0}]
     set ym [expr {($y0 + $y1) / 2.0}]
@@ -189,7 +203,7 @@ proc tree_node {net point parity taps {root 0}} {
 
         # a small tap spread along a macro would get a slow leaf tree of buffers, so its sinks
         # are driven in small clusters by inverters of their own and get no leaf tree
-        if {[llength $sinks] <= $::direct_sinks} {
+        if {[sink_weight $sinks] <= $::direct_sinks} {
             if {$parity % 2 == 0} { set net [tree_cell $tap_point $net] }
             foreach cluster [split_sinks $sinks $::direct_cluster_sinks $::direct_cluster_span] {
                 set cluster_net [tree_cell [clear_point [centroid $cluster]] $net]
@@ -244,13 +258,13 @@ foreach gate [find_insts u_occ_core.u_gate*] {
         odb::dbInst_destroy $inst
         if {$out_net ne "NULL" && $out_net ne $gate_net} { odb::dbNet_destroy $out_net }
     }
-    set sinks [lmap iterm $loads { list {*}[pin_point $iterm] $iterm }]
+    set sinks [lmap iterm $loads { clock_sink $iterm }]
 
     # a small group joins the nearest large one within the merge distance
     set taps {}
     set small {}
     foreach group [split_sinks $sinks] {
-        if {[llength $group] >= $min_tap_sinks} {
+        if {[sink_weight $group] >= $min_tap_sinks} {
             lappend taps [list [centroid $group] $group]
         } else {
             lappend small $group
