@@ -84,7 +84,8 @@ proc tree_stretch {net from to {extra 0}} {
     return [list $net $count]
 }
 
-# a leaf gate counts as the flops behind it, so that a tap holds as many clock pins as before
+# A leaf gate counts as three times the flops behind it. The gates hang on the tap's own net, and
+# at one or two times their flops the taps' nets carried up to 80 gates and came 0.2 ns late.
 proc sink_weight {sinks} {
     return [tcl::mathop::+ 0 {*}[lmap sink $sinks { lindex $sink 3 }]]
 }
@@ -93,7 +94,7 @@ proc clock_sink {iterm} {
     set inst [$iterm getInst]
     set weight 1
     if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-        set weight [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+        set weight [expr {3 * ([llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1)}]
     }
     return [list {*}[pin_point $iterm] $iterm $weight]
 }

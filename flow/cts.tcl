@@ -219,8 +219,9 @@ proc build_trunk {port_name} {
 
 # leaf gates
 # each leaf gate moves to the centroid of the flops that it drives, since nothing is built below
-# it and its output net stands as a leaf cluster of the tree
-set leaf_gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_2]
+# it and its output net stands as a leaf cluster of the tree; the largest gate is 0.05 ns faster
+# than the RTL's at eight flops
+set leaf_gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set leaf_gate_cells [leaf_gates]
 foreach gate $leaf_gate_cells {
     $gate swapMaster $leaf_gate_master
@@ -260,10 +261,39 @@ estimate_parasitics -placement
 set cts_options {}
 set repair_options {}
 if {[info exists ::env(PNR_OPTIONS)]} { source $::env(PNR_OPTIONS) }
-set leaf_nets $tap_nets
+# leaf gates hang on the tap net itself and the tree builder sees only the flops: a gate is as
+# slow as a stage of the leaf tree, and below two levels of buffers it made the gated flops the
+# latest sinks of their tap by up to 0.5 ns
+set leaf_nets {}
+set tap_gates_of [dict create]
+foreach name $tap_nets {
+    set net [$block findNet $name]
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+            dict lappend tap_gates_of $name $iterm
+            [$iterm getInst] setDoNotTouch 0
+            $iterm disconnect
+        } else {
+            incr flops
+        }
+    }
+    if {$flops > 0} { lappend leaf_nets $name }
+}
 foreach inst [find_insts u_occ_out.u_gate*] { lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName] }
 lappend leaf_nets [[[[$block findInst u_reg_clk_mux.u_cell] findITerm X] getNet] getName]
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 24 {*}$cts_options
+set gate_count 0
+dict for {name iterms} $tap_gates_of {
+    set net [$block findNet $name]
+    foreach iterm $iterms {
+        $iterm connect $net
+        [$iterm getInst] setDoNotTouch 1
+    }
+    incr gate_count [llength $iterms]
+}
+puts "cts: $gate_count leaf gates on [dict size $tap_gates_of] of [llength $tap_nets] tap nets"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -312,6 +342,12 @@ dict for {gate taps} $gate_taps {
     puts "cts: $gate taps as built from [format %.3f [lindex $taps 0 0]] to [format %.3f [lindex $taps end 0]] ns, latest [lindex $taps end 1]"
 }
 dict for {name time} $latest { if {$time == $target} { puts "cts: latest tap $name at [format %.3f $time] ns" } }
+foreach {name time} [lsort -stride 2 -index 1 -real -decreasing $latest] {
+    if {$time < $target - 0.3} break
+    set inst [$block findInst $name]
+    set loads [llength [[[$inst getFirstOutput] getNet] getITerms]]
+    puts "cts: late tap $name at [format %.3f $time] ns, tap output [format %.3f [expr {[sta::Pin_arrival [get_pins $name/Y] rise max] * 1e9}]] ns, [expr {$loads - 1}] loads, [llength [dict get $tap_sinks $name]] sinks, at [$inst getLocation]"
+}
 set tap_delay_cells {}
 set delayed {}
 for {set round 0} {$round < 20} {incr round} {
