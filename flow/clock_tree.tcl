@@ -93,10 +93,12 @@ proc sink_weight {sinks} {
 proc clock_sink {iterm} {
     set inst [$iterm getInst]
     set weight 1
+    set gate 0
     if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
         set weight [expr {3 * ([llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1)}]
+        set gate 1
     }
-    return [list {*}[pin_point $iterm] $iterm $weight]
+    return [list {*}[pin_point $iterm] $iterm $weight $gate]
 }
 
 # sinks split into quarters until each part is small enough for two leaf levels
@@ -202,24 +204,40 @@ proc tree_node {net point parity taps {root 0}} {
         lassign [tree_stretch $net $point $tap_point $extra] net count
         set parity [expr {$parity + $count}]
 
+        # Leaf gates and flops get tap inverters apart, fed from one net, so that the tap balance
+        # delays each on its own: a gate is about 0.4 ns slower than the flops' leaf tree, and on
+        # one net the flops of a small tap came that much early.
+        if {$parity % 2 == 0} { set net [tree_cell $tap_point $net] }
+        set gate_sinks [lsearch -all -inline -index 4 $sinks 1]
+        set flop_sinks [lsearch -all -inline -index 4 $sinks 0]
+
         # a small tap spread along a macro would get a slow leaf tree of buffers, so its sinks
         # are driven in small clusters by inverters of their own and get no leaf tree
         if {[sink_weight $sinks] <= $::direct_sinks} {
-            if {$parity % 2 == 0} { set net [tree_cell $tap_point $net] }
-            foreach cluster [split_sinks $sinks $::direct_cluster_sinks $::direct_cluster_span] {
-                set cluster_net [tree_cell [clear_point [centroid $cluster]] $net]
-                foreach sink $cluster { [lindex $sink 2] connect $cluster_net }
-                lappend tap_cells [lindex $tree_cells end]
-                dict set ::tap_gates [[lindex $tree_cells end] getName] $::tree_gate
+            foreach part [list $gate_sinks $flop_sinks] {
+                if {[llength $part] == 0} continue
+                foreach cluster [split_sinks $part $::direct_cluster_sinks $::direct_cluster_span] {
+                    set cluster_net [tree_cell [clear_point [centroid $cluster]] $net]
+                    foreach sink $cluster { [lindex $sink 2] connect $cluster_net }
+                    lappend tap_cells [lindex $tree_cells end]
+                    dict set ::tap_gates [[lindex $tree_cells end] getName] $::tree_gate
+                }
             }
             return
         }
-        set net [tree_cell $tap_point $net]
-        if {$parity % 2 == 0} { set net [tree_cell $tap_point $net] }
-        foreach sink $sinks { [lindex $sink 2] connect $net }
-        lappend tap_nets [$net getName]
-        lappend tap_cells [lindex $tree_cells end]
-        dict set ::tap_gates [[lindex $tree_cells end] getName] $::tree_gate
+        if {[llength $gate_sinks]} {
+            set gate_net [tree_cell $tap_point $net]
+            foreach sink $gate_sinks { [lindex $sink 2] connect $gate_net }
+            lappend tap_cells [lindex $tree_cells end]
+            dict set ::tap_gates [[lindex $tree_cells end] getName] $::tree_gate
+        }
+        if {[llength $flop_sinks]} {
+            set flop_net [tree_cell $tap_point $net]
+            foreach sink $flop_sinks { [lindex $sink 2] connect $flop_net }
+            lappend tap_nets [$flop_net getName]
+            lappend tap_cells [lindex $tree_cells end]
+            dict set ::tap_gates [[lindex $tree_cells end] getName] $::tree_gate
+        }
         return
     }
     set node_point [expr {$root ? $point : [clear_point [node_point $taps $point]]}]

@@ -261,39 +261,10 @@ estimate_parasitics -placement
 set cts_options {}
 set repair_options {}
 if {[info exists ::env(PNR_OPTIONS)]} { source $::env(PNR_OPTIONS) }
-# leaf gates hang on the tap net itself and the tree builder sees only the flops: a gate is as
-# slow as a stage of the leaf tree, and below two levels of buffers it made the gated flops the
-# latest sinks of their tap by up to 0.5 ns
-set leaf_nets {}
-set tap_gates_of [dict create]
-foreach name $tap_nets {
-    set net [$block findNet $name]
-    set flops 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
-            dict lappend tap_gates_of $name $iterm
-            [$iterm getInst] setDoNotTouch 0
-            $iterm disconnect
-        } else {
-            incr flops
-        }
-    }
-    if {$flops > 0} { lappend leaf_nets $name }
-}
+set leaf_nets $tap_nets
 foreach inst [find_insts u_occ_out.u_gate*] { lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName] }
 lappend leaf_nets [[[[$block findInst u_reg_clk_mux.u_cell] findITerm X] getNet] getName]
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 24 {*}$cts_options
-set gate_count 0
-dict for {name iterms} $tap_gates_of {
-    set net [$block findNet $name]
-    foreach iterm $iterms {
-        $iterm connect $net
-        [$iterm getInst] setDoNotTouch 1
-    }
-    incr gate_count [llength $iterms]
-}
-puts "cts: $gate_count leaf gates on [dict size $tap_gates_of] of [llength $tap_nets] tap nets"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

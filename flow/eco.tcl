@@ -53,7 +53,8 @@ proc legalize_and_route {placed} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    # diodes alone: a repeater that this repair put in on R12d drove a 0.64 pF wire and took 2.55 ns
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
     set blockages [block_hidden_contacts]
     detailed_route -output_drc $reports_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer -verbose 1
@@ -64,6 +65,38 @@ proc legalize_and_route {placed} {
     global_connect
     check_placement -verbose
     set antennas [check_antennas -report_file $reports_dir/eco_antennas.rpt]
+
+    # a net routed again here can end over an antenna ratio that its global route did not show
+    # (a tap delay cell's input on a long met3 clock line in R12c), so it is repaired on its
+    # detailed wires and routed once more
+    for {set pass 0} {$antennas > 0 && $pass < 2} {incr pass} {
+        remove_fillers
+
+        # clock nets and their cells are dont_touch, which keeps the repair off them, so the
+        # nets in the report are opened for it alone
+        set handle [open $reports_dir/eco_antennas.rpt]
+        set opened {}
+        foreach line [split [read $handle] \n] {
+            if {![regexp {^Net: (\S+)} $line -> name]} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+            lappend opened $net
+            foreach iterm [$net getITerms] { if {[[$iterm getInst] isDoNotTouch]} { lappend opened [$iterm getInst] } }
+        }
+        close $handle
+        foreach object $opened { $object setDoNotTouch 0 }
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+        foreach object $opened { $object setDoNotTouch 1 }
+        set blockages [block_hidden_contacts]
+        detailed_route -output_drc $reports_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+            -top_routing_layer $max_routing_layer -verbose 1
+        set violations [drt::detailed_route_num_drvs]
+        incr contact_conflicts [free_hidden_contacts $blockages]
+        filler_placement $fill_masters
+        global_connect
+        check_placement -verbose
+        set antennas [check_antennas -report_file $reports_dir/eco_antennas.rpt]
+    }
     save_stage 9_eco
     write_verilog -remove_cells [concat $fill_masters $tap_master] $results_dir/9_eco_netlist.v
     return [dict create changed [lmap inst $changed { $inst getName }] touched [dict keys $touched] \
