@@ -217,6 +217,27 @@ proc build_trunk {port_name} {
     puts "cts: trunk of $port_name has $count cells in $branch branches"
 }
 
+# leaf gates
+# each leaf gate moves to the centroid of the flops that it drives, since nothing is built below
+# it and its output net stands as a leaf cluster of the tree; the largest gate is 0.05 ns faster
+# than the RTL's at eight flops
+set leaf_gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+set leaf_gate_cells [leaf_gates]
+foreach gate $leaf_gate_cells {
+    $gate swapMaster $leaf_gate_master
+    set points {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend points [iterm_point $iterm] }
+    }
+    if {[llength $points] == 0} { error "cts: leaf gate [$gate getName] drives no flop" }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    $gate setLocation [expr {round($x - [$leaf_gate_master getWidth] / 2)}] [expr {round($y - [$leaf_gate_master getHeight] / 2)}]
+    $gate setPlacementStatus PLACED
+}
+if {[llength $leaf_gate_cells]} { detailed_placement }
+puts "cts: [llength $leaf_gate_cells] leaf gates at the centroids of their flops"
+
 foreach port_name {core_clk out_clk reg_clk scan_clk} { build_trunk $port_name }
 source [file join [file dirname [info script]] clock_tree.tcl]
 global_connect
@@ -265,7 +286,7 @@ foreach inst $tap_cells {
             if {[$iterm isOutputSignal]} continue
             set load [$iterm getInst]
             set master [[$load getMaster] getName]
-            if {[regexp {__(clk)?(buf|inv|bufbuf|dlygate|clkdlybuf)} $master]} {
+            if {[regexp {__((clk)?(buf|inv|bufbuf|dlygate|clkdlybuf)|sdlclkp)} $master]} {
                 lappend nets [[$load getFirstOutput] getNet]
             } elseif {[regexp {__dlx} $master]} {
                 # a lock-up latch's enable pin reports its rising edge from the falling clock edge
@@ -292,6 +313,12 @@ dict for {gate taps} $gate_taps {
     puts "cts: $gate taps as built from [format %.3f [lindex $taps 0 0]] to [format %.3f [lindex $taps end 0]] ns, latest [lindex $taps end 1]"
 }
 dict for {name time} $latest { if {$time == $target} { puts "cts: latest tap $name at [format %.3f $time] ns" } }
+foreach {name time} [lsort -stride 2 -index 1 -real -decreasing $latest] {
+    if {$time < $target - 0.3} break
+    set inst [$block findInst $name]
+    set loads [llength [[[$inst getFirstOutput] getNet] getITerms]]
+    puts "cts: late tap $name at [format %.3f $time] ns, tap output [format %.3f [expr {[sta::Pin_arrival [get_pins $name/Y] rise max] * 1e9}]] ns, [expr {$loads - 1}] loads, [llength [dict get $tap_sinks $name]] sinks, at [$inst getLocation]"
+}
 set tap_delay_cells {}
 set delayed {}
 for {set round 0} {$round < 20} {incr round} {

@@ -25,8 +25,6 @@ module pnc_extractor #(
     localparam [8:0] FIRST_POSITION = HALF[8:0] + 9'd1;
     localparam [8:0] LAST_POSITION = HALF[8:0] + 9'd253;
 
-    integer n;
-
     // chirp tags
     // Samples, taps and estimates carry a one-bit tag. The tag flips at a chirp's last sample, so the
     // flushing chirp and the one after it never share a tag, and an aborted chirp leaves its tag to the next.
@@ -252,8 +250,8 @@ module pnc_extractor #(
     end
 
     // delay line
-    reg [REF_TAPS*17-1:0] line_i;
-    reg [REF_TAPS*17-1:0] line_q;
+    wire [REF_TAPS*17-1:0] line_i;
+    wire [REF_TAPS*17-1:0] line_q;
     reg [REF_TAPS-1:0] line_valid;
     reg [REF_TAPS-1:0] line_tag;
 
@@ -275,18 +273,23 @@ module pnc_extractor #(
         end
     end
 
-    always @(posedge clk) begin
-        if (line_move[0]) begin
-            line_i[16:0] <= y_i;
-            line_q[16:0] <= candidate_q;
+    // taps
+    wire [REF_TAPS*17-1:0] line_i_in = {line_i[(REF_TAPS-1)*17-1:0], y_i};
+    wire [REF_TAPS*17-1:0] line_q_in = {line_q[(REF_TAPS-1)*17-1:0], candidate_q};
+
+    genvar k;
+    generate
+        for (k = 0; k < REF_TAPS; k = k + 1) begin : g_tap
+            pnc_gated_register #(
+                .WIDTH (34)
+            ) u_tap (
+                .clk    (clk),
+                .enable (line_move[k]),
+                .d      ({line_q_in[k*17 +: 17], line_i_in[k*17 +: 17]}),
+                .q      ({line_q[k*17 +: 17], line_i[k*17 +: 17]})
+            );
         end
-        for (n = 1; n < REF_TAPS; n = n + 1) begin
-            if (line_move[n]) begin
-                line_i[n*17 +: 17] <= line_i[(n-1)*17 +: 17];
-                line_q[n*17 +: 17] <= line_q[(n-1)*17 +: 17];
-            end
-        end
-    end
+    endgenerate
 
     // estimate due
     reg fir_live;
@@ -407,9 +410,8 @@ module pnc_extractor #(
     end
 
     // estimate buffers
-    reg [23:0] u_bank [0:127];
-    reg signed [29:0] s1_bank [0:1];
-    reg signed [36:0] s2_bank [0:1];
+    wire [29:0] s1_bank [0:1];
+    wire [36:0] s2_bank [0:1];
 
     wire unwrap_parity = tag_parity[unwrap_tag];
 
@@ -421,14 +423,46 @@ module pnc_extractor #(
         if (unwrap_load) begin
             last_u <= unwrapped;
         end
-        if (unwrap_live) begin
-            u_bank[{unwrap_parity, unwrap_index}] <= last_u;
-            s1_bank[unwrap_parity] <= ((unwrap_index == 6'd0) ? 30'sd0 : s1_bank[unwrap_parity]) + {{6{last_u[23]}}, last_u};
-            s2_bank[unwrap_parity] <= ((unwrap_index == 6'd0) ? 37'sd0 : s2_bank[unwrap_parity]) + {{6{weighted_u[30]}}, weighted_u};
-        end
     end
 
-    assign est_rd_u = u_bank[{est_rd_bank, est_rd_index}];
+    // line-fit sums of each bank
+    genvar b;
+    generate
+        for (b = 0; b < 2; b = b + 1) begin : g_sums
+            wire write = unwrap_live & (unwrap_parity == b);
+            wire [29:0] s1_next = ((unwrap_index == 6'd0) ? 30'd0 : s1_bank[b]) + {{6{last_u[23]}}, last_u};
+            wire [36:0] s2_next = ((unwrap_index == 6'd0) ? 37'd0 : s2_bank[b]) + {{6{weighted_u[30]}}, weighted_u};
+
+            pnc_gated_register #(
+                .WIDTH (67)
+            ) u_sums (
+                .clk    (clk),
+                .enable (write),
+                .d      ({s2_next, s1_next}),
+                .q      ({s2_bank[b], s1_bank[b]})
+            );
+        end
+    endgenerate
+
+    // bank words
+    wire [6:0] unwrap_address = {unwrap_parity, unwrap_index};
+    wire [23:0] bank_word [0:127];
+
+    genvar w;
+    generate
+        for (w = 0; w < 128; w = w + 1) begin : g_word
+            pnc_gated_register #(
+                .WIDTH (24)
+            ) u_word (
+                .clk    (clk),
+                .enable (unwrap_live & (unwrap_address == w)),
+                .d      (last_u),
+                .q      (bank_word[w])
+            );
+        end
+    endgenerate
+
+    assign est_rd_u = bank_word[{est_rd_bank, est_rd_index}];
     assign est_s1 = s1_bank[est_rd_bank];
     assign est_s2 = s2_bank[est_rd_bank];
 
