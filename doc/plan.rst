@@ -869,3 +869,11 @@ at the floorplan and 56.5% once placed, on R2 and on R4 alike, against the
 55% that sized the core. Run R4, timed in every mode with the SRAM drivers
 placed, called for no RTL change either. A later RTL change needs a reason from a
 report, a review or a failing test, written in its commit.
+
+Release 1.2 lifts the freeze for the leaf clock gates alone, on R11's idle
+power report: 301.6 mW of standard-cell power under the sustained workload,
+against the 256 mW of this release. The gates were reviewed before the RTL
+changed (Design review, Leaf clock gate review). The RTL is frozen again at
+commit ca91612, which puts the gated words in ``pnc_gated_register``; the
+only other change is the wrapper ``pnc_leaf_gate`` and the units that use
+them.
