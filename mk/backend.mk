@@ -234,6 +234,13 @@ $(CHECKS_DIR)/clock_%.pass: $(STAMP_DIR)/clock_%
 # the stamps of pattern rules would count as intermediate files and be deleted
 .PRECIOUS: $(STAMP_DIR)/clock_% $(STAMP_DIR)/clock_trial_%
 
+# worst clock-gating checks at the leaf gates' enables, setup at ss and hold at ff in func and capture,
+# on the flow's own extraction of the finished layout
+.PHONY: gate-timing
+gate-timing: $(RESULTS_DIR)/9_eco.def
+	@mkdir -p $(CHECKS_DIR) $(LOG_DIR)
+	GATE_REPORT=$(CHECKS_DIR)/gate_timing.txt $(PNR_RUN) -log $(LOG_DIR)/gate_timing.log checks/gate_timing.tcl
+
 clock_trial: $(foreach mode,$(CLOCK_MODES),$(CHECKS_DIR)/clock_trial_$(mode)_ss.pass)
 clock_report: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS_DIR)/clock_$(mode)_$(corner).pass))
 
