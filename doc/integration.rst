@@ -11,6 +11,12 @@ The block works in three modes (func, shift and capture). The protocols at
 its ports are specified in the Keithro-PNC interface document, and the
 function, clocking and resets in the Keithro-PNC specification.
 
+These notes are those of release 1.1, layout R11. Release 1.2, which puts
+the storage words behind leaf clock gates, is not signed off yet (README,
+Release 1.2). Its layout R12e has a narrower die (3364.44 by 2956.64 um),
+other pin positions and other clock figures, and these notes will give them
+once it is signed off.
+
 Figures that are read from the layout name the run that gave them. Unless
 a figure names another run, it is one of layout R11, run R11 (commit
 3515c37), which ``make signoff`` built from a clean clone. The

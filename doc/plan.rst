@@ -589,17 +589,19 @@ on its own write enable.
 The write enable is decoded from flops of the same branch and goes to the
 ``GATE`` pin without a register of its own. The gate's latch holds it while
 the clock is high. At ss the enable launches at the full insertion delay of
-the branch (about 3.8 ns), and the gate's ``CLK`` pin arrives one tree stage
-earlier (about 0.3 ns), because the gate takes the place of that stage.
-The window for the decode and its wires to the next rising edge at the gate
-is therefore the period less the stage, the setup uncertainty, the clock to
-output delay and the gate's setup, about 9.091 - 0.3 - 0.27 - 0.5 - 0.3 =
-7.7 ns. That is long enough for a 7-bit decode spread over one lane's bank,
-so no enable is registered near its gate. The hold check at the gate is met by the enable's clock to
-output and decode delay alone, because its source flops may clock up to the
-0.6 ns skew limit before the gated word, and the gate's clock pin comes a
-stage earlier still. The layout times every leaf gate with the clock-gating
-checks of the Liberty in func and capture and repairs hold there at ff.
+the branch (about 3.9 ns), and the gate's ``CLK`` pin arrives one gate
+delay earlier (about 0.5 ns), because the gate takes the place of the leaf
+tree. The window for the decode and its wires to the next rising edge at
+the gate is therefore the period less that delay, the setup uncertainty,
+the clock to output delay and the gate's setup, about 9.091 - 0.5 - 0.27 -
+0.5 - 0.3 = 7.5 ns. That is long enough for a 7-bit decode spread over one
+lane's bank, and for the FIFO's full compare, so no enable is registered
+near its gate. The hold check at the gate is met by the enable's clock to
+output and decode delay alone, because its source flops may clock up to
+the 0.6 ns skew limit before the gated word, and the gate's clock pin comes
+earlier still. The layout times every leaf gate with the clock-gating
+checks of the Liberty in func and capture and repairs hold there at ff
+(``make gate-timing`` gives the worst of each).
 
 Each leaf gate is placed at the centroid of its flops and stands in for
 the leaf tree below a tap. At each tap point of the core_clk distribution,

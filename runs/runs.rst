@@ -130,6 +130,56 @@ macros.
      - 0
      - 127,377
      - 5.74
+   * - R12a
+     - 1e3dec4 (RTL), dbff197
+     - tree stage
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not counted
+     - not measured
+   * - R12b
+     - ca91612 (RTL), f688e7d
+     - tree stage
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not counted
+     - not measured
+   * - R12c
+     - 2318184
+     - ECO round, GDS
+     - +0.307
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 130,286
+     - not measured
+   * - R12d
+     - tree of 346207f, ECO of 2318184
+     - ECO round, GDS
+     - -0.596
+     - not kept
+     - +0.063
+     - 0
+     - 0
+     - not kept
+     - not measured
+   * - R12e
+     - 346207f
+     - ECO round, GDS, views
+     - +0.017
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 129,181
+     - 5.60
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture. The ECO round of commit
@@ -138,6 +188,11 @@ was, with WNS +0.489 ns and hold +0.068 ns. R10 and R11 carry the fourth
 core_clk tree (``runs/clock_tree.rst``) and the ECO round of f4a5877; R11
 adds the blockages for the set flops' hidden contacts during routing, which
 moved the routes of a few nets and left the figures above unchanged.
+R12a to R12e carry the leaf clock gates of release 1.2 on the RTL of the
+commits named; R12a and R12b stopped at the tree stage, R12c missed the
+core_clk skew limit and R12d the setup slack, and R12e is the release
+layout (``runs/clock_gating.rst``). Their cell count leaves out the
+antenna diodes, as the runs above do.
 
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
@@ -145,4 +200,6 @@ every mode, SRAM drivers and DRC (R3, R4), Scan chain ends and enable flops
 (R5), Hand-off views of R5, Core reset release per unit group (R6), SRAM
 address pin drivers (R7), core_clk tree after the branch gates (R8, R9),
 Repeated clock lines at ss (a trial on the databases of R9),
-ECO slew report against sign-off (R9), Whole sign-off of R10 and R11.
+ECO slew report against sign-off (R9), Whole sign-off of R10 and R11,
+Standard-cell power of R11 and leaf clock gates, Leaf clock gates (R12a to
+R12e).

@@ -1,0 +1,198 @@
+Leaf clock gates (R12a to R12e)
+===============================
+
+Release 1.2 puts the storage that is written a word at a time behind leaf
+clock gates (specification, Leaf clock gates and Power). R11's power by
+unit and kind, and the estimate from which the gated groups were chosen,
+are in the run record on R11's power (``runs/power_r11.rst``). Every run
+below is the whole flow at full size from synthesis, at 4 threads, and
+core_clk figures are at ss. The tree stage reads estimated wires, the
+clock report the finished layout extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Build inputs
+     - Flops a gate
+     - Tree stage, latest tap (ns)
+     - Delay cells
+     - Routed insertion (ns)
+     - Routed skew (ns)
+   * - R11
+     - 3515c37
+     - no leaf gates
+     - 3.846 (latest sink 3.888)
+     - 515
+     - 3.794
+     - 0.464
+   * - R12a
+     - RTL 1e3dec4, layout dbff197
+     - 24
+     - 4.826
+     - 1,572
+     - not routed
+     - not routed
+   * - R12b
+     - RTL ca91612, layout f688e7d
+     - 8
+     - 4.454
+     - 1,226
+     - not routed
+     - not routed
+   * - R12c
+     - 2318184
+     - 8
+     - 4.053
+     - 916
+     - 4.082
+     - 0.973
+   * - R12d
+     - tree of 346207f, ECO of 2318184
+     - 8
+     - 3.970
+     - 1,084
+     - 3.937
+     - 0.596
+   * - R12e
+     - 346207f
+     - 8
+     - 3.970
+     - 1,084
+     - 3.938
+     - 0.598
+
+Gates of 24 flops (R12a)
+------------------------
+
+The first RTL gave each bank word one gate of 24 flops, each FIFO entry six.
+Placement spreads a word's flops over the bit columns of the read
+multiplexer, 170 to 270 um for one word, so a gate drove about 0.12 pF and
+took 0.9 ns at ss with a 0.98 ns edge. The tree builder balanced the rest
+of each tap to the gated words, and the tree stage gave core_clk 4.826 ns
+with 1,572 delay cells. The run stopped at the tree stage.
+
+Gates of eight flops (R12b)
+---------------------------
+
+``pnc_gated_register`` puts at most eight flops behind a gate (2,504
+gates). The tree stage gave 4.454 ns: the builder drove the gates two or
+three buffer levels below each tap, and the gate then added about 0.5 ns.
+Trials on the same placement, each at the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - core_clk latest tap at ss (ns)
+     - Taps
+   * - Gates under the builder's tree (R12b)
+     - 4.454
+     - 159
+   * - Taps with gates alone left without a builder's tree
+     - 4.439
+     - 159
+   * - Gates on the tap's own net, the builder on the flops alone
+     - 4.431
+     - 159
+   * - Gates driven by inverters of their own at their centroids
+     - 4.377
+     - 122
+   * - Gates on the tap's net, a gate counting twice its flops in the tap split
+     - 4.152
+     - 289
+   * - Three times its flops, gates sized to ``sdlclkp_4`` (R12c)
+     - 4.053
+     - 354
+   * - Four times its flops
+     - 4.215
+     - 442
+
+Heavier weights give more and lighter taps, until the distribution grows a
+stage. R12c was routed.
+
+Routed trials (R12c, R12d, R12e)
+--------------------------------
+
+R12c's clock report gave core_clk insertion 4.082 ns and skew 0.973 ns at
+ss. On a tap with few flops the builder put no buffer between the tap and
+its flops, while the gates on the same net made the tap look late to the
+tap balance, so those flops came about 0.5 ns early
+(``u_extractor0.u_cordic.z[4]`` at 2.92 ns). In R12d the gates and the
+flops of a tap get tap inverters apart, fed from one net, and the tap
+balance delays each. Its tree stage gave 3.970 ns (198 tap points, 1,084
+delay cells) and the routed layout 3.937 ns with skew 0.596 ns at ss.
+R12d's ECO round ended at -0.596 ns setup, because a repeater that the
+antenna repair put in drove a 0.64 pF wire and took 2.55 ns
+(``u_regs.set_window[6]`` to ``u_sequencer.in_window``); R12c had left a
+met3 clock line into a tap delay cell over its side-area ratio (495 against
+400), which the repair could not reach under dont_touch. R12e repairs
+antennas with diodes alone and opens the nets of the antenna report for a
+second pass.
+
+R12e
+----
+
+The flow ends with setup +0.017 ns and hold +0.063 ns over func, shift and
+capture on its own extraction, with no router, antenna, slew or
+capacitance miss. The core_clk tree has 198 tap points, 1,570 tree
+inverters and 1,084 delay cells (R11: 172, 832 and 515), and the 2,504 leaf
+gates stand on 2.97 to 3.47 ns at ss, about one gate delay ahead of their
+flops. The sign-off command's ``slack`` and ``electrical`` checks on this
+build (``--only slack,electrical,clocks``) passed.
+
+``make gate-timing`` gives the worst clock-gating checks at the leaf gates'
+enables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Slack (ns)
+     - Endpoint
+     - Startpoint
+   * - func, capture
+     - setup at ss
+     - +1.563
+     - ``u_out_fifo1.g_entry[0].u_entry.g_part[12].u_gate.u_cell/GATE``
+     - ``u_out_fifo1.wr_bin[0]``
+   * - func, capture
+     - hold at ff
+     - +0.449
+     - ``u_extractor3.g_tap[14].u_tap.g_part[3].u_gate.u_cell/GATE``
+     - ``u_extractor3.line_tag[14]``
+
+The worst setup check is the FIFO's write enable, which takes the full
+compare of the write and synchronized read pointers (5.97 ns of logic and
+wire) and launches at 3.957 ns from a flop of the late east taps, while
+the gate's clock arrives at 2.895 ns::
+
+    u_out_fifo1.wr_bin[0]$_DFF_PN0_/CLK (sdfrtp_2)          3.957
+    ...  fa_2, fa_2, xnor2_1, nand4_1, or2_1, nor3_1
+    load_slew53670/X (buf_12), 22 loads                     9.904
+    u_out_fifo1.g_entry[0].u_entry.g_part[12].u_gate.u_cell/GATE  9.929
+    data required time                                     11.492
+    slack (MET)                                             1.563
+
+Clock-pin slew (R12e, R12f)
+---------------------------
+
+The sign-off's ``clocks`` check on R12e (run on the same build with
+``--only slack,electrical,clocks``) failed the clock-pin slew at tt: 218.17
+ps at ``u_extractor0.g_sums[1].u_sums.g_part[4].bits[0]``, with 96 of
+30,495 pins over the 150 ps limit in func mode (and the same 96 in shift
+and capture). Every pin over the limit sits behind a leaf gate of an
+estimate bank word or a line-fit sum, whose eight flops the placement
+spreads over 130 to 330 um (the layout's own count at tt: 24 gates at 140
+ps or more, the worst at 223 ps with a net of 333 um). ``slack`` and
+``electrical`` passed on the same run.
+
+R12f (side trial on commit ace88cf, not on main) moves each flop that
+stands more than 45 um from its gate's centroid in to 45 um before the
+tree, 1,703 flops in all. The tree stage gave 3.967 ns, and the worst
+clock-pin slew at tt fell to 166 ps, with 24 gates still at 140 ps or more.
+The ECO round ended at -0.097 ns setup with two slew misses and one
+capacitance miss: two repair buffers of its closing passes drove nets with
+3.06 and 2.03 ns edges, as the antenna repeater of R12d had. R12f is
+therefore not taken. The slew miss stays open on R12e.
