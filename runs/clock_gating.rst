@@ -196,3 +196,88 @@ The ECO round ended at -0.097 ns setup with two slew misses and one
 capacitance miss: two repair buffers of its closing passes drove nets with
 3.06 and 2.03 ns edges, as the antenna repeater of R12d had. R12f is
 therefore not taken. The slew miss stays open on R12e.
+
+R12g (side trial, not on main) gives the bank words and the line-fit sums
+four flops a gate (4,104 gates in all) on the flow of R12e. No clock pin
+reaches 140 ps at tt by the layout's own count, and the ECO round ends at
++0.259 ns setup, but the tree stage gave 4.133 ns, and the routed layout
+4.089 ns insertion and 0.651 ns skew at ss: twice the gates per tap made
+the tap nets slower. Counting such a gate as 24 flops in the tap split, as
+R12e's gates count, gave 4.265 ns at the tree stage with 2,571 delay cells.
+The gate count, the weight of a gate in the tap split and the tap
+inverters have to be set together.
+
+Clean build of R12e
+-------------------
+
+``make signoff`` on a clean clone of commit eeac837 (the build inputs of
+346207f) beside the locked limits rebuilt R12e with the same figures as
+the builds above, and the sign-off command gave::
+
+    FAIL  clocks       24 of 27 items passed, 2613 s
+            fail slew/func/tt_025C_1v80: 218.17 ps (at most 150),
+                 u_extractor0.g_sums[1].u_sums.g_part[4].bits[0]$_DFF_P_/CLK; 96 of 30495 pins over
+    ...
+    figures: ... die_area_um2=9.9474e+06 cell_area_um2=1.6191e+06 power_mw=334.99
+             setup_slack_ns=0.018169 hold_slack_ns=0.064958
+    SIGNOFF FAIL pnc (not signed off): 28 passed; failed: clocks;
+             not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, among them equiv, rtl, gatesim, mutants,
+coverage, slack, electrical, power, ir, drc, lvs, routing and goals.
+
+Every own check of the project passed on the same clone. The idle power
+report (``make idle-power``) gave::
+
+    load  334.99 mW in all, 145.97 mW macros, 189.02 mW cells
+    idle   95.13 mW in all,  70.25 mW macros,  24.88 mW cells
+    Idle cell power is 13.2% of load, against the limit of 15%.
+    Below the branch gates      5782 instances  83.986 mW load  12.161 mW idle
+    Of these, tap balance cells 1084 instances   9.225 mW load   1.301 mW idle
+
+Before and after
+----------------
+
+.. list-table:: R11 (3515c37) against R12e (eeac837), whole sign-off and own checks of a clean clone
+   :header-rows: 1
+
+   * - Figure
+     - R11
+     - R12e
+   * - Standard-cell power under the workload at tt
+     - 301.61 mW
+     - 189.02 mW
+   * - Standard-cell power between frames
+     - 24.17 mW (8.0%)
+     - 24.88 mW (13.2%)
+   * - Clock trees below the branch gates, load and idle
+     - 96.9 and 12.0 mW
+     - 84.0 and 12.2 mW
+   * - Sign-off
+     - PASS, 29 checks
+     - FAIL on clock-pin slew at tt (218.17 ps, 96 pins), 28 passed
+   * - Setup and hold, worst over modes and corners
+     - +0.254, +0.052 ns
+     - +0.018, +0.065 ns
+   * - core_clk insertion and skew at ss
+     - 3.794, 0.464 ns
+     - 3.938, 0.598 ns
+   * - Synthesized cells
+     - 103,175
+     - 109,675
+   * - Placed cells (fill, tap and decap left out)
+     - 127,714
+     - 134,285
+   * - Standard-cell area
+     - 1.757 mm2
+     - 1.619 mm2
+   * - Die area
+     - 10,180,007 um2
+     - 9,947,436 um2
+   * - Scan flops with enable (``sedfxtp_1``)
+     - 21,507
+     - 2,520
+
+The power target of 256 mW is met with 67 mW to spare. Between frames
+R12e stays within 15% of its load but is 0.68 mW over R11's 24.2 mW, and
+the clock-pin slew at tt fails, so release 1.2 is not signed off.
