@@ -7,30 +7,21 @@ module pnc_gated_register #(
     output wire [WIDTH-1:0] q
 );
 
-    // A gate drives at most eight flops. The flops of one word spread over the bit columns of its
-    // read multiplexer, and a short gated net keeps the gate's delay near that of a tree stage.
-    localparam integer PARTS = (WIDTH + 7) / 8;
+    // One gate stands for the word here. The layout splits it by place into gates of at most
+    // eight flops, because a word's flops spread over the bit columns of the logic that reads it.
+    wire gclk;
+    reg [WIDTH-1:0] bits;
 
-    genvar p;
-    generate
-        for (p = 0; p < PARTS; p = p + 1) begin : g_part
-            localparam integer LOW = WIDTH * p / PARTS;
-            localparam integer SIZE = WIDTH * (p + 1) / PARTS - LOW;
-            wire gclk;
-            reg [SIZE-1:0] bits;
+    pnc_leaf_gate u_gate (
+        .clk    (clk),
+        .enable (enable),
+        .gclk   (gclk)
+    );
 
-            pnc_leaf_gate u_gate (
-                .clk    (clk),
-                .enable (enable),
-                .gclk   (gclk)
-            );
+    always @(posedge gclk) begin
+        bits <= d;
+    end
 
-            always @(posedge gclk) begin
-                bits <= d[LOW +: SIZE];
-            end
-
-            assign q[LOW +: SIZE] = bits;
-        end
-    endgenerate
+    assign q = bits;
 
 endmodule

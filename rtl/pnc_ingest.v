@@ -60,7 +60,7 @@ module pnc_ingest (
   // second stage, where the sequencer's answer to a start word arrives
   reg        mid_valid;
   reg        mid_start;
-  reg [31:0] mid_data;
+  wire [31:0] mid_data;
 
   always @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,8 +72,16 @@ module pnc_ingest (
     end
   end
 
-  always @(posedge clk_free)
-    mid_data <= in_data;
+  // The sample pins may toggle between frames, so the data stages load only on a valid word,
+  // behind leaf gates, and stay still while the lanes are idle.
+  pnc_gated_register #(
+    .WIDTH (32)
+  ) u_mid_data (
+    .clk    (clk_free),
+    .enable (in_valid),
+    .d      (in_data),
+    .q      (mid_data)
+  );
 
   // word count
   reg        counting;
@@ -89,7 +97,7 @@ module pnc_ingest (
   reg        out_begin;
   reg        out_abort;
   reg [9:0]  out_index;
-  reg [31:0] out_data;
+  wire [31:0] out_data;
 
   always @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,10 +130,17 @@ module pnc_ingest (
     end
   end
 
-  always @(posedge clk_free) begin
+  always @(posedge clk_free)
     out_index <= mid_first ? 10'd0 : count;
-    out_data <= mid_data;
-  end
+
+  pnc_gated_register #(
+    .WIDTH (32)
+  ) u_out_data (
+    .clk    (clk_free),
+    .enable (mid_valid),
+    .d      (mid_data),
+    .q      (out_data)
+  );
 
   // A start word can follow the last word directly, so the sequencer
   // must see a word that completes the chirp while it is still here.

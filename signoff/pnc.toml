@@ -110,7 +110,7 @@ reason = "levels of the flush handshake between the write and read sides"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_out_fifo*.g_entry*.u_entry.g_part*.bits"]
+from = ["u_out_fifo*.g_entry*.u_entry.bits"]
 reason = "entries written on clk_rot are read on the out side only once the synchronized write pointer has passed them, and are not rewritten until the read pointer returns"
 
 # scan outputs
