@@ -257,3 +257,78 @@ requirements by a reader who had no part in them, before the RTL change.
      - The plan states that ``scan_en`` stays low for at least 200 ns.
        The scan flops' own scan enables already depended on it.
      - At-speed simulations, whose ``scan_en`` stays low for 200 ns
+
+Leaf gate split review
+----------------------
+
+The first leaf-gated layout missed the clock-pin slew limit and the idle
+target, and its RTL made the bench and mutant runs several times longer.
+The plan's changes for them (one gate a word in the RTL, split in the
+layout, and gated ingest data stages) were read against the requirements
+by a reader who had no part in them, before the layout that follows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A group cut once at 100 um can still span about 160 um, with a
+       gate slower than the budget's 0.5 ns on the longest path.
+     - High
+     - The tree stage cuts again until no gate's flops span 100 um.
+     - Clock reports at ss and tt of the routed layout, sign-off clocks
+   * - 2
+     - A copy whose ``SCE`` or clock came from a wrong net would pass an
+       equivalence check with ``scan_en`` low, and in shift its flops
+       would move only when their write enable happened to be high.
+     - High
+     - The copies are made after scan insertion joins ``SCE`` to
+       ``scan_en``. The fold for the own equivalence check refuses a copy
+       whose ``CLK``, ``GATE`` or ``SCE`` reaches another source than its
+       gate's.
+     - Scan shift simulation of the routed netlist, the fold and its test
+   * - 3
+     - The gated ingest stages are unknown after reset and hold the last
+       word between frames, and the plan did not say who reads them.
+     - Medium
+     - The plan states that ``out_data`` is read only under ``out_write``
+       or the filter tap strobe, both one cycle behind ``mid_valid``.
+     - Bench, four-state simulation (``make xprop``)
+   * - 4
+     - A mutant that holds an ingest gate open changes no output and
+       would survive.
+     - Medium
+     - The plan says so. The mutant check replaces a mutant that it
+       proves changes no output.
+     - Mutant run on the new RTL
+   * - 5
+     - The bench time of the new RTL was not measured.
+     - Medium
+     - Measured: 29 s for the bench and 33 s for coverage, against 76 s
+       and 259 s with eight flops a gate; mutants 268 s against 2,137 s.
+     - Sign-off bench, coverage and mutant runs
+   * - 6
+     - The plan claimed hold at the gate enables by construction, and
+       the ingest enables have no decode.
+     - Low
+     - The claim is dropped. The layout repairs hold at the gates at ff,
+       and ``make gate-timing`` gives the worst.
+     - Gate timing on the routed layout
+   * - 7
+     - The plan described the cut by place only.
+     - Low
+     - Both steps, the bit-order cut before placement and the cut by
+       place at the tree stage, are described with their order.
+     - Placement and tree stage logs
+   * - 8
+     - The idle saving was given as settled, and the rule that a group
+       must save 2 mW was not applied.
+     - Low
+     - The figure is marked as an estimate, the rule is said to serve the
+       load target, and the first stage's free clock is explained.
+     - Idle power report of the new layout

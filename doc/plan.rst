@@ -545,13 +545,24 @@ Leaf clock gates
 Most of the block's flops are storage written a word at a time, and below
 the branch gates they would otherwise take every clock edge of a frame and
 recirculate. Each such word is a ``pnc_gated_register``, whose flops stand
-behind leaf clock gates (``sky130_fd_sc_hd__sdlclkp_2`` behind the wrapper
-``pnc_leaf_gate``, which the layout sizes up to ``sdlclkp_4``) that share
-the word's write enable, with at most eight flops behind each gate. A word's flops spread over the bit columns of the
-multiplexer that reads it, so a gate of 24 flops drove about 0.12 pF and
-took 0.9 ns at ss in the first trial layout, where a tree stage takes about
-0.25 ns. Eight flops keep the gate near a stage. The groups that are gated,
-and the saving that justifies each, are given under Power.
+behind a leaf clock gate (``sky130_fd_sc_hd__sdlclkp_2`` behind the wrapper
+``pnc_leaf_gate``, which the layout sizes up to ``sdlclkp_4``) on the
+word's write enable. The RTL has one gate a word, and the layout splits it
+by place into gates of at most eight flops. A word's flops spread over the
+bit columns of the logic that reads it, so a gate of 24 flops drove about
+0.12 pF and took 0.9 ns at ss in the first trial layout, where a tree stage
+takes about 0.25 ns, and eight flops keep the gate near a stage. The split
+is made where the flops stand: eight flops chosen by bit in the RTL
+(layout R12e) still spread up to 333 um and gave 223 ps of clock-pin slew
+at tt against 150. It also keeps the simulator's work in proportion to the
+words, since every gated clock is a clock of its own there. With eight flops
+a gate in the RTL (2,504 gates), the sign-off bench took 76 s, against 39 s
+without leaf gates and the 40 s that the sign-off command lets its runs
+take together, and its
+mutant runs 36 minutes. With one gate a word (624 gates) the bench takes
+29 s and coverage 33 s.
+The groups that are gated, and the saving that justifies each, are given
+under Power.
 
 .. list-table::
    :header-rows: 1
@@ -596,12 +607,43 @@ the gate is therefore the period less that delay, the setup uncertainty,
 the clock to output delay and the gate's setup, about 9.091 - 0.5 - 0.27 -
 0.5 - 0.3 = 7.5 ns. That is long enough for a 7-bit decode spread over one
 lane's bank, and for the FIFO's full compare, so no enable is registered
-near its gate. The hold check at the gate is met by the enable's clock to
-output and decode delay alone, because its source flops may clock up to
-the 0.6 ns skew limit before the gated word, and the gate's clock pin comes
-earlier still. The layout times every leaf gate with the clock-gating
+near its gate. The hold check at the gate rests on the enable's clock to
+output and decode delay, since its source flops may clock up to the 0.6 ns
+skew limit before the gated word, and the ingest's enables (``in_valid``,
+``mid_valid``) have no decode at all. The layout times every leaf gate with the clock-gating
 checks of the Liberty in func and capture and repairs hold there at ff
 (``make gate-timing`` gives the worst of each).
+
+The layout splits the gates in two steps. After scan insertion has joined
+each gate's ``SCE`` to ``scan_en``, and before placement, a word's flops are
+cut in bit order into as many groups of equal count as eight flops a gate
+need. The first group keeps the RTL's gate and each other group gets a copy
+of it (``u_gate_1``, ``u_gate_2`` and so on) on the same ``CLK``, ``GATE``
+and ``SCE`` nets, so the placer draws each group together as it did with
+eight-flop gates in the RTL. Before the tree is built, a gate whose flops
+span 100 um or more (half perimeter) is cut in two at the median along the
+longer side of their box, with a copy named ``_b``, until no gate's flops
+span that much. At 100 um the worst gate of R12e gave about 140 ps of
+slew at tt, against the 150 ps limit of the requirements for clock pins.
+The sign-off equivalence checks take the copies as they stand. The
+project's own equivalence check of the routed netlist takes it with every
+copy folded back onto its gate (``checks/fold_leaf_gates.py``), after the
+copy's ``CLK``, ``GATE`` and ``SCE`` pins are seen to reach the same
+sources as the gate's, through buffers, inverters and delay cells with the
+same inversion. Given the copies themselves, the checker found no relation
+for their latches within its budget. Both checks hold ``scan_en`` low, so
+the copies' ``SCE`` nets are covered by the scan shift simulation of the
+routed netlist, which shifts through every chain and every gated flop.
+
+The tree builder splits each branch's taps into four parts a node, by
+halving them at the median along the longer side of their box and halving
+each half again. A single median point for both axes had cut the rotator
+branch, whose taps crowd the east edge, into strips from the die centre to
+that edge, and one of them took a node beside the branch gate that cost a
+stage. A node that a macro's halo would push back beside its parent moves
+to a halo edge at least 300 um from it instead. After the tap balance and
+legalization, a tap that ends later than the tree's latest tap as built
+gives back its last delay cell.
 
 Each leaf gate is placed at the centroid of its flops and stands in for
 the leaf tree below a tap. At each tap point of the core_clk distribution,
@@ -701,11 +743,14 @@ Clock budgets
 -------------
 
 The clock is carried over long distances on straight lines of
-``clkinv_16`` repeaters, one every 800 um, on met3 and met4 at double width
-and spacing. Such a line takes 0.343 ns per mm at ss with the wire
-capacitance of the routed tree, and its edges reach 0.22 ns at the next
-repeater (0.13 ns at tt). Longer spacing is faster per mm but its edges
-grow beyond that. The figure comes from a trial on routed and extracted
+``clkinv_16`` repeaters, one every 1000 um, on met3 and met4 at double
+width and spacing. At 800 um such a line takes 0.343 ns per mm at ss with
+the wire capacitance of the routed tree, and its edges reach 0.22 ns at the
+next repeater (0.13 ns at tt). Longer spacing is faster per mm, and its
+edges land only on repeater inputs, since every sink is driven by a tap
+cell or leaf tree of its own. With the leaf gates the tree is one stage
+short of its budget, so release 1.2 takes 1000 um, which drops a repeater
+on the longest runs. The figure comes from a trial on routed and extracted
 lines, recorded in the run record on repeated clock lines. Every fanout
 stage costs about 0.25 ns on top, whatever its wire. The budget of the
 longest path, from the core_clk pin on the west edge to a far tap of the
@@ -830,33 +875,79 @@ enable (``sdfxtp``) takes the place of the one with enable.
    * - Group
      - Words
      - Flops a word
-     - Gates a word
+     - Gates a word in the layout
      - Write enable
    * - Estimate banks, each extractor
      - 128 (two banks of 64)
      - 24
-     - 3
+     - 3, more where a group spans 100 um
      - ``unwrap_live`` and the word's address ``{parity, index}``
    * - Output FIFO entries, each FIFO
      - 8
      - 142
-     - 18 (16 of 8 flops, 2 of 7)
+     - 18, more where a group spans 100 um
      - the write strobe and the entry's write pointer
    * - Filter delay line taps, each extractor
      - 16
      - 34 (the I and Q halves)
-     - 5 (four of 7 flops, one of 6)
+     - 5, more where a group spans 100 um
      - the tap's move, ``line_move[n]``
    * - Line-fit sums, each extractor
      - 2 (one for each bank)
      - 67 (the 30-bit and 37-bit sums)
-     - 9 (four of 7 flops, five of 8)
+     - 9, more where a group spans 100 um
      - ``unwrap_live`` and the bank's parity
 
 A bank word is written once every 16 core cycles of a chirp, at one word
 of 128, and a FIFO entry takes four corrected words at once from the
 rotator's gathering register, at one entry of 8. A tap moves with each
 sample that the line takes, about one cycle in four.
+
+Between frames the branch gates stop every lane, so what remains is the
+always-enabled branch of core_clk (the ingest ports, the sequencer, the
+register copies and the clock controllers), the always-enabled branch of
+out_clk and reg_clk. The first leaf-gated layout (R12e) gave 24.88 mW there,
+0.68 mW over the target, with none of it in the leaf gates, which stop with
+their lanes. Its own power split of the idle window against R11's puts
+0.45 mW in the ingest ports and 0.21 mW in the always-enabled tree, which
+was built again with more buffers at its leaves. The workload keeps the
+sample pins toggling while ``smpN_valid`` is low, and each ingest copied
+them through three 32-bit data stages at every edge. The second and third
+stages (``mid_data`` and ``out_data``) are now gated words that load on
+``in_valid`` and ``mid_valid``, so between frames they and the logic that
+they drive stay still. By the same split, their clock edges alone were
+about 1.7 mW of the idle window (256 flops at about 6.6 uW each, clock pin
+and leaf wire), against about 0.15 mW for their 32 closed gates, which
+would bring the idle figure to about 23.3 mW. That is an estimate, and the
+idle power report of the layout gives the figure. The 2 mW rule of the load
+table does not apply, because this change serves the idle target, which
+R12e missed. The first stage keeps its free-running clock, because its
+enable would be the ``smpN_valid`` pin itself, which arrives with the
+ports' input delay against the gate's setup at the rising edge.
+
+The two stages are unknown after reset until the first valid word, and
+between frames they hold the last word of the chirp. Nothing reads them
+unqualified. ``out_data`` is read only where ``out_write`` or the filter
+tap strobe is high, and both follow ``mid_valid`` of the cycle before, as
+``out_data`` follows ``mid_data``. The start flag and the transmitter ID
+travel in ``in_start``, ``mid_start`` and ``in_txid``, which keep their
+clocks. A mutant that holds either gate open changes no output. The mutant
+check replaces a mutant that it proves changes no output, and its draw on
+this RTL puts none on these enables.
+
+.. list-table:: Gated words added for the idle window
+   :header-rows: 1
+
+   * - Group
+     - Words
+     - Flops a word
+     - Gates a word in the layout
+     - Write enable
+   * - Ingest data stages, each lane
+     - 2 (``mid_data``, ``out_data``)
+     - 32
+     - 4, more where a group spans 100 um
+     - ``in_valid`` and ``mid_valid``
 
 RTL freeze
 ----------
@@ -878,4 +969,9 @@ against the 256 mW of this release. The gates were reviewed before the RTL
 changed (Design review, Leaf clock gate review). The RTL is frozen again at
 commit ca91612, which puts the gated words in ``pnc_gated_register``; the
 only other change is the wrapper ``pnc_leaf_gate`` and the units that use
-them.
+them. The freeze is lifted once more on layout R12e and its runs, for two
+changes: the ingest data stages become gated words, on its idle power
+(24.88 mW between frames against 24.2 mW), and ``pnc_gated_register``
+keeps one gate a word for the layout to split, on the bench's run time
+(76 s against 40 s) and the clock-pin slew of its gates. The RTL is frozen
+again at the commit that makes both.
