@@ -3,18 +3,20 @@ set max_tap_sinks 400
 set max_tap_span 450.0
 set min_tap_sinks 30
 set tap_merge_distance 300.0
-set repeater_spacing 800.0
+set repeater_spacing 1000.0
 set parity_stretch 300.0
 set flat_reach 100.0
 set node_reach 300.0
-set max_parts 12
+set max_parts 6
 set direct_sinks 48
 set direct_cluster_sinks 24
 set direct_cluster_span 300.0
 set repeater_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
 
 # a point inside a macro's halo moves to the nearest edge of that halo, clear of it
-proc clear_point {point} {
+# A node moved out of a halo keeps at least the node reach from its parent where an edge allows,
+# since a node pulled back beside its parent spends a stage on fanout alone.
+proc clear_point {point {parent ""}} {
     lassign $point x y
     set margin [dbu 8.0]
     foreach box $::macro_boxes {
@@ -25,6 +27,9 @@ proc clear_point {point} {
         set best ""
         foreach move $moves {
             set distance [expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)}]
+            if {$parent ne "" && abs([lindex $move 0] - [lindex $parent 0]) + abs([lindex $move 1] - [lindex $parent 1]) < [dbu $::node_reach]} {
+                set distance [expr {$distance + [dbu 100000.0]}]
+            }
             if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $move] }
         }
         return [lindex $best 1]
@@ -144,24 +149,29 @@ proc node_point {taps point} {
     return [list [expr {$px + ($mx - $px) * $share}] [expr {$py + ($my - $py) * $share}]]
 }
 
-# taps split into quarters about their median point, until a part holds at most four
-proc tap_quarters {taps} {
-    if {[llength $taps] <= 4} { return [lmap tap $taps { list $tap }] }
+# taps split into quarters, until a part holds at most four: the taps are halved at their median
+# along the longer side of their box, and each half once more along its own longer side. One
+# median point for both axes cut the branch of the FIFOs, whose taps crowd the east edge, into
+# strips that ran from the die centre to that edge.
+proc tap_halves {taps} {
+    if {[llength $taps] < 2} { return [list $taps] }
     set xs [lsort -real [lmap tap $taps { lindex $tap 0 0 }]]
     set ys [lsort -real [lmap tap $taps { lindex $tap 0 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -real -index [list 0 $axis] $taps]
     set middle [expr {[llength $taps] / 2}]
-    set xm [lindex $xs $middle]
-    set ym [lindex $ys $middle]
-    set quarters [dict create]
-    foreach tap $taps {
-        lassign [lindex $tap 0] tx ty
-        dict lappend quarters [list [expr {$tx >= $xm}] [expr {$ty >= $ym}]] $tap
+    return [list [lrange $sorted 0 $middle-1] [lrange $sorted $middle end]]
+}
+
+proc tap_quarters {taps} {
+    if {[llength $taps] <= 4} { return [lmap tap $taps { list $tap }] }
+    set quarters {}
+    foreach half [tap_halves $taps] {
+        foreach quarter [tap_halves $half] {
+            if {[llength $quarter]} { lappend quarters $quarter }
+        }
     }
-    if {[dict size $quarters] == 1} {
-        set sorted [lsort -real -index {0 0} $taps]
-        set quarters [dict create 0 [lrange $sorted 0 $middle-1] 1 [lrange $sorted $middle end]]
-    }
-    return [dict values $quarters]
+    return $quarters
 }
 
 proc nearest_point {taps point} {
@@ -191,7 +201,7 @@ proc node_point {taps point} {
 
 # every part of a node starts with an inverter there and runs to its own node over repeaters.
 # At the root beside the gate, a part whose node would stand there too gives its own parts to
-# the root instead, up to twelve, so that no stage is spent on fanout alone. A tap ends in an
+# the root instead, up to six, so that no stage is spent on fanout alone. A tap ends in an
 # inverter of its own, and in one more where the count would leave the tap inverted; where the
 # run to the tap is long, the stretch takes one repeater more instead.
 proc tree_node {net point parity taps {root 0}} {
@@ -240,7 +250,7 @@ proc tree_node {net point parity taps {root 0}} {
         }
         return
     }
-    set node_point [expr {$root ? $point : [clear_point [node_point $taps $point]]}]
+    set node_point [expr {$root ? $point : [clear_point [node_point $taps $point] $point]}]
     if {!$root} {
         lassign [tree_stretch $net $point $node_point] net count
         set parity [expr {$parity + $count}]

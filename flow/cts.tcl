@@ -219,24 +219,60 @@ proc build_trunk {port_name} {
 
 # leaf gates
 # each leaf gate moves to the centroid of the flops that it drives, since nothing is built below
-# it and its output net stands as a leaf cluster of the tree; the largest gate is 0.05 ns faster
-# than the RTL's at eight flops
+# it and its output net stands as a leaf cluster of the tree; sdlclkp_4 is 0.05 ns faster than
+# the RTL's sdlclkp_2 at eight flops
 set leaf_gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set leaf_gate_cells [leaf_gates]
-foreach gate $leaf_gate_cells {
-    $gate swapMaster $leaf_gate_master
-    set points {}
+foreach gate $leaf_gate_cells { $gate swapMaster $leaf_gate_master }
+
+# wide leaf gates get a twin
+# A gate whose flops lie far apart drives too much wire for the clock-pin slew limit at tt: in R12e
+# the slew at every flop of a gate followed the half perimeter of its flops, 140 ps from about
+# 110 um to 223 ps at 333 um, with the flops placed along their data paths. A gate whose flops
+# span at least leaf_split_span um gets a twin, named with _bN, that takes the flops beyond the
+# median along the longer side of their box, until every gate's flops span less, and each gate
+# moves to its flops' centroid.
+set leaf_split_span 100.0
+proc leaf_gate_sinks {gate} {
+    set sinks {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend points [iterm_point $iterm] }
+        if {[$iterm isInputSignal]} { lappend sinks [list {*}[iterm_point $iterm] $iterm] }
     }
-    if {[llength $points] == 0} { error "cts: leaf gate [$gate getName] drives no flop" }
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    if {[llength $sinks] == 0} { error "cts: leaf gate [$gate getName] drives no flop" }
+    return $sinks
+}
+proc leaf_gate_to_centroid {gate} {
+    global leaf_gate_master
+    set sinks [leaf_gate_sinks $gate]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
     $gate setLocation [expr {round($x - [$leaf_gate_master getWidth] / 2)}] [expr {round($y - [$leaf_gate_master getHeight] / 2)}]
     $gate setPlacementStatus PLACED
 }
+set leaf_twins {}
+set gates $leaf_gate_cells
+while {[llength $gates]} {
+    set gates [lassign $gates gate]
+    leaf_gate_to_centroid $gate
+    set sinks [leaf_gate_sinks $gate]
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {($dx + $dy) < $leaf_split_span * $dbu} continue
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $sinks]
+    set moved [lmap sink [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $sink 2 }]
+    set stem [regsub {\.u_cell$} [$gate getName] {}]
+    set index 1
+    while {[$block findInst "${stem}_b$index.u_cell"] ne "NULL"} { incr index }
+    set twin [copy_leaf_gate $gate "${stem}_b$index.u_cell" $moved]
+    lappend leaf_twins $twin
+    lappend gates $gate $twin
+}
+set leaf_gate_cells [concat $leaf_gate_cells $leaf_twins]
 if {[llength $leaf_gate_cells]} { detailed_placement }
-puts "cts: [llength $leaf_gate_cells] leaf gates at the centroids of their flops"
+puts "cts: [llength $leaf_gate_cells] leaf gates at the centroids of their flops, [llength $leaf_twins] of them twins where flops spanned $leaf_split_span um or more"
 
 foreach port_name {core_clk out_clk reg_clk scan_clk} { build_trunk $port_name }
 source [file join [file dirname [info script]] clock_tree.tcl]
@@ -317,7 +353,7 @@ foreach {name time} [lsort -stride 2 -index 1 -real -decreasing $latest] {
     if {$time < $target - 0.3} break
     set inst [$block findInst $name]
     set loads [llength [[[$inst getFirstOutput] getNet] getITerms]]
-    puts "cts: late tap $name at [format %.3f $time] ns, tap output [format %.3f [expr {[sta::Pin_arrival [get_pins $name/Y] rise max] * 1e9}]] ns, [expr {$loads - 1}] loads, [llength [dict get $tap_sinks $name]] sinks, at [$inst getLocation]"
+    puts "cts: late tap $name at [format %.3f $time] ns, tap output [format %.3f [expr {[sta::Pin_arrival [get_pins $name/[[[$inst getFirstOutput] getMTerm] getName]] rise max] * 1e9}]] ns, [expr {$loads - 1}] loads, [llength [dict get $tap_sinks $name]] sinks, at [$inst getLocation]"
 }
 set tap_delay_cells {}
 set delayed {}
@@ -358,6 +394,37 @@ puts "cts: core_clk taps end within [format %.3f [tcl::mathfunc::max {*}[dict va
 global_connect
 if {[llength $tap_delay_cells]} {
     detailed_placement
+    estimate_parasitics -placement
+
+    # a tap that the balance and legalization left later than the target gives back its last
+    # delay cell (R12h: a ring tap with three cells came 0.07 ns past the target)
+    set trimmed 0
+    for {set round 0} {$round < 4} {incr round} {
+        set removed 0
+        dict for {name sinks} $tap_sinks {
+            if {[tap_latest $name] <= $target} continue
+            set inst [$block findInst $name]
+            set pin [$inst findITerm A]
+            set net [$pin getNet]
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq "" || ![string match ${name}_delay_* [$driver getName]]} continue
+            set in_net [[$driver findITerm A] getNet]
+            foreach object [list $inst $net $driver $in_net] { $object setDoNotTouch 0 }
+            $pin disconnect
+            set tap_delay_cells [lsearch -all -inline -not -exact $tap_delay_cells [$driver getName]]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            $pin connect $in_net
+            $inst setDoNotTouch 1
+            $in_net setDoNotTouch 1
+            incr removed
+        }
+        if {$removed == 0} break
+        incr trimmed $removed
+        estimate_parasitics -placement
+    }
+    puts "cts: $trimmed delay cells taken back from taps past the target"
     set_dont_touch [get_cells $tap_delay_cells]
     set_dont_touch [get_nets [lmap name $tap_delay_cells { string cat $name _net }]]
 }

@@ -199,9 +199,14 @@ while {[llength $nets]} {
         [$buffer findITerm A] connect $net
         set group_net [odb::dbNet_create $block "${name}_net"]
         [$buffer findITerm X] connect $group_net
+        # the leaf gates stay dont_touch for the tree, but their test enable pins move too
         foreach iterm $group {
+            set inst [$iterm getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             $iterm disconnect
             $iterm connect $group_net
+            $inst setDoNotTouch $kept
         }
         incr split_buffers
     }

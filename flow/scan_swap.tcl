@@ -71,6 +71,31 @@ foreach gate [leaf_gates] {
     $pin connect $enable_net
     incr leaf_gate_count
 }
+# The RTL has one leaf gate a word, and each gate is split here into gates of at most eight flops
+# in bit order, the first keeping the RTL's gate and the others named u_gate_N. A gate's net then
+# draws its flops together in placement, where a word's net alone let them spread, and the tree
+# stage splits further by place (see cts.tcl).
+set leaf_gate_flops 8
+set leaf_gate_copies 0
+foreach gate [leaf_gates] {
+    set name [$gate getName]
+    if {![regexp {^(.*\.u_gate)\.u_cell$} $name -> prefix]} { error "scan swap: leaf gate $name does not end in u_gate.u_cell" }
+    set flops {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {bits\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> bit]} { error "scan swap: no bit in [[$iterm getInst] getName] behind $name" }
+        lappend flops [list $bit $iterm]
+    }
+    set flops [lsort -integer -index 0 $flops]
+    set count [llength $flops]
+    set parts [expr {($count + $leaf_gate_flops - 1) / $leaf_gate_flops}]
+    for {set part 1} {$part < $parts} {incr part} {
+        set low [expr {$count * $part / $parts}]
+        set high [expr {$count * ($part + 1) / $parts - 1}]
+        copy_leaf_gate $gate "${prefix}_$part.u_cell" [lmap flop [lrange $flops $low $high] { lindex $flop 1 }]
+        incr leaf_gate_copies
+    }
+}
 global_connect
 
 set report [open $reports_dir/scan_swap.txt w]
@@ -83,7 +108,8 @@ dict for {name count} $swapped {
 puts $report "swapped\t$total"
 dict for {name count} $kept { puts $report "kept $name\t$count" }
 puts $report "leaf_gates_on_scan_enable\t$leaf_gate_count"
+puts $report "leaf_gates_split_by_bit\t$leaf_gate_copies"
 close $report
-puts "scan swap: $total flops take their scan twins, $leaf_gate_count leaf gates open on the scan enable"
+puts "scan swap: $total flops take their scan twins, $leaf_gate_count leaf gates open on the scan enable, $leaf_gate_copies copies for eight flops a gate"
 
 save_stage 4_scan

@@ -96,6 +96,28 @@ proc leaf_gates {} {
     return $found
 }
 
+# a copy of a leaf gate on the same clock, enable and test enable, which takes over the given flop
+# clock pins on an output net of its own; name ends in .u_cell, and the net's in .gclk
+proc copy_leaf_gate {gate name iterms} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net eq "NULL"} { error "leaf gate [$gate getName] has no net on $pin" }
+        [$copy findITerm $pin] connect $net
+    }
+    set group [$gate getGroup]
+    if {$group ne "NULL"} { $group addInst $copy }
+    set net [odb::dbNet_create $block [regsub {\.u_cell$} $name {.gclk}]]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $copy
+}
+
 # scan twin of a flip-flop: dfxtp_2 becomes sdfxtp_2, dfrtp_1 sdfrtp_1, edfxtp_1 sedfxtp_1
 proc scan_master {master} {
     if {![regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+_[0-9]+)$} [$master getName] -> prefix name]} { return "" }
