@@ -3,7 +3,7 @@ CHECK_DIR = build/checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 EARLY_DEF = $(RESULTS_DIR)/5_place.def
 
-.PHONY: ci ci-function ci-bench ci-model ci-flow ci-early ci-atspeed ci-xprop check-floorplan check-sram-slew atspeed-netlist
+.PHONY: ci ci-layout ci-function ci-bench ci-model ci-flow ci-early ci-fold ci-atspeed ci-xprop check-floorplan check-sram-slew atspeed-netlist
 
 # function: lock, design, bench, coverage and mutants, each in its own output folder
 ci-function:
@@ -109,7 +109,28 @@ atspeed-netlist: $(foreach corner,$(ATSPEED_CORNERS),$(ATSPEED_DIR)/$(corner).pa
 ci-xprop:
 	tests/xprop/run.sh
 
-ci: ci-function ci-bench ci-model ci-flow check-floorplan check-sram-slew ci-early ci-equiv ci-atspeed ci-xprop
+# the function checks touch no layout file, so they run beside the layout and its checks; their
+# log follows the layout's, and the target fails if either part did
+ci:
+	@mkdir -p build
+	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function=$$!; \
+	status=0; $(MAKE) --no-print-directory ci-layout || status=$$?; \
+	wait $$function || status=1; \
+	cat build/ci-function.log; exit $$status
+
+ci-layout: ci-bench ci-model ci-flow check-floorplan check-sram-slew ci-early ci-fold ci-equiv ci-atspeed ci-xprop
+
+# leaf gate copies
+# the layout splits each leaf gate of the RTL into copies; the equivalence check takes the netlist
+# with every copy folded back onto its gate, once the copy's clock, enable and test enable are seen
+# to reach the same sources as the gate's, and the fold itself is tried on small netlists
+EQUIV_CI_NETLIST = $(RESULTS_DIR)/9_eco_folded.v
+
+$(RESULTS_DIR)/9_eco_folded.v: $(RESULTS_DIR)/9_eco_netlist.v checks/fold_leaf_gates.py
+	$(PYTHON) checks/fold_leaf_gates.py $< $@ --report $(REPORTS_DIR)/leaf_gate_fold.txt || { rm -f $@; exit 1; }
+
+ci-fold:
+	tests/fold/run.sh
 
 # idle power
 # sign-off gives the power of each window of the workload, and the layout's own analysis splits the
@@ -158,7 +179,7 @@ signoff: gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || status=$$?; \
 	$(MAKE) --no-print-directory --keep-going signoff-own && exit $$status
 
-signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop idle-power
+signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop idle-power ci-fold ci-equiv gate-timing
 	$(PYTHON) checks/flow_check.py $(REPORTS_DIR) signoff/pending
 
 # power by unit and kind on the load window, and the saving of leaf clock gates per register group

@@ -1,0 +1,35 @@
+module pnc (clk, en, scan_en, d, q);
+  input clk;
+  input en;
+  input scan_en;
+  input [1:0] d;
+  output [1:0] q;
+  wire tap_a;
+  wire tap_b;
+  wire tap_c;
+  wire en_buf;
+  wire \u_word.gclk ;
+  wire \u_word.u_gate_1.gclk ;
+  sky130_fd_sc_hd__clkinv_16 tree_0 (.A(clk),
+    .Y(tap_a));
+  sky130_fd_sc_hd__clkinv_16 tree_1 (.A(tap_a),
+    .Y(tap_b));
+  sky130_fd_sc_hd__clkinv_4 tree_2 (.A(tap_a),
+    .Y(tap_c));
+  sky130_fd_sc_hd__buf_4 load_slew1 (.A(en),
+    .X(en_buf));
+  sky130_fd_sc_hd__sdlclkp_4 \u_word.u_gate.u_cell  (.GATE(en),
+    .GCLK(\u_word.gclk ),
+    .SCE(scan_en),
+    .CLK(tap_b));
+  sky130_fd_sc_hd__sdlclkp_4 \u_word.u_gate_1.u_cell  (.GATE(d[1]),
+    .GCLK(\u_word.u_gate_1.gclk ),
+    .SCE(scan_en),
+    .CLK(tap_c));
+  sky130_fd_sc_hd__dfxtp_1 \u_word.bits[0]$_DFF_P_  (.D(d[0]),
+    .Q(q[0]),
+    .CLK(\u_word.gclk ));
+  sky130_fd_sc_hd__dfxtp_1 \u_word.bits[1]$_DFF_P_  (.D(d[1]),
+    .Q(q[1]),
+    .CLK(\u_word.u_gate_1.gclk ));
+endmodule
