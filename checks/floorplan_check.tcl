@@ -214,10 +214,13 @@ foreach inst [$block getInsts] {
 }
 verdict floorplan-scan-flops [expr {$plain_flops == 0 && $scan_flops > 0}] \
     "$scan_flops scan flops, $plain_flops plain flops, $controller_flops controller flops kept plain"
-# the enable flops of the branch gates must not shift, or a shifted 1 opens a gate while a mux changes
+# the enable flops of the branch gates must not shift, or a shifted 1 opens a gate while a mux changes;
+# the leaf gates' enables are scanned, since a leaf gate is open while the chains shift
 set scanned_enables {}
+set branch_gates 0
 foreach inst [$block getInsts] {
-    if {![string match *__*lclkp_* [[$inst getMaster] getName]]} continue
+    if {![string match *__*lclkp_* [[$inst getMaster] getName]] || ![string match u_occ_* [$inst getName]]} continue
+    incr branch_gates
     set net [[$inst findITerm GATE] getNet]
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         set driver ""
@@ -232,8 +235,8 @@ foreach inst [$block getInsts] {
         break
     }
 }
-verdict floorplan-scan-enables [expr {[llength $scanned_enables] == 0}] \
-    "[llength $scanned_enables] branch gate enables driven by scan flops[expr {[llength $scanned_enables] ? ": [join $scanned_enables {, }]" : ""}]"
+verdict floorplan-scan-enables [expr {$branch_gates > 0 && [llength $scanned_enables] == 0}] \
+    "[llength $scanned_enables] of $branch_gates branch gate enables driven by scan flops[expr {[llength $scanned_enables] ? ": [join $scanned_enables {, }]" : ""}]"
 
 set chains 0
 foreach bterm [$block getBTerms] {
