@@ -2,8 +2,8 @@ Keithro-PNC integration
 =======================
 
 Keithro-PNC is placed in the chip as one hard block, ``pnc``, in sky130hd.
-Its 14 SRAM macros and 127,377 placed standard cells (run R11) run from one
-1.8 V supply, VDD and VSS. Signals are routed on met1 to met4, and met5
+Its 14 SRAM macros, 131,309 placed standard cells and 4,876 antenna diodes
+(run R12i) run from one 1.8 V supply, VDD and VSS. Signals are routed on met1 to met4, and met5
 carries only the supply. The four sample lanes and core_clk enter on the west
 edge, the output stream and out_clk leave on the east edge, and the register
 port and the test pins are on the south edge. The north edge has no pins.
@@ -11,21 +11,19 @@ The block works in three modes (func, shift and capture). The protocols at
 its ports are specified in the Keithro-PNC interface document, and the
 function, clocking and resets in the Keithro-PNC specification.
 
-These notes are those of release 1.1, layout R11. Release 1.2, which puts
-the storage words behind leaf clock gates, is not signed off yet (README,
-Release 1.2). Its layout R12e has a narrower die (3364.44 by 2956.64 um),
-other pin positions and other clock figures, and these notes will give them
-once it is signed off.
+These notes are those of release 1.2, layout R12i, which puts the storage
+words behind leaf clock gates. Its die is narrower than that of release 1.1
+(R11), and its pin positions and clock figures differ from those of R11.
 
 Figures that are read from the layout name the run that gave them. Unless
-a figure names another run, it is one of layout R11, run R11 (commit
-3515c37), which ``make signoff`` built from a clean clone. The
+a figure names another run, it is one of layout R12i, run R12i (commit
+5e1cbb5), which ``make signoff`` built from a clean checkout. The
 state of sign-off is given under Sign-off.
 
 Outline and pins
 ----------------
 
-The die is 3443.10 by 2956.64 um (run R11). The core lies 10.12 um inside
+The die is 3343.28 by 2956.64 um (run R12i). The core lies 10.12 um inside
 the west and east edges and 10.88 um inside the south and north edges. Every
 signal pin is one rectangle that touches the die edge. The pins on the west
 and east edges are on met3 (0.8 by 0.3 um), and those on the south edge on
@@ -38,7 +36,7 @@ edge). A bus runs from bit 0 at the lower position to its top bit at the
 higher one. Each sample lane is one group in the order data, valid, start
 and txid.
 
-.. list-table:: Signal pins (run R11, commit 3515c37)
+.. list-table:: Signal pins (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Edge
@@ -49,26 +47,26 @@ and txid.
      - met3
      - ``smp0_data[31:0]``, ``smp0_valid``, ``smp0_start``,
        ``smp0_txid[1:0]``
-     - y = 2468.74 to 2516.34
+     - y = 2475.54 to 2523.14
    * - West
      - met3
      - ``smp1_data[31:0]``, ``smp1_valid``, ``smp1_start``,
        ``smp1_txid[1:0]``
-     - y = 1875.78 to 1923.38
+     - y = 1878.50 to 1926.10
    * - West
      - met3
      - ``core_clk``, ``core_rst_n``
-     - y = 1486.82, 1488.18
+     - y = 1509.94, 1511.30
    * - West
      - met3
      - ``smp2_data[31:0]``, ``smp2_valid``, ``smp2_start``,
        ``smp2_txid[1:0]``
-     - y = 730.66 to 778.26
+     - y = 734.74 to 782.34
    * - West
      - met3
      - ``smp3_data[31:0]``, ``smp3_valid``, ``smp3_start``,
        ``smp3_txid[1:0]``
-     - y = 167.62 to 215.22
+     - y = 173.06 to 220.66
    * - East
      - met3
      - ``out_clk``, ``out_rst_n``
@@ -92,31 +90,31 @@ and txid.
    * - South
      - met2
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``
-     - x = 1494.31 to 1497.07
+     - x = 1470.39 to 1473.15
    * - South
      - met2
      - ``reg_addr[15:0]``
-     - x = 1497.99 to 1511.79
+     - x = 1474.07 to 1487.87
    * - South
      - met2
      - ``reg_wdata[31:0]``
-     - x = 1512.71 to 1541.23
+     - x = 1488.79 to 1517.31
    * - South
      - met2
      - ``reg_ack``
-     - x = 1542.15
+     - x = 1518.23
    * - South
      - met2
      - ``reg_rdata[31:0]``
-     - x = 1543.07 to 1571.59
+     - x = 1519.15 to 1547.67
    * - South
      - met2
      - ``scan_clk``, ``test_mode``, ``scan_en``
-     - x = 1919.35, 1920.27, 1921.19
+     - x = 1869.67, 1870.59, 1871.51
    * - South
      - met2
      - ``scan_in[k]``, k = 0 to 23
-     - x = 81.65 to 3361.91, in index order, 142.60 or 143.06 apart
+     - x = 79.81 to 3264.39, in index order, 138.00 to 138.92 apart
    * - South
      - met2
      - ``scan_out[k]``, k = 0 to 23
