@@ -177,11 +177,15 @@ at time zero, and takes the late arrival of the rising edge at every register
 clock pin behind a branch gate or the register clock mux, without the 5% OCV
 derates of timing. The 28 SRAM clock pins, the seven enable flops of the
 controllers and the two scan lock-up latches count among those sinks.
-Insertion is the latest arrival, and skew is the latest less the earliest
+In the core_clk tree the leaf clock gates (``sky130_fd_sc_hd__sdlclkp_4``)
+stand below the branch gates and are part of that tree. The flops behind a
+leaf gate are sinks like any other, and the report gives the 3,208 leaf
+gates' own clock pins apart from them. At ss these pins see the clock 2.967
+to 3.458 ns after the port (run R12i). Insertion is the latest arrival, and skew is the latest less the earliest
 arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
 (25 C, 1.80 V) and ff (-40 C, 1.95 V).
 
-.. list-table:: Insertion delay and skew (run R11, commit 3515c37)
+.. list-table:: Insertion delay and skew (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Clock
@@ -196,104 +200,106 @@ arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
      - func
      - ss
      - 29,360
-     - 3.330
-     - 3.585
-     - 3.794
-     - 0.464
+     - 3.309
+     - 3.669
+     - 3.891
+     - 0.582
    * - core_clk
      - func
      - tt
      - 29,360
-     - 1.877
-     - 2.010
-     - 2.128
-     - 0.251
+     - 1.845
+     - 2.038
+     - 2.180
+     - 0.335
    * - core_clk
      - func
      - ff
      - 29,360
-     - 1.288
-     - 1.371
-     - 1.454
-     - 0.166
+     - 1.257
+     - 1.385
+     - 1.484
+     - 0.227
    * - out_clk
      - func
      - ss
      - 647
-     - 1.761
-     - 1.874
-     - 1.907
-     - 0.145
+     - 1.840
+     - 1.925
+     - 2.124
+     - 0.283
    * - out_clk
      - func
      - tt
      - 647
-     - 0.966
-     - 1.036
-     - 1.061
-     - 0.095
+     - 1.011
+     - 1.064
+     - 1.164
+     - 0.153
    * - out_clk
      - func
      - ff
      - 647
-     - 0.653
-     - 0.703
-     - 0.721
-     - 0.068
+     - 0.683
+     - 0.723
+     - 0.784
+     - 0.101
    * - reg_clk
      - func
      - ss
      - 496
-     - 1.600
-     - 1.635
-     - 1.648
-     - 0.048
+     - 1.425
+     - 1.476
+     - 1.499
+     - 0.074
    * - reg_clk
      - func
      - tt
      - 496
-     - 0.893
-     - 0.924
-     - 0.935
-     - 0.042
+     - 0.808
+     - 0.841
+     - 0.855
+     - 0.047
    * - reg_clk
      - func
      - ff
      - 496
-     - 0.604
-     - 0.631
-     - 0.641
-     - 0.037
+     - 0.556
+     - 0.580
+     - 0.591
+     - 0.035
    * - scan_clk
      - shift
      - ss
      - 30,503
-     - 3.947
-     - 4.201
-     - 4.410
-     - 0.464
+     - 3.942
+     - 4.297
+     - 4.526
+     - 0.584
    * - scan_clk
      - shift
      - tt
      - 30,503
-     - 2.225
-     - 2.357
-     - 2.477
-     - 0.251
+     - 2.177
+     - 2.395
+     - 2.541
+     - 0.364
    * - scan_clk
      - shift
      - ff
      - 30,503
-     - 1.507
-     - 1.600
-     - 1.685
-     - 0.178
+     - 1.458
+     - 1.619
+     - 1.722
+     - 0.264
 
 The specification limits insertion at ss to 4.0 ns on core_clk and 3.5 ns on
 out_clk, and skew to 0.6 ns in every domain at every corner. Every clock
 meets these limits at every corner. The latest core_clk sink at ss is
-``u_extractor0.nco_ahead[17]`` at 3.794 ns, 0.206 ns inside the limit, and
-the earliest is ``u_ring3.rd_data[19]`` at 3.330 ns. The largest skew is 0.464 ns. In
+``u_ring3.wr_csb[1]`` at 3.891 ns, 0.109 ns inside the limit, and the
+earliest is ``u_extractor2.g_word[70].u_word.bits[22]`` at 3.309 ns. The
+largest skew is 0.584 ns, on scan_clk in shift at ss, and that of core_clk
+at ss is 0.582 ns. In
 capture mode core_clk and out_clk reach their flops through the same trees
 as in func mode, and scan_clk reaches the register file through the branch
 of ``u_reg_clk_mux`` that it takes in shift.
@@ -302,7 +308,7 @@ Each functional clock pin also drives the ten flops of its controller
 directly, which are not sinks of the balanced tree. In shift mode core_clk
 and out_clk reach only these flops.
 
-.. list-table:: Arrival at the controllers' own flops (run R11, commit 3515c37)
+.. list-table:: Arrival at the controllers' own flops (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Clock
@@ -310,17 +316,17 @@ and out_clk reach only these flops.
      - tt (ns)
      - ff (ns)
    * - core_clk
-     - 0.616
-     - 0.359
-     - 0.248
+     - 0.600
+     - 0.349
+     - 0.242
    * - out_clk
-     - 0.428
-     - 0.245
-     - 0.170
+     - 0.421
+     - 0.241
+     - 0.167
 
-The slowest clock-pin transition at tt is 128.2 ps in every mode, at
-``u_extractor0.line_q[136]``, and none of the 30,495 clock pins of func
-mode exceeds the limit of 150 ps (sign-off ``clocks`` on run R11).
+The slowest clock-pin transition at tt is 147.93 ps in every mode, at
+``u_rotator2.ic_high[0]``, and none of the 30,495 clock pins of func mode
+exceeds the limit of 150 ps (sign-off ``clocks`` on run R12i).
 
 Port budgets
 ------------
