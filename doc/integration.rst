@@ -338,10 +338,10 @@ out), midway between early and late arrival, and the constraints refer every
 input and output delay to a register whose arrival lies nearest that mean
 (``at_mean_arrival`` in ``constraints/ports.sdc`` and
 ``constraints/scan.sdc``). The table gives that mean as sign-off's
-``clocks`` check reports it on run R11. Its figures lie within 0.04 ns of the mean
-column of the clock table, which takes the late arrival without derates.
+``clocks`` check reports it on run R12i. Its figures lie within 0.05 ns of the
+mean column of the clock table, which takes the late arrival without derates.
 
-.. list-table:: Mean clock arrival at the registers (run R11, commit 3515c37)
+.. list-table:: Mean clock arrival at the registers (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Clock
@@ -351,50 +351,51 @@ column of the clock table, which takes the late arrival without derates.
      - ff (ns)
    * - core_clk
      - func
-     - 3.548
-     - 2.019
-     - 1.387
+     - 3.625
+     - 2.041
+     - 1.394
    * - core_clk
      - capture
-     - 3.543
-     - 2.016
-     - 1.385
+     - 3.620
+     - 2.038
+     - 1.393
    * - out_clk
      - func
-     - 1.849
-     - 1.028
-     - 0.699
+     - 1.905
+     - 1.057
+     - 0.720
    * - out_clk
      - capture
-     - 1.859
-     - 1.034
-     - 0.704
+     - 1.855
+     - 1.032
+     - 0.705
    * - reg_clk
      - func
-     - 1.665
-     - 0.952
-     - 0.650
+     - 1.487
+     - 0.854
+     - 0.591
    * - scan_clk
      - capture
-     - 4.201
-     - 2.324
-     - 1.554
+     - 4.228
+     - 2.336
+     - 1.567
    * - scan_clk
      - shift
-     - 4.207
-     - 2.394
-     - 1.633
+     - 4.323
+     - 2.439
+     - 1.655
 
 An input delay of 4.1 ns on core_clk thus lets the data reach the pin 4.1 ns
 after the clock edge reaches the block's average register, which at ss is
-3.548 ns after the edge at the core_clk pin (run R11). A neighbour whose
+3.625 ns after the edge at the core_clk pin (run R12i). A neighbour whose
 tree matches the block's insertion launches near that mean, so its
 clock-to-output delay and its wire to the pin must fit within 4.1 ns. The
 minimum delays of 0.0 ns mean that an input may change from that mean
 arrival on, and that an output holds its value at least until it. The
-registers on port paths lie within 0.25 ns of the mean in every mode and at
-every corner of run R11 (0.244 ns at worst, on core_clk in func at ss), so
-the budgets hold at each of them within that margin. These figures change
+registers on port paths lie within 0.32 ns of the mean in every mode and at
+every corner of run R12i (0.318 ns at worst, on scan_clk in shift at ss, and
+0.250 ns on out_clk in func at ss), so the budgets hold at each of them
+within that margin. These figures change
 with every layout, since they follow the clock tree.
 
 .. list-table:: Port budgets
@@ -534,7 +535,7 @@ Within the block, met4 straps join met5 to the met1 rails of the cell rows,
 and met5 meets each macro's met4 supply columns through vias. The Floorplan
 document, section Power grid, derives the grid.
 
-.. list-table:: Supply straps on met5 (run R11, commit 3515c37)
+.. list-table:: Supply straps on met5 (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Net
@@ -562,17 +563,16 @@ Sign-off judges the static drop with the supply taken as ideal over the
 whole length of every met5 strap, since a block is fed over its pins on
 their highest layer. It uses the power of the sustained workload at the
 typical corner, with 5 mW added for each SRAM macro as the specification
-assumes (``signoff/pnc.limits.toml``). The whole sign-off of run R11 gave
-0.078% on VDD and 0.103% on VSS, against a limit of 3% per rail, and
-447.6 mW for the sustained
-workload, 301.6 mW of it in the standard cells, with 24.2 mW of
-standard-cell power between frames (8.0% of full load, against the
-specification's 15%).
+assumes (``signoff/pnc.limits.toml``). The whole sign-off of run R12i gave
+0.070% on VDD and 0.079% on VSS, against a limit of 3% per rail, and
+335.8 mW for the sustained workload, 189.8 mW of it in the standard cells
+(the total less the macros' 146.0 mW). The standard-cell power between
+frames (``make idle-power``) is not yet measured on R12i.
 
 In the chip each strap is fed at its two ends only. The Floorplan document
 estimates that case, for a strap of resistance r per um that carries i per
-um over its length L, as i r L^2 / 8. With the 447.6 mW of run R11 spread
-over the core it gives about 17 mV (0.9%) along a met5 strap of 3443.10 um
+um over its length L, as i r L^2 / 8. With the 335.8 mW of run R12i spread
+over the core it gives about 12 mV (0.7%) along a met5 strap of 3343.28 um
 (the die width), and the met4 straps and met1 rails add less than
 0.1 mV. The chip's own drop up to the strap ends adds to this, and the two
 levels share the IR-drop limit.
@@ -605,9 +605,9 @@ The crossings of the macro array's vertical gaps with its horizontal
 channels carry soft placement blockages. The router uses the space above
 pockets and crossings.
 
-In run R11 the farthest driver stands 12.5 um from its pin (floorplan
+In run R12i the farthest driver stands 12.5 um from its pin (floorplan
 check), and all 252 switching pins meet the macro's 0.04 ns transition at
-ss, the worst at 0.0370 ns (``checks/sram_pin_slew.tcl``). The pin
+ss, the worst at 0.0374 ns (``checks/sram_pin_slew.tcl``). The pin
 transitions rest on the macro's typical-only Liberty view, so they are
 estimates. The macro array and the pockets are given in the Floorplan
 document, sections Macro array and Drivers of the address and mask pins.
