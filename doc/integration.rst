@@ -616,7 +616,7 @@ Test interface
 --------------
 
 The block has 24 scan chains, which hold all 30,466 scan flops of the
-core_clk, out_clk and reg_clk domains (run R11). The chains are stitched
+core_clk, out_clk and reg_clk domains (run R12i). The chains are stitched
 by location after placement, and chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. The 27 flops that are kept plain are in no chain. They are
 the 20 flops that the two clock controllers run straight from the port
@@ -630,7 +630,7 @@ are made. The stitching report (``build/flow/reports/scan_stitch.txt``)
 numbers the chains in the order of its plan instead and gives the port of
 each.
 
-.. list-table:: Scan chains (run R11, commit 3515c37)
+.. list-table:: Scan chains (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Chain
@@ -659,7 +659,7 @@ chains takes 1,270 scan_clk cycles (50.8 us at 25 MHz). The two lock-up
 latches are ``sky130_fd_sc_hd__dlxtn_2`` cells, transparent while their
 clock is low, on the clock of the flop before them. Each holds that flop's
 bit for half a cycle, so that a later clock edge in the next domain cannot
-take the new bit, and neither adds a shift cycle. In run R11
+take the new bit, and neither adds a shift cycle. In run R12i
 ``scan_lockup_16`` lies between positions 494 and 495 of chain 16, and
 ``scan_lockup_21`` between positions 644 and 645 of chain 21.
 
@@ -700,9 +700,8 @@ macro must be masked as well, because the shift changes the macro
 contents. The at-speed simulation (``tests/atspeed``) runs this sequence on
 the RTL and on the routed netlist with the layout's delays at ss and ff, and
 checks the pulse counts, the launch to capture period of every branch and
-the captured values at several phases of ``scan_en``. Its netlist run on
-run R11 passed at ss and ff, with 8 patterns, 114,452 branch clock edges
-and 233,472 captured bits compared at each corner, none of them wrong.
+the captured values at several phases of ``scan_en``. Its netlist run
+(``make atspeed-netlist``) is not yet measured on R12i.
 
 Hand-off views
 --------------
@@ -712,7 +711,7 @@ routed database into ``build/flow/views/``: the merged GDS, an abstract LEF,
 the routed netlist with and without supply connections, SPEF at ss, tt and
 ff, the constraints of func, shift and capture, and Liberty models of func
 and capture at ss and ff. The README lists the files. The figures below are
-those of run R11 (commit 3515c37), whose views and checks ``make signoff``
+those of run R12i (commit 5e1cbb5), whose views and checks ``make signoff``
 made from its routed database.
 
 The abstract holds every pin of the outline given under Outline and pins,
@@ -737,9 +736,9 @@ macro's typical view and are estimates. No typical-corner model is written.
 The insertion in the models is the arrival at the block's register clock
 pins for a clock edge without slew at the port. It therefore lies below the
 figures under Clocks, which count the ``buf_4`` that drives each port in the
-constraints (3.578 against 3.794 ns for the latest core_clk arrival at ss).
+constraints (3.665 against 3.891 ns for the latest core_clk arrival at ss).
 
-.. list-table:: Clock insertion in the models, rising edge (run R11, commit 3515c37)
+.. list-table:: Clock insertion in the models, rising edge (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Clock
@@ -748,20 +747,20 @@ constraints (3.578 against 3.794 ns for the latest core_clk arrival at ss).
      - ff, earliest and latest (ns)
    * - core_clk
      - func, capture
-     - 0.390, 3.578
-     - 0.168, 1.402
+     - 0.363, 3.665
+     - 0.157, 1.441
    * - out_clk
      - func, capture
-     - 0.193, 1.664
-     - 0.084, 0.636
+     - 0.187, 1.924
+     - 0.081, 0.716
    * - reg_clk
      - func
-     - 1.393, 1.438
-     - 0.535, 0.574
+     - 1.195, 1.268
+     - 0.476, 0.510
    * - scan_clk
      - capture
-     - 3.547, 3.592
-     - 1.302, 1.342
+     - 3.555, 3.629
+     - 1.316, 1.351
 
 The earliest core_clk and out_clk arrivals are those of the clock
 controllers' own flops, which the port clocks drive directly.
@@ -771,7 +770,7 @@ the models only as plain setup arcs against the port's clock. These are the
 three reset releases, which the block bounds at 9 ns in func and 20 ns in
 capture, and ``scan_in[16]`` and ``scan_in[21]``, whose chains start on
 reg_clk and out_clk rather than core_clk. Their model slacks are up to
-5.70 ns looser than the block's own (see the table below), so these ports
+6.74 ns looser than the block's own (see the table below), so these ports
 must be timed with the block's constraints, flat, and not through the
 models. The falling edges of the three resets, which assert them, have no
 arc in the func models.
@@ -782,7 +781,7 @@ Checks
 ``make views-check`` runs three checks on the views. Each was seen to fail
 on a changed input, as the run record Hand-off views of R5 shows.
 
-.. list-table:: View checks (run R11, commit 3515c37)
+.. list-table:: View checks (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Check
@@ -818,7 +817,7 @@ of every port in the group. Ports that have no timed path on either side
 (``reg_addr[0]``, ``reg_addr[1]``, ``test_mode`` and ``scan_en``) are not
 compared.
 
-.. list-table:: Model against routed design, worst difference in ps (run R11, commit 3515c37)
+.. list-table:: Model against routed design, worst difference in ps (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Ports
@@ -835,40 +834,40 @@ compared.
      - within 0.1
    * - ``m_axis_*`` (273)
      - setup, hold
-     - -3.1, -4.4
-     - -2.1, -1.6
-     - -3.1, -4.4
-     - -2.1, -1.6
+     - -3.5, -4.8
+     - -2.4, -1.7
+     - -3.5, -4.8
+     - -2.4, -1.7
    * - ``reg_*`` (81)
      - setup, hold
-     - -2.5, -4.2
-     - -2.1, -1.9
-     - -2.3, -9.1
-     - -2.0, -2.0
+     - -2.5, -4.3
+     - -4.5, -1.8
+     - -4.6, -9.4
+     - -4.5, -2.1
    * - ``scan_in``, ``scan_out`` on core_clk (46)
      - setup, hold
-     - -2.9, -8.4
-     - -1.2, -2.9
-     - -2.9, -8.4
-     - -1.2, -2.9
+     - -4.8, -8.3
+     - -1.9, -2.7
+     - -4.8, -8.3
+     - -1.9, -2.7
    * - Clock pins
      - early, late insertion
+     - 0.0, 0.0
      - +0.1, 0.0
-     - +0.1, 0.0
-     - +0.1, 0.0
+     - 0.0, 0.0
      - 0.0, 0.0
    * - Resets (3)
      - setup, by exception
-     - +5,699
-     - +2,005
-     - +3,411
-     - +1,282
+     - +6,743
+     - +2,356
+     - +3,425
+     - +1,280
    * - ``scan_in[16]``, ``scan_in[21]``
      - setup, by exception
-     - +1,500
-     - +568
-     - +3,404
-     - +1,263
+     - +1,813
+     - +671
+     - +3,445
+     - +1,282
 
 Sign-off
 --------
