@@ -2,9 +2,9 @@ Keithro-PNC integration
 =======================
 
 Keithro-PNC is placed in the chip as one hard block, ``pnc``, in sky130hd.
-Its 14 SRAM macros, 131,309 placed standard cells and 4,876 antenna diodes
-(run R12i) run from one 1.8 V supply, VDD and VSS. Signals are routed on met1 to met4, and met5
-carries only the supply. The four sample lanes and core_clk enter on the west
+Its 14 SRAM macros, 131,309 placed standard cells and 4,876 antenna
+diodes (run R12i) run from one 1.8 V supply, VDD and VSS. Signals are routed
+on met1 to met4, and met5 carries only the supply. The four sample lanes and core_clk enter on the west
 edge, the output stream and out_clk leave on the east edge, and the register
 port and the test pins are on the south edge. The north edge has no pins.
 The block works in three modes (func, shift and capture). The protocols at
@@ -17,8 +17,8 @@ words behind leaf clock gates. Its die is narrower than that of release 1.1
 
 Figures that are read from the layout name the run that gave them. Unless
 a figure names another run, it is one of layout R12i, run R12i (commit
-5e1cbb5), which ``make signoff`` built from a clean checkout. The
-state of sign-off is given under Sign-off.
+5e1cbb5), which a clean ``make signoff`` built. The state of sign-off is
+given under Sign-off.
 
 Outline and pins
 ----------------
@@ -700,8 +700,10 @@ macro must be masked as well, because the shift changes the macro
 contents. The at-speed simulation (``tests/atspeed``) runs this sequence on
 the RTL and on the routed netlist with the layout's delays at ss and ff, and
 checks the pulse counts, the launch to capture period of every branch and
-the captured values at several phases of ``scan_en``. Its netlist run
-(``make atspeed-netlist``) is not yet measured on R12i.
+the captured values at several phases of ``scan_en``. Its netlist run on
+run R12i passed at ss, with 8 patterns, 114,452 branch clock edges and
+233,472 captured bits compared, none of them wrong. The netlist run at ff
+is not yet measured on R12i.
 
 Hand-off views
 --------------
@@ -872,33 +874,40 @@ compared.
 Sign-off
 --------
 
-The project's own clock report measures core_clk insertion at ss as
-3.794 ns on run R11, within the specification's 4.0 ns. This was the only
-item open on R9 (4.072 ns), and ``signoff/pending`` now lists nothing.
+The whole sign-off of layout R12e (commit eeac837) failed on the clock-pin
+transition at tt alone (218.17 ps, with 96 clock pins over
+150 ps). Run R12i measures 147.93 ps, and ``signoff/pending`` lists
+nothing.
 
-.. list-table:: Item open on R9 (run R11, commit 3515c37)
+.. list-table:: Item open on R12e (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Item
      - Target
      - Result
      - Source
-   * - core_clk insertion at ss
-     - at most 4.0 ns
-     - 3.794 ns, at ``u_extractor0.nco_ahead[17]``, met
-     - ``checks/clock_report.tcl``
+   * - Clock-pin transition at tt
+     - at most 150 ps
+     - 147.93 ps, at ``u_rotator2.ic_high[0]``, 0 of 30,495 pins over, met
+     - sign-off ``clocks``
 
-The whole sign-off of run R11 (``signoff run signoff/pnc.toml --record``
-on a clean clone of commit 3515c37) gave SIGNOFF PASS, with 29 checks
-passed: setup and hold in every mode and corner (worst +0.254 ns setup at
-ss and +0.052 ns hold at ff), the clock-pin transitions and port skew of
-Clocks and Port budgets, the transition, capacitance and fanout of every
-pin, DRC and LVS. Every own check of the project passed on the same clone.
-The same command with its release bars (``signoff run signoff/pnc.toml
---release``), run after a clean rebuild of R11 from commit e463043, gave
-SIGNOFF PASS with 30 checks passed, the comparison of its main figures with
-the committed record among them (``runs/signoff_r11.rst``, section Clean
-rebuild and release bars).
+The whole sign-off of run R12i (``signoff run signoff/pnc.toml --record``,
+which ``make signoff`` ran on a clean build of commit 5e1cbb5) gave
+SIGNOFF PASS, with 29 checks passed: setup and hold in every mode and corner
+(worst +0.268 ns setup at ss and +0.060 ns hold at ff), the clock-pin
+transitions and port skew of Clocks and Port budgets, the transition,
+capacitance and fanout of every pin, the static drop, DRC and LVS. The
+command with its release bars (``signoff run signoff/pnc.toml --release``)
+was not run on R12i.
+
+The project's own checks ran on the same build after the command. The
+floorplan check failed on two items. The floorplan fills 53.0% of the core
+against the specification's 55%, and the check finds 32 gate enables driven
+by scan flops, all of them from ``u_ingestN.in_valid`` and
+``u_ingestN.mid_valid``, where it expects none. The clock report, the SRAM
+pin transitions, the view checks and the at-speed netlist run at ss passed.
+The idle power check and the at-speed netlist run at ff are not yet measured
+on R12i.
 
 The SRAM paths and pin transitions rest on the macro's typical-only view
 and are estimates at ss and ff. The block has no metal fill. The chip's
