@@ -2,30 +2,28 @@ Keithro-PNC integration
 =======================
 
 Keithro-PNC is placed in the chip as one hard block, ``pnc``, in sky130hd.
-Its 14 SRAM macros and 127,377 placed standard cells (run R11) run from one
-1.8 V supply, VDD and VSS. Signals are routed on met1 to met4, and met5
-carries only the supply. The four sample lanes and core_clk enter on the west
+Its 14 SRAM macros, 131,309 placed standard cells and 4,876 antenna
+diodes (run R12i) run from one 1.8 V supply, VDD and VSS. Signals are routed
+on met1 to met4, and met5 carries only the supply. The four sample lanes and core_clk enter on the west
 edge, the output stream and out_clk leave on the east edge, and the register
 port and the test pins are on the south edge. The north edge has no pins.
 The block works in three modes (func, shift and capture). The protocols at
 its ports are specified in the Keithro-PNC interface document, and the
 function, clocking and resets in the Keithro-PNC specification.
 
-These notes are those of release 1.1, layout R11. Release 1.2, which puts
-the storage words behind leaf clock gates, is not signed off yet (README,
-Release 1.2). Its layout R12e has a narrower die (3364.44 by 2956.64 um),
-other pin positions and other clock figures, and these notes will give them
-once it is signed off.
+These notes are those of release 1.2, layout R12i, which puts the storage
+words behind leaf clock gates. Its die is narrower than that of release 1.1
+(R11), and its pin positions and clock figures differ from those of R11.
 
 Figures that are read from the layout name the run that gave them. Unless
-a figure names another run, it is one of layout R11, run R11 (commit
-3515c37), which ``make signoff`` built from a clean clone. The
-state of sign-off is given under Sign-off.
+a figure names another run, it is one of layout R12i, run R12i (commit
+5e1cbb5), which a clean ``make signoff`` built. The state of sign-off is
+given under Sign-off.
 
 Outline and pins
 ----------------
 
-The die is 3443.10 by 2956.64 um (run R11). The core lies 10.12 um inside
+The die is 3343.28 by 2956.64 um (run R12i). The core lies 10.12 um inside
 the west and east edges and 10.88 um inside the south and north edges. Every
 signal pin is one rectangle that touches the die edge. The pins on the west
 and east edges are on met3 (0.8 by 0.3 um), and those on the south edge on
@@ -38,7 +36,7 @@ edge). A bus runs from bit 0 at the lower position to its top bit at the
 higher one. Each sample lane is one group in the order data, valid, start
 and txid.
 
-.. list-table:: Signal pins (run R11, commit 3515c37)
+.. list-table:: Signal pins (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Edge
@@ -49,26 +47,26 @@ and txid.
      - met3
      - ``smp0_data[31:0]``, ``smp0_valid``, ``smp0_start``,
        ``smp0_txid[1:0]``
-     - y = 2468.74 to 2516.34
+     - y = 2475.54 to 2523.14
    * - West
      - met3
      - ``smp1_data[31:0]``, ``smp1_valid``, ``smp1_start``,
        ``smp1_txid[1:0]``
-     - y = 1875.78 to 1923.38
+     - y = 1878.50 to 1926.10
    * - West
      - met3
      - ``core_clk``, ``core_rst_n``
-     - y = 1486.82, 1488.18
+     - y = 1509.94, 1511.30
    * - West
      - met3
      - ``smp2_data[31:0]``, ``smp2_valid``, ``smp2_start``,
        ``smp2_txid[1:0]``
-     - y = 730.66 to 778.26
+     - y = 734.74 to 782.34
    * - West
      - met3
      - ``smp3_data[31:0]``, ``smp3_valid``, ``smp3_start``,
        ``smp3_txid[1:0]``
-     - y = 167.62 to 215.22
+     - y = 173.06 to 220.66
    * - East
      - met3
      - ``out_clk``, ``out_rst_n``
@@ -92,31 +90,31 @@ and txid.
    * - South
      - met2
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``
-     - x = 1494.31 to 1497.07
+     - x = 1470.39 to 1473.15
    * - South
      - met2
      - ``reg_addr[15:0]``
-     - x = 1497.99 to 1511.79
+     - x = 1474.07 to 1487.87
    * - South
      - met2
      - ``reg_wdata[31:0]``
-     - x = 1512.71 to 1541.23
+     - x = 1488.79 to 1517.31
    * - South
      - met2
      - ``reg_ack``
-     - x = 1542.15
+     - x = 1518.23
    * - South
      - met2
      - ``reg_rdata[31:0]``
-     - x = 1543.07 to 1571.59
+     - x = 1519.15 to 1547.67
    * - South
      - met2
      - ``scan_clk``, ``test_mode``, ``scan_en``
-     - x = 1919.35, 1920.27, 1921.19
+     - x = 1869.67, 1870.59, 1871.51
    * - South
      - met2
      - ``scan_in[k]``, k = 0 to 23
-     - x = 81.65 to 3361.91, in index order, 142.60 or 143.06 apart
+     - x = 79.81 to 3264.39, in index order, 138.00 to 138.92 apart
    * - South
      - met2
      - ``scan_out[k]``, k = 0 to 23
@@ -179,11 +177,15 @@ at time zero, and takes the late arrival of the rising edge at every register
 clock pin behind a branch gate or the register clock mux, without the 5% OCV
 derates of timing. The 28 SRAM clock pins, the seven enable flops of the
 controllers and the two scan lock-up latches count among those sinks.
-Insertion is the latest arrival, and skew is the latest less the earliest
+In the core_clk tree the leaf clock gates (``sky130_fd_sc_hd__sdlclkp_4``)
+stand below the branch gates and are part of that tree. The flops behind a
+leaf gate are sinks like any other, and the report gives the 3,208 leaf
+gates' own clock pins apart from them. At ss these pins see the clock 2.967
+to 3.458 ns after the port (run R12i). Insertion is the latest arrival, and skew is the latest less the earliest
 arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
 (25 C, 1.80 V) and ff (-40 C, 1.95 V).
 
-.. list-table:: Insertion delay and skew (run R11, commit 3515c37)
+.. list-table:: Insertion delay and skew (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Clock
@@ -198,104 +200,106 @@ arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
      - func
      - ss
      - 29,360
-     - 3.330
-     - 3.585
-     - 3.794
-     - 0.464
+     - 3.309
+     - 3.669
+     - 3.891
+     - 0.582
    * - core_clk
      - func
      - tt
      - 29,360
-     - 1.877
-     - 2.010
-     - 2.128
-     - 0.251
+     - 1.845
+     - 2.038
+     - 2.180
+     - 0.335
    * - core_clk
      - func
      - ff
      - 29,360
-     - 1.288
-     - 1.371
-     - 1.454
-     - 0.166
+     - 1.257
+     - 1.385
+     - 1.484
+     - 0.227
    * - out_clk
      - func
      - ss
      - 647
-     - 1.761
-     - 1.874
-     - 1.907
-     - 0.145
+     - 1.840
+     - 1.925
+     - 2.124
+     - 0.283
    * - out_clk
      - func
      - tt
      - 647
-     - 0.966
-     - 1.036
-     - 1.061
-     - 0.095
+     - 1.011
+     - 1.064
+     - 1.164
+     - 0.153
    * - out_clk
      - func
      - ff
      - 647
-     - 0.653
-     - 0.703
-     - 0.721
-     - 0.068
+     - 0.683
+     - 0.723
+     - 0.784
+     - 0.101
    * - reg_clk
      - func
      - ss
      - 496
-     - 1.600
-     - 1.635
-     - 1.648
-     - 0.048
+     - 1.425
+     - 1.476
+     - 1.499
+     - 0.074
    * - reg_clk
      - func
      - tt
      - 496
-     - 0.893
-     - 0.924
-     - 0.935
-     - 0.042
+     - 0.808
+     - 0.841
+     - 0.855
+     - 0.047
    * - reg_clk
      - func
      - ff
      - 496
-     - 0.604
-     - 0.631
-     - 0.641
-     - 0.037
+     - 0.556
+     - 0.580
+     - 0.591
+     - 0.035
    * - scan_clk
      - shift
      - ss
      - 30,503
-     - 3.947
-     - 4.201
-     - 4.410
-     - 0.464
+     - 3.942
+     - 4.297
+     - 4.526
+     - 0.584
    * - scan_clk
      - shift
      - tt
      - 30,503
-     - 2.225
-     - 2.357
-     - 2.477
-     - 0.251
+     - 2.177
+     - 2.395
+     - 2.541
+     - 0.364
    * - scan_clk
      - shift
      - ff
      - 30,503
-     - 1.507
-     - 1.600
-     - 1.685
-     - 0.178
+     - 1.458
+     - 1.619
+     - 1.722
+     - 0.264
 
 The specification limits insertion at ss to 4.0 ns on core_clk and 3.5 ns on
 out_clk, and skew to 0.6 ns in every domain at every corner. Every clock
 meets these limits at every corner. The latest core_clk sink at ss is
-``u_extractor0.nco_ahead[17]`` at 3.794 ns, 0.206 ns inside the limit, and
-the earliest is ``u_ring3.rd_data[19]`` at 3.330 ns. The largest skew is 0.464 ns. In
+``u_ring3.wr_csb[1]`` at 3.891 ns, 0.109 ns inside the limit, and the
+earliest is ``u_extractor2.g_word[70].u_word.bits[22]`` at 3.309 ns. The
+largest skew is 0.584 ns, on scan_clk in shift at ss, and that of core_clk
+at ss is 0.582 ns. In
 capture mode core_clk and out_clk reach their flops through the same trees
 as in func mode, and scan_clk reaches the register file through the branch
 of ``u_reg_clk_mux`` that it takes in shift.
@@ -304,7 +308,7 @@ Each functional clock pin also drives the ten flops of its controller
 directly, which are not sinks of the balanced tree. In shift mode core_clk
 and out_clk reach only these flops.
 
-.. list-table:: Arrival at the controllers' own flops (run R11, commit 3515c37)
+.. list-table:: Arrival at the controllers' own flops (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Clock
@@ -312,17 +316,17 @@ and out_clk reach only these flops.
      - tt (ns)
      - ff (ns)
    * - core_clk
-     - 0.616
-     - 0.359
-     - 0.248
+     - 0.600
+     - 0.349
+     - 0.242
    * - out_clk
-     - 0.428
-     - 0.245
-     - 0.170
+     - 0.421
+     - 0.241
+     - 0.167
 
-The slowest clock-pin transition at tt is 128.2 ps in every mode, at
-``u_extractor0.line_q[136]``, and none of the 30,495 clock pins of func
-mode exceeds the limit of 150 ps (sign-off ``clocks`` on run R11).
+The slowest clock-pin transition at tt is 147.93 ps in every mode, at
+``u_rotator2.ic_high[0]``, and none of the 30,495 clock pins of func mode
+exceeds the limit of 150 ps (sign-off ``clocks`` on run R12i).
 
 Port budgets
 ------------
@@ -334,10 +338,10 @@ out), midway between early and late arrival, and the constraints refer every
 input and output delay to a register whose arrival lies nearest that mean
 (``at_mean_arrival`` in ``constraints/ports.sdc`` and
 ``constraints/scan.sdc``). The table gives that mean as sign-off's
-``clocks`` check reports it on run R11. Its figures lie within 0.04 ns of the mean
-column of the clock table, which takes the late arrival without derates.
+``clocks`` check reports it on run R12i. Its figures lie within 0.05 ns of the
+mean column of the clock table, which takes the late arrival without derates.
 
-.. list-table:: Mean clock arrival at the registers (run R11, commit 3515c37)
+.. list-table:: Mean clock arrival at the registers (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Clock
@@ -347,50 +351,51 @@ column of the clock table, which takes the late arrival without derates.
      - ff (ns)
    * - core_clk
      - func
-     - 3.548
-     - 2.019
-     - 1.387
+     - 3.625
+     - 2.041
+     - 1.394
    * - core_clk
      - capture
-     - 3.543
-     - 2.016
-     - 1.385
+     - 3.620
+     - 2.038
+     - 1.393
    * - out_clk
      - func
-     - 1.849
-     - 1.028
-     - 0.699
+     - 1.905
+     - 1.057
+     - 0.720
    * - out_clk
      - capture
-     - 1.859
-     - 1.034
-     - 0.704
+     - 1.855
+     - 1.032
+     - 0.705
    * - reg_clk
      - func
-     - 1.665
-     - 0.952
-     - 0.650
+     - 1.487
+     - 0.854
+     - 0.591
    * - scan_clk
      - capture
-     - 4.201
-     - 2.324
-     - 1.554
+     - 4.228
+     - 2.336
+     - 1.567
    * - scan_clk
      - shift
-     - 4.207
-     - 2.394
-     - 1.633
+     - 4.323
+     - 2.439
+     - 1.655
 
 An input delay of 4.1 ns on core_clk thus lets the data reach the pin 4.1 ns
 after the clock edge reaches the block's average register, which at ss is
-3.548 ns after the edge at the core_clk pin (run R11). A neighbour whose
+3.625 ns after the edge at the core_clk pin (run R12i). A neighbour whose
 tree matches the block's insertion launches near that mean, so its
 clock-to-output delay and its wire to the pin must fit within 4.1 ns. The
 minimum delays of 0.0 ns mean that an input may change from that mean
 arrival on, and that an output holds its value at least until it. The
-registers on port paths lie within 0.25 ns of the mean in every mode and at
-every corner of run R11 (0.244 ns at worst, on core_clk in func at ss), so
-the budgets hold at each of them within that margin. These figures change
+registers on port paths lie within 0.32 ns of the mean in every mode and at
+every corner of run R12i (0.318 ns at worst, on scan_clk in shift at ss, and
+0.250 ns on out_clk in func at ss), so the budgets hold at each of them
+within that margin. These figures change
 with every layout, since they follow the clock tree.
 
 .. list-table:: Port budgets
@@ -530,7 +535,7 @@ Within the block, met4 straps join met5 to the met1 rails of the cell rows,
 and met5 meets each macro's met4 supply columns through vias. The Floorplan
 document, section Power grid, derives the grid.
 
-.. list-table:: Supply straps on met5 (run R11, commit 3515c37)
+.. list-table:: Supply straps on met5 (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Net
@@ -558,17 +563,16 @@ Sign-off judges the static drop with the supply taken as ideal over the
 whole length of every met5 strap, since a block is fed over its pins on
 their highest layer. It uses the power of the sustained workload at the
 typical corner, with 5 mW added for each SRAM macro as the specification
-assumes (``signoff/pnc.limits.toml``). The whole sign-off of run R11 gave
-0.078% on VDD and 0.103% on VSS, against a limit of 3% per rail, and
-447.6 mW for the sustained
-workload, 301.6 mW of it in the standard cells, with 24.2 mW of
-standard-cell power between frames (8.0% of full load, against the
-specification's 15%).
+assumes (``signoff/pnc.limits.toml``). The whole sign-off of run R12i gave
+0.070% on VDD and 0.079% on VSS, against a limit of 3% per rail, and
+335.8 mW for the sustained workload, 189.8 mW of it in the standard cells
+(the total less the macros' 146.0 mW). The standard-cell power between
+frames (``make idle-power``) is not yet measured on R12i.
 
 In the chip each strap is fed at its two ends only. The Floorplan document
 estimates that case, for a strap of resistance r per um that carries i per
-um over its length L, as i r L^2 / 8. With the 447.6 mW of run R11 spread
-over the core it gives about 17 mV (0.9%) along a met5 strap of 3443.10 um
+um over its length L, as i r L^2 / 8. With the 335.8 mW of run R12i spread
+over the core it gives about 12 mV (0.7%) along a met5 strap of 3343.28 um
 (the die width), and the met4 straps and met1 rails add less than
 0.1 mV. The chip's own drop up to the strap ends adds to this, and the two
 levels share the IR-drop limit.
@@ -601,9 +605,9 @@ The crossings of the macro array's vertical gaps with its horizontal
 channels carry soft placement blockages. The router uses the space above
 pockets and crossings.
 
-In run R11 the farthest driver stands 12.5 um from its pin (floorplan
+In run R12i the farthest driver stands 12.5 um from its pin (floorplan
 check), and all 252 switching pins meet the macro's 0.04 ns transition at
-ss, the worst at 0.0370 ns (``checks/sram_pin_slew.tcl``). The pin
+ss, the worst at 0.0374 ns (``checks/sram_pin_slew.tcl``). The pin
 transitions rest on the macro's typical-only Liberty view, so they are
 estimates. The macro array and the pockets are given in the Floorplan
 document, sections Macro array and Drivers of the address and mask pins.
@@ -612,7 +616,7 @@ Test interface
 --------------
 
 The block has 24 scan chains, which hold all 30,466 scan flops of the
-core_clk, out_clk and reg_clk domains (run R11). The chains are stitched
+core_clk, out_clk and reg_clk domains (run R12i). The chains are stitched
 by location after placement, and chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. The 27 flops that are kept plain are in no chain. They are
 the 20 flops that the two clock controllers run straight from the port
@@ -626,7 +630,7 @@ are made. The stitching report (``build/flow/reports/scan_stitch.txt``)
 numbers the chains in the order of its plan instead and gives the port of
 each.
 
-.. list-table:: Scan chains (run R11, commit 3515c37)
+.. list-table:: Scan chains (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Chain
@@ -655,7 +659,7 @@ chains takes 1,270 scan_clk cycles (50.8 us at 25 MHz). The two lock-up
 latches are ``sky130_fd_sc_hd__dlxtn_2`` cells, transparent while their
 clock is low, on the clock of the flop before them. Each holds that flop's
 bit for half a cycle, so that a later clock edge in the next domain cannot
-take the new bit, and neither adds a shift cycle. In run R11
+take the new bit, and neither adds a shift cycle. In run R12i
 ``scan_lockup_16`` lies between positions 494 and 495 of chain 16, and
 ``scan_lockup_21`` between positions 644 and 645 of chain 21.
 
@@ -697,8 +701,9 @@ contents. The at-speed simulation (``tests/atspeed``) runs this sequence on
 the RTL and on the routed netlist with the layout's delays at ss and ff, and
 checks the pulse counts, the launch to capture period of every branch and
 the captured values at several phases of ``scan_en``. Its netlist run on
-run R11 passed at ss and ff, with 8 patterns, 114,452 branch clock edges
-and 233,472 captured bits compared at each corner, none of them wrong.
+run R12i passed at ss, with 8 patterns, 114,452 branch clock edges and
+233,472 captured bits compared, none of them wrong. The netlist run at ff
+is not yet measured on R12i.
 
 Hand-off views
 --------------
@@ -708,7 +713,7 @@ routed database into ``build/flow/views/``: the merged GDS, an abstract LEF,
 the routed netlist with and without supply connections, SPEF at ss, tt and
 ff, the constraints of func, shift and capture, and Liberty models of func
 and capture at ss and ff. The README lists the files. The figures below are
-those of run R11 (commit 3515c37), whose views and checks ``make signoff``
+those of run R12i (commit 5e1cbb5), whose views and checks ``make signoff``
 made from its routed database.
 
 The abstract holds every pin of the outline given under Outline and pins,
@@ -733,9 +738,9 @@ macro's typical view and are estimates. No typical-corner model is written.
 The insertion in the models is the arrival at the block's register clock
 pins for a clock edge without slew at the port. It therefore lies below the
 figures under Clocks, which count the ``buf_4`` that drives each port in the
-constraints (3.578 against 3.794 ns for the latest core_clk arrival at ss).
+constraints (3.665 against 3.891 ns for the latest core_clk arrival at ss).
 
-.. list-table:: Clock insertion in the models, rising edge (run R11, commit 3515c37)
+.. list-table:: Clock insertion in the models, rising edge (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Clock
@@ -744,20 +749,20 @@ constraints (3.578 against 3.794 ns for the latest core_clk arrival at ss).
      - ff, earliest and latest (ns)
    * - core_clk
      - func, capture
-     - 0.390, 3.578
-     - 0.168, 1.402
+     - 0.363, 3.665
+     - 0.157, 1.441
    * - out_clk
      - func, capture
-     - 0.193, 1.664
-     - 0.084, 0.636
+     - 0.187, 1.924
+     - 0.081, 0.716
    * - reg_clk
      - func
-     - 1.393, 1.438
-     - 0.535, 0.574
+     - 1.195, 1.268
+     - 0.476, 0.510
    * - scan_clk
      - capture
-     - 3.547, 3.592
-     - 1.302, 1.342
+     - 3.555, 3.629
+     - 1.316, 1.351
 
 The earliest core_clk and out_clk arrivals are those of the clock
 controllers' own flops, which the port clocks drive directly.
@@ -767,7 +772,7 @@ the models only as plain setup arcs against the port's clock. These are the
 three reset releases, which the block bounds at 9 ns in func and 20 ns in
 capture, and ``scan_in[16]`` and ``scan_in[21]``, whose chains start on
 reg_clk and out_clk rather than core_clk. Their model slacks are up to
-5.70 ns looser than the block's own (see the table below), so these ports
+6.74 ns looser than the block's own (see the table below), so these ports
 must be timed with the block's constraints, flat, and not through the
 models. The falling edges of the three resets, which assert them, have no
 arc in the func models.
@@ -778,7 +783,7 @@ Checks
 ``make views-check`` runs three checks on the views. Each was seen to fail
 on a changed input, as the run record Hand-off views of R5 shows.
 
-.. list-table:: View checks (run R11, commit 3515c37)
+.. list-table:: View checks (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Check
@@ -814,7 +819,7 @@ of every port in the group. Ports that have no timed path on either side
 (``reg_addr[0]``, ``reg_addr[1]``, ``test_mode`` and ``scan_en``) are not
 compared.
 
-.. list-table:: Model against routed design, worst difference in ps (run R11, commit 3515c37)
+.. list-table:: Model against routed design, worst difference in ps (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Ports
@@ -831,71 +836,78 @@ compared.
      - within 0.1
    * - ``m_axis_*`` (273)
      - setup, hold
-     - -3.1, -4.4
-     - -2.1, -1.6
-     - -3.1, -4.4
-     - -2.1, -1.6
+     - -3.5, -4.8
+     - -2.4, -1.7
+     - -3.5, -4.8
+     - -2.4, -1.7
    * - ``reg_*`` (81)
      - setup, hold
-     - -2.5, -4.2
-     - -2.1, -1.9
-     - -2.3, -9.1
-     - -2.0, -2.0
+     - -2.5, -4.3
+     - -4.5, -1.8
+     - -4.6, -9.4
+     - -4.5, -2.1
    * - ``scan_in``, ``scan_out`` on core_clk (46)
      - setup, hold
-     - -2.9, -8.4
-     - -1.2, -2.9
-     - -2.9, -8.4
-     - -1.2, -2.9
+     - -4.8, -8.3
+     - -1.9, -2.7
+     - -4.8, -8.3
+     - -1.9, -2.7
    * - Clock pins
      - early, late insertion
+     - 0.0, 0.0
      - +0.1, 0.0
-     - +0.1, 0.0
-     - +0.1, 0.0
+     - 0.0, 0.0
      - 0.0, 0.0
    * - Resets (3)
      - setup, by exception
-     - +5,699
-     - +2,005
-     - +3,411
-     - +1,282
+     - +6,743
+     - +2,356
+     - +3,425
+     - +1,280
    * - ``scan_in[16]``, ``scan_in[21]``
      - setup, by exception
-     - +1,500
-     - +568
-     - +3,404
-     - +1,263
+     - +1,813
+     - +671
+     - +3,445
+     - +1,282
 
 Sign-off
 --------
 
-The project's own clock report measures core_clk insertion at ss as
-3.794 ns on run R11, within the specification's 4.0 ns. This was the only
-item open on R9 (4.072 ns), and ``signoff/pending`` now lists nothing.
+The whole sign-off of layout R12e (commit eeac837) failed on the clock-pin
+transition at tt alone (218.17 ps, with 96 clock pins over
+150 ps). Run R12i measures 147.93 ps, and ``signoff/pending`` lists
+nothing.
 
-.. list-table:: Item open on R9 (run R11, commit 3515c37)
+.. list-table:: Item open on R12e (run R12i, commit 5e1cbb5)
    :header-rows: 1
 
    * - Item
      - Target
      - Result
      - Source
-   * - core_clk insertion at ss
-     - at most 4.0 ns
-     - 3.794 ns, at ``u_extractor0.nco_ahead[17]``, met
-     - ``checks/clock_report.tcl``
+   * - Clock-pin transition at tt
+     - at most 150 ps
+     - 147.93 ps, at ``u_rotator2.ic_high[0]``, 0 of 30,495 pins over, met
+     - sign-off ``clocks``
 
-The whole sign-off of run R11 (``signoff run signoff/pnc.toml --record``
-on a clean clone of commit 3515c37) gave SIGNOFF PASS, with 29 checks
-passed: setup and hold in every mode and corner (worst +0.254 ns setup at
-ss and +0.052 ns hold at ff), the clock-pin transitions and port skew of
-Clocks and Port budgets, the transition, capacitance and fanout of every
-pin, DRC and LVS. Every own check of the project passed on the same clone.
-The same command with its release bars (``signoff run signoff/pnc.toml
---release``), run after a clean rebuild of R11 from commit e463043, gave
-SIGNOFF PASS with 30 checks passed, the comparison of its main figures with
-the committed record among them (``runs/signoff_r11.rst``, section Clean
-rebuild and release bars).
+The whole sign-off of run R12i (``signoff run signoff/pnc.toml --record``,
+which ``make signoff`` ran on a clean build of commit 5e1cbb5) gave
+SIGNOFF PASS, with 29 checks passed: setup and hold in every mode and corner
+(worst +0.268 ns setup at ss and +0.060 ns hold at ff), the clock-pin
+transitions and port skew of Clocks and Port budgets, the transition,
+capacitance and fanout of every pin, the static drop, DRC and LVS. The
+command with its release bars (``signoff run signoff/pnc.toml --release``)
+was not run on R12i.
+
+The project's own checks ran on the same build after the command. The
+floorplan check failed on two items. The floorplan fills 53.0% of the core
+against the specification's 55%, and the check finds 32 gate enables driven
+by scan flops, all of them from ``u_ingestN.in_valid`` and
+``u_ingestN.mid_valid``, where it expects none. The clock report, the SRAM
+pin transitions, the view checks and the at-speed netlist run at ss passed.
+The idle power check and the at-speed netlist run at ff are not yet measured
+on R12i.
 
 The SRAM paths and pin transitions rest on the macro's typical-only view
 and are estimates at ss and ff. The block has no metal fill. The chip's
