@@ -281,3 +281,80 @@ Before and after
 The power target of 256 mW is met with 67 mW to spare. Between frames
 R12e stays within 15% of its load but is 0.68 mW over R11's 24.2 mW, and
 the clock-pin slew at tt fails, so release 1.2 is not signed off.
+
+Split gates and gated ingest stages (R12h, R12i)
+------------------------------------------------
+
+Three things were open on R12e: the clock-pin slew, 0.68 mW too much
+between frames, and the run time of the simulations. The sign-off bench
+took 76 s and its mutant runs 2,137 s, against 39 s and 236 s on R11,
+because every leaf gate is a clock of its own in the simulator, and CI
+took 43 minutes. Its own split of the idle window against R11's
+(``checks/power_split.tcl`` on each database with its idle activity) put
+0.45 mW of the rise in the ingest ports, which copy the sample pins that
+the workload keeps toggling while no valid word arrives, and 0.21 mW in the
+always-enabled tree. Leakage and the leaf gates, which stop with their
+lanes, added nothing.
+
+Commit b5815b2 gives each gated word one leaf gate in the RTL and gates
+the ingest's second and third data stages. The layout splits the gates as
+the plan's section on leaf clock gates says. On that RTL the bench takes
+29 s, coverage 33 s and the mutant runs 268 s, with the same two
+survivors (``signoff run --only bench``, ``coverage`` and ``mutants`` on
+the working tree of the commit).
+
+R12h is the first layout of that RTL, with 3,208 leaf gates after the
+split, of which 672 cut by place. It met the slew and the idle target
+(``make idle-power``: 194.02 mW of cells under load, 22.50 mW between
+frames, 11.6%), but the routed tree gave 4.105 ns insertion and 0.648 ns
+skew at ss. Its tree stage put the latest taps of the rotator branch 0.18
+ns later than R12e's: a strip of taps from the die centre to the east edge
+had its node beside the branch gate, which cost one stage and, by parity,
+a second one at the taps. The tree trials on R12h's placement, each judged
+at the tree stage:
+
+.. list-table:: Tree trials on R12h's placement, latest tap as built (ns at ss)
+   :header-rows: 1
+
+   * - Change
+     - Latest tap
+   * - R12h as routed (quarters about one median point)
+     - 4.066
+   * - Root inverters of four parts each under the branch gate
+     - 4.246
+   * - Tap cells as buffers where the parity was wrong
+     - 4.252
+   * - Parts begin with a buffer (a fifth of an inverter's input)
+     - 4.279
+   * - Small flop groups of a tap driven directly
+     - 4.119
+   * - At most eight gates a tap inverter
+     - 4.071
+   * - Taps halved along the longer side, then again
+     - 4.054
+   * - Halves, repeaters every 1000 um
+     - 3.964
+   * - Halves, nodes kept 300 um from their parents
+     - 3.977
+   * - Halves, 1000 um, nodes kept clear, late taps give back a cell
+     - 3.966 (clock trial 3.983, skew 0.608)
+
+Every change that added load where a tap or node fans out made the tree
+slower, because a ``clkinv_16`` input takes 38 fF. The last row is the
+flow of R12i. A side trial of R12e's RTL with the cut by place alone gave
+3.976 ns and 0.620 ns skew routed, and 151 ps at tt on one FIFO gate.
+
+The checker of the own equivalence run found no relation for the copies'
+latches within its 1,080 s budget (INCONCLUSIVE, on the side trial's tree
+stage netlist). The fold of ``checks/fold_leaf_gates.py`` traced all 2,584
+copies of R12h's routed netlist to their gates' sources and gave a netlist
+that the checker proved EQUIVALENT in 54 s. The sign-off's ``equiv`` check
+passed on R12h's netlist with the copies in place (99 s).
+
+R12i (commit 5e1cbb5, layout flow of 2d79640) routed with::
+
+    core_clk  ss  insertion 3.891 ns  skew 0.582 ns
+    core_clk  tt  skew 0.335 ns  clock-pin slew at most 0.138 ns
+    core_clk  ff  skew 0.227 ns
+    flow check: setup +0.269 ns, hold +0.060 ns, no slew, capacitance,
+                router or antenna miss
