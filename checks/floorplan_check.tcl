@@ -1,4 +1,4 @@
-# usage: openroad -exit -no_init checks/floorplan_check.tcl  (env: FLOORPLAN_DEF, PLACED_DEF, PENDING)
+# usage: openroad -exit -no_init checks/floorplan_check.tcl  (env: FLOORPLAN_DEF, SCAN_DEF, PLACED_DEF, PENDING)
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set failures 0
@@ -25,7 +25,7 @@ proc verdict {key ok text} {
     }
 }
 
-foreach name {FLOORPLAN_DEF PLACED_DEF} {
+foreach name {FLOORPLAN_DEF SCAN_DEF PLACED_DEF} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         puts "FAIL inputs: $name is not set or its file is missing"
         exit 1
@@ -59,14 +59,21 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-set core_area [expr {$core_width * $core_height}]
-lassign [area_of $block] cells macros
-set start_utilization [expr {($cells + $macros) / $core_area}]
-verdict floorplan-utilization [expr {abs($start_utilization - 0.55) <= 0.02}] \
-    "cells and macros fill [format %.1f [expr {100 * $start_utilization}]]% of the core at the floorplan, target 55%"
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
 verdict floorplan-aspect [expr {$aspect <= 1.3}] \
     "core [format %.1f $core_width] x [format %.1f $core_height] um, aspect [format %.2f $aspect], limit 1.3"
+odb::dbChip_destroy [[ord::get_db] getChip]
+
+# utilization before placement
+# the specification counts the scan flops, which replace the plain flops in the stage after the floorplan
+read_def $::env(SCAN_DEF)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+lassign [area_of $block] cells macros
+set start_utilization [expr {($cells + $macros) / $core_area}]
+verdict floorplan-utilization [expr {abs($start_utilization - 0.55) <= 0.02}] \
+    "cells and macros fill [format %.1f [expr {100 * $start_utilization}]]% of the core with the scan flops in, before placement, target 55%"
 odb::dbChip_destroy [[ord::get_db] getChip]
 
 # placed design

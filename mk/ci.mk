@@ -28,9 +28,9 @@ check-sram-slew: $(RESULTS_DIR)/9_eco.def
 	    SLEW_REPORT=$(CHECK_DIR)/sram_pin_slew.txt PENDING=signoff/pending \
 	    $(PNR_RUN) -log $(CHECK_DIR)/sram_pin_slew.log checks/sram_pin_slew.tcl
 
-check-floorplan: $(RESULTS_DIR)/2_floorplan.def $(RESULTS_DIR)/9_eco.def
+check-floorplan: $(RESULTS_DIR)/2_floorplan.def $(RESULTS_DIR)/4_scan.def $(RESULTS_DIR)/9_eco.def
 	@mkdir -p $(CHECK_DIR)
-	FLOORPLAN_DEF=$(abspath $(RESULTS_DIR)/2_floorplan.def) PLACED_DEF=$(abspath $(RESULTS_DIR)/9_eco.def) PENDING=$(abspath signoff/pending) \
+	FLOORPLAN_DEF=$(abspath $(RESULTS_DIR)/2_floorplan.def) SCAN_DEF=$(abspath $(RESULTS_DIR)/4_scan.def) PLACED_DEF=$(abspath $(RESULTS_DIR)/9_eco.def) PENDING=$(abspath signoff/pending) \
 	    $(OPENROAD) -log $(CHECK_DIR)/floorplan_check.log checks/floorplan_check.tcl
 
 ci-early: $(EARLY_DEF)
