@@ -16,9 +16,10 @@ Outline
 
 The core is sized for 55% utilization with the macros counted. Cell area is
 taken after the scan flops have replaced the plain flops, because the swap
-follows the floorplan and adds about a fifth to the area of every flop.
-The figures below are those of the floorplan stage of run R9
-(``build/flow/reports/floorplan.txt``).
+follows the floorplan and adds a fifth to a third to the area of each flop.
+The floorplan check takes the utilization on the scan stage's DEF for the
+same reason. The figures below are those of the floorplan stage of run
+R12i, the layout of release 1.2 (``build/flow/reports/floorplan.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -26,27 +27,27 @@ The figures below are those of the floorplan stage of run R9
    * - Quantity
      - Value
    * - Cell area, scan flops counted
-     - 1.537 mm2
+     - 1.376 mm2
    * - Macro area
      - 3.984 mm2
    * - Core area at 55%
-     - 10.04 mm2
+     - 9.75 mm2
    * - Core height
      - 2934.88 um (1,079 rows)
    * - Core width
-     - 3422.86 um
+     - 3323.04 um
    * - Aspect ratio
-     - 1.17
+     - 1.13
    * - Die
-     - 3443.10 by 2956.64 um, core 10.12 um and 10.88 um from its edges
+     - 3343.28 by 2956.64 um, core 10.12 um and 10.88 um from its edges
 
 The height is fixed by the array and its channels: a north channel of
 100 um, five macro rows with four channels of 150 um, and a south strip of at
 least 150 um, 2932.7 um in all before rounding to whole rows. The width then
 follows from the area. The array takes 2209.3 um of it, and what remains goes
 to the west and east regions, each with its least width (800 um and 300 um)
-and the rest shared by their cell areas (0.956 mm2 west, 0.390 mm2 east).
-This gives a west region of 880.7 um and an east region of 332.8 um. Should
+and the rest shared by their cell areas (0.832 mm2 west, 0.351 mm2 east).
+This gives a west region of 809.5 um and an east region of 304.0 um. Should
 the width exceed 1.3 times the height, the script holds the aspect ratio and
 makes the core taller, which widens the south strip.
 
@@ -54,7 +55,7 @@ Macro array
 -----------
 
 The macros stand in five rows of three columns. Columns start at x =
-891.02, 1654.16 and 2417.30 um, so each vertical gap is 80.04 um wide. The
+819.72, 1582.86 and 2346.00 um, so each vertical gap is 80.04 um wide. The
 middle column is mirrored (``MY``), so that each gap faces the same port of
 both of its neighbours.
 

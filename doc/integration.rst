@@ -16,9 +16,11 @@ words behind leaf clock gates. Its die is narrower than that of release 1.1
 (R11), and its pin positions and clock figures differ from those of R11.
 
 Figures that are read from the layout name the run that gave them. Unless
-a figure names another run, it is one of layout R12i, run R12i (commit
-5e1cbb5), which a clean ``make signoff`` built. The state of sign-off is
-given under Sign-off.
+a figure names another run, it is one of layout R12i, run R12i, built from
+the layout inputs of commit 5e1cbb5. The release build is a clean ``make
+signoff`` of commit 436ac56, whose layout inputs are those of 5e1cbb5 and
+whose routed DEF is the same file. The state of sign-off is given under
+Sign-off.
 
 Outline and pins
 ----------------
@@ -566,8 +568,8 @@ typical corner, with 5 mW added for each SRAM macro as the specification
 assumes (``signoff/pnc.limits.toml``). The whole sign-off of run R12i gave
 0.070% on VDD and 0.079% on VSS, against a limit of 3% per rail, and
 335.8 mW for the sustained workload, 189.8 mW of it in the standard cells
-(the total less the macros' 146.0 mW). The standard-cell power between
-frames (``make idle-power``) is not yet measured on R12i.
+(the total less the macros' 146.0 mW). Between frames the standard cells
+take 22.1 mW, 11.6% of their power under load (``make idle-power``).
 
 In the chip each strap is fed at its two ends only. The Floorplan document
 estimates that case, for a strap of resistance r per um that carries i per
@@ -701,9 +703,9 @@ contents. The at-speed simulation (``tests/atspeed``) runs this sequence on
 the RTL and on the routed netlist with the layout's delays at ss and ff, and
 checks the pulse counts, the launch to capture period of every branch and
 the captured values at several phases of ``scan_en``. Its netlist run on
-run R12i passed at ss, with 8 patterns, 114,452 branch clock edges and
-233,472 captured bits compared, none of them wrong. The netlist run at ff
-is not yet measured on R12i.
+run R12i passed at ss and at ff, each with 8 patterns, 114,452 branch clock
+edges and 233,472 captured bits of 29,184 flops compared, none of them
+wrong. All 19,800 flops behind leaf gates are among those compared.
 
 Hand-off views
 --------------
@@ -874,40 +876,26 @@ compared.
 Sign-off
 --------
 
-The whole sign-off of layout R12e (commit eeac837) failed on the clock-pin
-transition at tt alone (218.17 ps, with 96 clock pins over
-150 ps). Run R12i measures 147.93 ps, and ``signoff/pending`` lists
-nothing.
-
-.. list-table:: Item open on R12e (run R12i, commit 5e1cbb5)
-   :header-rows: 1
-
-   * - Item
-     - Target
-     - Result
-     - Source
-   * - Clock-pin transition at tt
-     - at most 150 ps
-     - 147.93 ps, at ``u_rotator2.ic_high[0]``, 0 of 30,495 pins over, met
-     - sign-off ``clocks``
-
 The whole sign-off of run R12i (``signoff run signoff/pnc.toml --record``,
-which ``make signoff`` ran on a clean build of commit 5e1cbb5) gave
+which ``make signoff`` ran on a clean build of commit 436ac56) gave
 SIGNOFF PASS, with 29 checks passed: setup and hold in every mode and corner
 (worst +0.268 ns setup at ss and +0.060 ns hold at ff), the clock-pin
 transitions and port skew of Clocks and Port budgets, the transition,
 capacitance and fanout of every pin, the static drop, DRC and LVS. The
 command with its release bars (``signoff run signoff/pnc.toml --release``)
-was not run on R12i.
+then passed on the same build with 30 checks. ``signoff/pending`` lists
+nothing.
 
-The project's own checks ran on the same build after the command. The
-floorplan check failed on two items. The floorplan fills 53.0% of the core
-against the specification's 55%, and the check finds 32 gate enables driven
-by scan flops, all of them from ``u_ingestN.in_valid`` and
-``u_ingestN.mid_valid``, where it expects none. The clock report, the SRAM
-pin transitions, the view checks and the at-speed netlist run at ss passed.
-The idle power check and the at-speed netlist run at ff are not yet measured
-on R12i.
+The project's own checks ran on the same build after the command, and all
+passed: the clock report at ss, tt and ff, the floorplan check, the SRAM
+pin transitions, the view checks, the scan shift simulation, the at-speed
+runs on the RTL and on the routed netlist at ss and ff, the four-state
+simulation, the idle power report, the equivalence of the folded netlist
+and the clock-gating checks.
+
+The clock-pin transition at tt, which failed on layout R12e (218.17 ps,
+with 96 clock pins over 150 ps), is 147.93 ps at ``u_rotator2.ic_high[0]``
+on R12i, with no pin over, 2 ps inside the limit.
 
 The SRAM paths and pin transitions rest on the macro's typical-only view
 and are estimates at ss and ff. The block has no metal fill. The chip's

@@ -957,9 +957,10 @@ routed layout (run R2) called for no further RTL change: every miss it
 showed lies in the layout, the constraints of the test modes or the bench.
 The standard-cell area of that run is 1.73 mm2, on the outline that the
 Floorplan document derives. The floorplan check
-(``checks/floorplan_check.tcl``, cells and macros over the core) gives 53.1%
-at the floorplan and 56.5% once placed, on R2 and on R4 alike, against the
-55% that sized the core. Run R4, timed in every mode with the SRAM drivers
+(``checks/floorplan_check.tcl``, cells and macros over the core, at that
+time with the flops counted before the scan swap) gave 53.1% at the
+floorplan and 56.5% once placed, on R2 and on R4 alike, against the 55%
+that sized the core. Run R4, timed in every mode with the SRAM drivers
 placed, called for no RTL change either. A later RTL change needs a reason from a
 report, a review or a failing test, written in its commit.
 

@@ -1,4 +1,4 @@
-Leaf clock gates (R12a to R12e)
+Leaf clock gates (R12a to R12k)
 ===============================
 
 Release 1.2 puts the storage that is written a word at a time behind leaf
@@ -61,6 +61,34 @@ clock report the finished layout extracted.
      - 1,084
      - 3.938
      - 0.598
+   * - R12h
+     - RTL b5815b2
+     - 8, one RTL gate a word
+     - 4.066
+     - not recorded
+     - 4.105
+     - 0.648
+   * - R12i
+     - 5e1cbb5, rebuilt from 436ac56
+     - 8, one RTL gate a word
+     - 3.966 (latest sink 4.001)
+     - 1,312
+     - 3.891
+     - 0.582
+   * - R12j
+     - 4e640f3 (side branch)
+     - 8, one RTL gate a word
+     - 3.914 (latest sink 3.939)
+     - 1,321
+     - 3.992
+     - 0.750
+   * - R12k
+     - 7bbc0a0 (side branch)
+     - 8, one RTL gate a word
+     - 4.027 (latest sink 4.064)
+     - 1,638
+     - 4.011
+     - 0.700
 
 Gates of 24 flops (R12a)
 ------------------------
@@ -238,49 +266,63 @@ report (``make idle-power``) gave::
 Before and after
 ----------------
 
-.. list-table:: R11 (3515c37) against R12e (eeac837), whole sign-off and own checks of a clean clone
+.. list-table:: R11 (3515c37), R12e (eeac837) and R12i (436ac56), whole sign-off and own checks of a clean clone
    :header-rows: 1
 
    * - Figure
      - R11
      - R12e
+     - R12i
    * - Standard-cell power under the workload at tt
      - 301.61 mW
      - 189.02 mW
+     - 189.81 mW
    * - Standard-cell power between frames
      - 24.17 mW (8.0%)
      - 24.88 mW (13.2%)
+     - 22.11 mW (11.6%)
    * - Clock trees below the branch gates, load and idle
      - 96.9 and 12.0 mW
      - 84.0 and 12.2 mW
+     - 84.4 and 11.0 mW
    * - Sign-off
      - PASS, 29 checks
      - FAIL on clock-pin slew at tt (218.17 ps, 96 pins), 28 passed
+     - PASS, 29 checks, and 30 with the release bars
    * - Setup and hold, worst over modes and corners
      - +0.254, +0.052 ns
      - +0.018, +0.065 ns
+     - +0.268, +0.060 ns
    * - core_clk insertion and skew at ss
      - 3.794, 0.464 ns
      - 3.938, 0.598 ns
+     - 3.891, 0.582 ns
    * - Synthesized cells
      - 103,175
      - 109,675
+     - 107,525
    * - Placed cells (fill, tap and decap left out)
      - 127,714
      - 134,285
+     - 136,185
    * - Standard-cell area
      - 1.757 mm2
      - 1.619 mm2
+     - 1.648 mm2
    * - Die area
      - 10,180,007 um2
      - 9,947,436 um2
+     - 9,884,875 um2
    * - Scan flops with enable (``sedfxtp_1``)
      - 21,507
      - 2,520
+     - 2,179 (2,520 of all sizes)
 
-The power target of 256 mW is met with 67 mW to spare. Between frames
-R12e stays within 15% of its load but is 0.68 mW over R11's 24.2 mW, and
-the clock-pin slew at tt fails, so release 1.2 is not signed off.
+R12e met the power target of 256 mW with 67 mW to spare, but between
+frames it was 0.68 mW over R11's 24.2 mW, and its clock-pin slew at tt
+failed. R12i, the release layout, meets both power targets (189.8 mW under
+load, 66 mW under the target and 50 mW under the aim of 240 mW, and
+22.1 mW between frames) and every target held from release 1.1.
 
 Split gates and gated ingest stages (R12h, R12i)
 ------------------------------------------------
@@ -358,3 +400,105 @@ R12i (commit 5e1cbb5, layout flow of 2d79640) routed with::
     core_clk  ff  skew 0.227 ns
     flow check: setup +0.269 ns, hold +0.060 ns, no slew, capacitance,
                 router or antenna miss
+
+Core width (R12j, R12k)
+-----------------------
+
+The floorplan check measured 53.0% utilization on R12i, just
+below its band of 55% +-2 points, while the floorplan script had sized the
+core for 55%. The check counted the plain flops of the floorplan's DEF,
+and the script counts the scan flops that replace them in the next stage,
+as the Floorplan document defines utilization. The two counts differ by
+about two points on every layout, and R11 had passed the check at 53.1%.
+Two trials sized the core on the plain cells instead:
+
+.. list-table:: Narrower cores, whole flow from synthesis (ss)
+   :header-rows: 1
+
+   * - Run
+     - West region
+     - Core
+     - Utilization (plain cells, scan flops in)
+     - ECO round
+     - Routed insertion, skew (ns)
+   * - R12i
+     - 809.5 um
+     - 3323.0 x 2934.9 um
+     - 53.0%, 55.3%
+     - setup +0.269, hold +0.060, no misses
+     - 3.891, 0.582
+   * - R12j (west least width 650 um)
+     - 681.8 um
+     - 3204.8 x 2934.9 um
+     - 55.0%, 57.0%
+     - setup -1.165, 89 slew and 13 capacitance misses after two closing
+       passes
+     - 3.992, 0.750
+   * - R12k (west least width 720 um)
+     - 720.0 um
+     - 3229.7 x 2934.9 um
+     - 54.5%, 56.5%
+     - setup +0.438, hold +0.073, no misses
+     - 4.011, 0.700
+
+In R12j the closing passes of the ECO round grew the slew misses from 100
+to 133 and 177: the repair buffers stood in the 80 um gap between the west
+and middle macro columns, and their nets (``u_regs.status_hold`` among
+them) reached 2 to 4.9 ns edges on extracted wires. In both trials the
+earliest core_clk sinks are extractor words in the narrower west region
+(3.24 and 3.31 ns) and the latest are a ring's write strobe and a
+rotator's phase register (3.99 and 4.01 ns). In R12k the latest tap of the
+tree stage drives a macro clock pin and flops 300 um apart through two
+buffer levels, 0.64 ns from the tap to its sinks. Neither was taken
+further. The check now takes the utilization on the scan stage's DEF
+(commit 436ac56), where R12i fills 55.3%, and R12i stays the layout of
+release 1.2.
+
+Release build
+-------------
+
+``make signoff`` ran on a clean clone of commit 436ac56 beside the locked
+limits with an empty build folder, from 15:23 to 17:43 (139 minutes, exit
+0). Its layout is R12i: the routed DEF has the same sha256 (743c181b8bbb)
+as the build of 5e1cbb5. The sign-off command's record run ended with::
+
+    PASS  slack        63 of 63 items passed, 1630 s
+    PASS  clocks       27 of 27 items passed, 2414 s
+    PASS  routing      6 of 6 items passed, 2936 s
+    PASS  drc          3 of 3 items passed, 3285 s
+    figures: ... die_area_um2=9.8849e+06 cell_area_um2=1.6477e+06
+             power_mw=335.78 setup_slack_ns=0.26838 hold_slack_ns=0.06015
+    SIGNOFF PASS pnc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and renewed ``runs/signoff.csv`` without a change. The own checks that
+followed all passed::
+
+    PASS clock-core-insertion: core_clk insertion 3.891 ns at ss, limit 4.0
+    PASS clock-core-skew: core_clk skew 0.582 ns over 29360 sinks at ss, limit 0.6
+    PASS clock-scan-skew: scan_clk skew 0.584 ns over 30503 sinks at ss, limit 0.6
+    PASS floorplan-utilization: cells and macros fill 55.3% of the core with
+         the scan flops in, before placement, target 55%
+    PASS sram-pin-slew: 0 of 252 switching SRAM address and mask pins over
+         0.040 ns at ss, worst 0.0374 ns
+    ATSPEED PASS (netlist at ss and at ff, 233472 captured bits, 0 wrong)
+    fold: 2584 copies of 624 leaf gates folded
+    equiv: EQUIVALENT after 71 s
+    load  335.78 mW in all, 145.97 mW macros, 189.81 mW cells
+    idle   92.36 mW in all,  70.25 mW macros,  22.11 mW cells
+    Idle cell power is 11.6% of load, against the limit of 15%.
+    func  setup slow 1.613 ns at u_out_fifo1.g_entry[2].u_entry.u_gate_11.u_cell/GATE
+    func  hold  fast 0.381 ns at u_ingest1.u_mid_data.u_gate_3.u_cell/GATE
+    flow check: 0 failed
+
+``signoff run signoff/pnc.toml --release --out build/signoff/pnc_release``
+then ran on the same build, from 16:34 to 17:35 (61 minutes), beside the
+own checks of ``make signoff``, which read the build and do not write the
+layout::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pnc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The worst clock-gating checks are those above: the setup check at an
+output FIFO entry's gate, with its enable path from the FIFO's
+``wr_seen_bin`` flops, and the hold check at an ingest stage's gate, whose
+enable is the lane's ``in_valid`` flop.

@@ -180,6 +180,46 @@ macros.
      - 0
      - 129,181
      - 5.60
+   * - R12h
+     - RTL b5815b2
+     - ECO round, GDS
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - not measured
+   * - R12i
+     - 5e1cbb5, rebuilt from 436ac56
+     - ECO round, GDS, views, sign-off
+     - +0.269
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 131,309
+     - 5.58
+   * - R12j
+     - 4e640f3 (side branch)
+     - ECO round, GDS
+     - -1.165
+     - -1.17
+     - +0.024
+     - 0
+     - 0
+     - 131,871
+     - 5.57
+   * - R12k
+     - 7bbc0a0 (side branch)
+     - ECO round, GDS
+     - +0.438
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 133,456
+     - 5.57
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture. The ECO round of commit
@@ -188,11 +228,12 @@ was, with WNS +0.489 ns and hold +0.068 ns. R10 and R11 carry the fourth
 core_clk tree (``runs/clock_tree.rst``) and the ECO round of f4a5877; R11
 adds the blockages for the set flops' hidden contacts during routing, which
 moved the routes of a few nets and left the figures above unchanged.
-R12a to R12e carry the leaf clock gates of release 1.2 on the RTL of the
+R12a to R12k carry the leaf clock gates of release 1.2 on the RTL of the
 commits named; R12a and R12b stopped at the tree stage, R12c missed the
-core_clk skew limit and R12d the setup slack, and R12e is the release
-layout (``runs/clock_gating.rst``). Their cell count leaves out the
-antenna diodes, as the runs above do.
+core_clk skew limit, R12d the setup slack and R12e the clock-pin slew at
+tt, R12h the core_clk insertion and skew, and R12j and R12k, with narrower cores,
+the core_clk skew. R12i is the release layout (``runs/clock_gating.rst``).
+Their cell count leaves out the antenna diodes, as the runs above do.
 
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
@@ -202,4 +243,4 @@ address pin drivers (R7), core_clk tree after the branch gates (R8, R9),
 Repeated clock lines at ss (a trial on the databases of R9),
 ECO slew report against sign-off (R9), Whole sign-off of R10 and R11,
 Standard-cell power of R11 and leaf clock gates, Leaf clock gates (R12a to
-R12e).
+R12k).
