@@ -297,10 +297,21 @@ with a constant offset of half a table step common to every lane. Four
 consecutive words (one sample index) make one FIFO entry. A lane outside
 the chirp's members reads nothing and writes zero words, marked absent.
 
-From the ring read address to the FIFO write takes 7 core cycles, within
-the limit of 8: address register, read data captured on the next rising
-edge (the macro gives data after the falling edge), bank select, three
-multiply stages of which the last also rounds and saturates, FIFO write.
+The last multiply stage is the rotator's output word register, four words
+wide, which gathers the entry: word ``c`` of a sample index is loaded into
+bits ``32c+31:32c``. Each word is stored in its FIFO entry in the cycle
+after the register takes it, and the entry is committed with word 3, as
+the Output section describes.
+
+From the ring read address to the FIFO write takes 7 core cycles for every
+word of an entry, within the limit of 8: address register, read data
+captured on the next rising edge (the macro gives data after the falling
+edge), bank select, three multiply stages of which the last also rounds and
+saturates, FIFO write. Release 1.2 stored the whole entry with word 3, so
+word 0 waited in the output register and reached the FIFO after 10 cycles,
+word 1 after 9 and word 2 after 8. The only exception is a FIFO that is
+full in a word's store cycle (see Output), which happens only when tready
+stays low beyond the tolerance of the interface document.
 
 The interlock holds the read of sample ``s`` until the estimator's write
 count for the chirp's parity exceeds ``s``, and the rotators start no
@@ -386,6 +397,9 @@ the run. Each idle cycle between chirps restores one cycle.
    * - All 256 angles written
      - 390
 
+Every word of a sample then reaches its output FIFO 7 core cycles after its
+ring read (see Rotator and Entry write), where the limit is 8.
+
 Overflow
 ~~~~~~~~
 
@@ -421,10 +435,70 @@ FIFO depth and tready
 Each output FIFO holds 8 entries. An entry is one sample index of one lane:
 four words (channel ``c`` in bits ``32c+31:32c``), first and last marks, the
 absent mark, the overflow mark, the chirp number (8 bits) and the chirp's
-``txid`` (2 bits), 142 bits in all. The rotator gathers the four words in
-a register of its own and writes the entry in one cycle. A lane fills one entry every 4 core
+``txid`` (2 bits), 142 bits in all. A lane fills one entry every 4 core
 cycles (36.4 ns), and the packer drains one entry of every lane in two
 out_clk cycles when tready is high.
+
+Entry write
+~~~~~~~~~~~
+
+The rotator's output register gathers an entry's four words, and with
+each of words 0 to 2 it raises one bit of ``wr_word`` in the next cycle.
+The FIFO then stores that word alone into the entry under its write
+pointer, provided that its write side is open and not full. The entry is
+committed on ``wr_en`` with word 3 as before: the whole entry (four words
+and the marks) is stored once more from the output register and the write
+pointer advances, so nothing changes at the read side or at the ports. A
+word stored ahead is invisible to the reader until that commit.
+
+.. list-table:: Stores into the entry under the write pointer
+   :header-rows: 1
+
+   * - Cycle
+     - Condition
+     - Stored
+   * - after word 0, 1 or 2 enters the output register
+     - write side open and not full
+     - that word
+   * - after word 3 enters the output register (``wr_en``)
+     - write side open and not full (the commit)
+     - four words and the marks, write pointer advances
+   * - closing entry (``wr_en`` with the overflow mark)
+     - as the commit
+     - four zero words and the marks
+
+The entry under the write pointer holds no unread data while the write side
+counts fewer than 8 entries, and its count of read entries is never ahead of
+the reader, so a word stored ahead never overwrites an entry that the
+reader can still take. A word that finds the FIFO full is not stored ahead.
+The output register still holds it at the commit, because the next
+sample's word ``c`` enters the register only after word 3, so the commit
+stores it then. The FIFO can be full in a word's store cycle only when the
+rotators stall for room (tready low beyond the tolerance below), and the
+bench counts such words. A three-entry margin on ``wr_ready`` would rule
+them out, but it made the rotators stall within the tolerance and lost
+words in the bench's ``tready_ok`` run, so the margin stays at two entries.
+
+After a reset of either side or a flush, the write side is not open, so no
+word is stored ahead, and the readout drops the entry's marks in flight
+(``tag_valid`` clears while the FIFOs are not accepting), so the entry is
+never committed. A word stored ahead of an entry that is never committed
+stays in storage that the reader cannot reach, and the next entry at that
+pointer overwrites every word before its own commit. An absent lane writes
+zero words in the same cycles as a member lane.
+
+Each entry has five leaf gates, one for each word and one for the marks.
+The words' gates open on the word's store or the commit, the marks' gate on
+the commit alone.
+
+The change was made as an ECO on layout R12i, whose scan stage had already
+cut each entry's 142 flops in bit order into 18 gates of seven or eight.
+Four of them cross from one word to the next (bits 31 to 38, 63 to 70, 94
+to 101 and 126 to 133). The ECO gives the later word's flops of each such
+gate a gate of their own (``u_gate_word1``, ``u_gate_word2``,
+``u_gate_word3`` and ``u_gate_marks``) beside them, on the same ``CLK`` and
+``SCE`` nets, and every other gate keeps its flops and takes the enable of
+its word. A new layout of this RTL splits each word on its own.
 
 The block tolerates tready low for up to 16 consecutive out_clk cycles, with
 at least 32 cycles high between such pauses, with no stall. Longer pauses
@@ -883,10 +957,10 @@ enable (``sdfxtp``) takes the place of the one with enable.
      - 3, more where a group spans 100 um
      - ``unwrap_live`` and the word's address ``{parity, index}``
    * - Output FIFO entries, each FIFO
-     - 8
+     - 8 (four words and the marks each)
      - 142
-     - 18, more where a group spans 100 um
-     - the write strobe and the entry's write pointer
+     - 22, more where a group spans 100 um
+     - the word's store or the commit, and the entry's write pointer
    * - Filter delay line taps, each extractor
      - 16
      - 34 (the I and Q halves)
@@ -899,8 +973,9 @@ enable (``sdfxtp``) takes the place of the one with enable.
      - ``unwrap_live`` and the bank's parity
 
 A bank word is written once every 16 core cycles of a chirp, at one word
-of 128, and a FIFO entry takes four corrected words at once from the
-rotator's gathering register, at one entry of 8. A tap moves with each
+of 128, and a FIFO entry takes its four corrected words one a cycle from
+the rotator's output register and the whole entry once more at the commit,
+at one entry of 8. A tap moves with each
 sample that the line takes, about one cycle in four.
 
 Between frames the branch gates stop every lane, so what remains is the
