@@ -309,9 +309,12 @@ captured on the next rising edge (the macro gives data after the falling
 edge), bank select, three multiply stages of which the last also rounds and
 saturates, FIFO write. Release 1.2 stored the whole entry with word 3, so
 word 0 waited in the output register and reached the FIFO after 10 cycles,
-word 1 after 9 and word 2 after 8. The only exception is a FIFO that is
-full in a word's store cycle (see Output), which happens only when tready
-stays low beyond the tolerance of the interface document.
+word 1 after 9 and word 2 after 8. A word stored ahead becomes readable only
+when its entry is committed with word 3, which is still 10, 9, 8 and 7
+cycles after the ring reads of words 0 to 3. The requirements' limit is read
+as the store into the FIFO's storage. The one exception is a FIFO that is
+full in a word's store cycle (see Entry write), which happens only after
+the rotators have stalled for room.
 
 The interlock holds the read of sample ``s`` until the estimator's write
 count for the chirp's parity exceeds ``s``, and the rotators start no
@@ -473,32 +476,41 @@ the reader, so a word stored ahead never overwrites an entry that the
 reader can still take. A word that finds the FIFO full is not stored ahead.
 The output register still holds it at the commit, because the next
 sample's word ``c`` enters the register only after word 3, so the commit
-stores it then. The FIFO can be full in a word's store cycle only when the
-rotators stall for room (tready low beyond the tolerance below), and the
-bench counts such words. A three-entry margin on ``wr_ready`` would rule
-them out, but it made the rotators stall within the tolerance and lost
-words in the bench's ``tready_ok`` run, so the margin stays at two entries.
+stores it then. The FIFO can be full in a word's store cycle only after the
+rotators have stalled for room, and the bench counts such words (the
+``tready_over`` run has them). A three-entry margin on ``wr_ready`` would
+rule them out, but it made the rotators stall in the bench's ``tready_ok``
+run and lost words there, so the margin stays at two entries. The design
+review shows that even two entries can stall within the tolerance at some
+phases of out_clk against core_clk (see the design review).
 
-After a reset of either side or a flush, the write side is not open, so no
-word is stored ahead, and the readout drops the entry's marks in flight
+While the write side is not open (a core reset, or an out reset or flush
+once the write side has seen it, 2 to 3 core cycles later), no word is
+stored ahead, and the readout drops the entry's marks in flight
 (``tag_valid`` clears while the FIFOs are not accepting), so the entry is
-never committed. A word stored ahead of an entry that is never committed
+never committed. Stores and a commit in the cycles before the write side
+sees an out reset go to entries that the read side flushes. A word stored ahead of an entry that is never committed
 stays in storage that the reader cannot reach, and the next entry at that
 pointer overwrites every word before its own commit. An absent lane writes
 zero words in the same cycles as a member lane.
 
-Each entry has five leaf gates, one for each word and one for the marks.
-The words' gates open on the word's store or the commit, the marks' gate on
-the commit alone.
+Each entry has four leaf gates, one for each word. Words 0 to 2 open theirs
+on the word's store or the commit. The marks are stored only at the commit,
+with word 3, so they share word 3's gate.
 
-The change was made as an ECO on layout R12i, whose scan stage had already
-cut each entry's 142 flops in bit order into 18 gates of seven or eight.
-Four of them cross from one word to the next (bits 31 to 38, 63 to 70, 94
-to 101 and 126 to 133). The ECO gives the later word's flops of each such
-gate a gate of their own (``u_gate_word1``, ``u_gate_word2``,
-``u_gate_word3`` and ``u_gate_marks``) beside them, on the same ``CLK`` and
-``SCE`` nets, and every other gate keeps its flops and takes the enable of
-its word. A new layout of this RTL splits each word on its own.
+Release 1.3 is an ECO on layout R12i, whose scan stage had already cut
+each entry's 142 flops in bit order into 18 gates of seven or eight, and
+whose tree stage had cut some of those again by place (``_b`` copies).
+Three groups cross from one word to the next (bits 31 to 38, 63 to 70 and
+94 to 101). The ECO gives the later word's flops of each crossing gate a
+new gate beside them, on the same ``CLK`` and ``SCE`` nets, named as the
+RTL's gate of that word (``u_gate_word1``, ``u_gate_word2``,
+``u_gate_word3``), and every other gate keeps its flops and takes the enable
+of its word. The enable logic and the three ``wr_word`` flops of each
+rotator are copied from a synthesis of the new RTL into the routed
+database, each new flop on the scan chain of the flop whose clock net it
+joins. A new layout of this RTL would split each word on its own (18 gates
+an entry, as now), where the ECO has 21.
 
 The block tolerates tready low for up to 16 consecutive out_clk cycles, with
 at least 32 cycles high between such pauses, with no stall. Longer pauses
@@ -957,9 +969,9 @@ enable (``sdfxtp``) takes the place of the one with enable.
      - 3, more where a group spans 100 um
      - ``unwrap_live`` and the word's address ``{parity, index}``
    * - Output FIFO entries, each FIFO
-     - 8 (four words and the marks each)
-     - 142
-     - 22, more where a group spans 100 um
+     - 32 (four a entry, word 3 with the marks)
+     - 32, or 46 for word 3 with the marks
+     - 18 an entry, 21 in the ECO of R12i, more where a group spans 100 um
      - the word's store or the commit, and the entry's write pointer
    * - Filter delay line taps, each extractor
      - 16
@@ -1051,3 +1063,10 @@ changes: the ingest data stages become gated words, on its idle power
 keeps one gate a word for the layout to split, on the bench's run time
 (76 s against 40 s) and the clock-pin slew of its gates. The RTL is frozen
 again at the commit that makes both.
+
+Release 1.3 changes the RTL as an ECO, on the design review's finding that
+word 0 of a FIFO entry reached the FIFO 10 cycles after its ring read. The
+release 1.2 RTL, bench and layout scripts stay as they are, so that the
+build rebuilds layout R12i. The change is the patch ``eco/rtl.patch`` (Entry
+write), applied to a copy of the RTL in the build folder, and the bench's
+additions are ``eco/tb.patch``.
