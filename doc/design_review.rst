@@ -214,9 +214,12 @@ requirements by a reader who had no part in them, before the RTL change.
        gathering register), where the requirements give at most 8. The
        plan's 7 cycles count the entry's last word.
      - Medium
-     - None in this release: the gathering register is unchanged since
-       the first RTL and no test reads the latency per word. Listed open.
-     - None (open)
+     - Release 1.3 (Entry write review below): each word is stored in
+       its entry in the cycle after the output register takes it, 7
+       cycles after its ring read, and the entry is committed with word 3
+       as before.
+     - The bench's per-word latency assertion in every run of release
+       1.3, seen failing on release 1.2's RTL
    * - 3
      - The clock budget had no row for a leaf gate. ``sdlclkp_2`` with 24
        flops takes about 0.55 ns at ss by its Liberty, against 0.2 ns for
@@ -332,3 +335,101 @@ by a reader who had no part in them, before the layout that follows them.
      - The figure is marked as an estimate, the rule is said to serve the
        load target, and the first stage's free clock is explained.
      - Idle power report of the new layout
+
+Entry write review
+------------------
+
+The entry write of release 1.3 (Rotator, Entry write) was read against the
+requirements, with the plan and the interface document, by a reader who
+had no part in it. Two small cycle models of the FIFO's pointers, written
+from the plan alone, served findings 1 and 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With tready low for 16 out_clk cycles and high for 32, at one core
+       to out phase in four, the FIFO is not read for 18 out_clk cycles,
+       six entries are committed meanwhile, and the read reaches the write
+       side only after its two synchronizer edges, so the write side counts
+       6 and ``wr_ready`` falls. A pattern that varies the high gaps
+       between 32 and 80 cycles stalls at about every second pause, and
+       each stall spends a cycle of the back-to-back latency margin. The
+       fault is in release 1.2 as well, and the bench's ``tready_ok`` run
+       misses the phase.
+     - High
+     - None in this release, which changes no stall decision. A
+       three-entry margin made the rotators stall in ``tready_ok`` (see
+       Entry write). The plan no longer claims that a full FIFO needs
+       tready beyond the tolerance. Listed open.
+     - None (open)
+   * - 2
+     - A word stored ahead is readable only after the commit, which is
+       still 10, 9, 8 and 7 cycles after the ring reads of words 0 to 3,
+       so a flush between the store and the commit loses the word as in
+       release 1.2.
+     - Medium
+     - The plan gives both figures and reads the requirements' limit as
+       the store into the FIFO storage.
+     - Bench latency assertion (store), bench runs ``resets`` and
+       ``out_resets`` (loss counts)
+   * - 3
+     - On R12i the copies of an entry's one gate carry, after the ECO,
+       the enables of different words, so the fold of copies onto their
+       gate by name fails and no check proves the netlist equal to the new
+       RTL. How the new logic and flops enter the routed database was not
+       described, nor a crossing group that the tree stage had cut again.
+     - High
+     - The fold matches a copy with the RTL gate of its own instance that
+       has the same sources, the ECO names each new gate as the RTL's gate
+       of its word, and word 3 shares its gate with the marks, so no two
+       RTL gates of an entry have the same enable. The plan describes the
+       copy of the enable logic, the new flops' scan chains and the
+       ``_b`` copies.
+     - Fold tests (two gates, no match, two gates alike), equivalence of
+       the ECO's netlist in sign-off and the own check
+   * - 4
+     - Counts in the gated-word and power tables and the bench time
+       belong to release 1.2 (gates a word, flops a word, the FIFO
+       entries' duty).
+     - Low
+     - The gated-word table is corrected. The power table stays as the
+       estimate made on R11 for release 1.2, and the ECO's power report
+       gives the figures of release 1.3.
+     - Power report and bench time of the ECO's run
+   * - 5
+     - After an out reset, words are stored ahead and an entry can be
+       committed for the 2 to 3 core cycles until the write side sees the
+       reset.
+     - Low
+     - The plan says so. Those entries are flushed by the read side.
+     - Bench run ``out_resets``
+   * - 6
+     - An asynchronous core reset clears the write pointer bit by bit,
+       and a decode passing through a committed, unread entry can pulse
+       its gate if that meets a clock edge. The strobe that feeds the
+       gates is now high in every cycle of an entry, not one in four.
+     - Low
+     - None. The read side flushes on the core reset once its
+       synchronizer passes it, and no bench can place the edge inside a
+       cell's delay. Listed open.
+     - None (open)
+   * - 7
+     - The RTL freeze section had no entry for release 1.3.
+     - Low
+     - Added.
+     - None needed (document)
+
+The reader found no fault in the store guard (a store goes ahead only while
+the write side counts fewer than 8 entries), a full FIFO at a store cycle,
+a write while full, a reset or flush between a store and the commit, the
+overflow closing entry, an absent lane, the clock-domain crossing of the
+entries, the gating window at ss (7.5 ns for the new decode) and the ECO's
+bit split.
+

@@ -490,8 +490,8 @@ stored ahead, and the readout drops the entry's marks in flight
 (``tag_valid`` clears while the FIFOs are not accepting), so the entry is
 never committed. Stores and a commit in the cycles before the write side
 sees an out reset go to entries that the read side flushes. A word stored ahead of an entry that is never committed
-stays in storage that the reader cannot reach, and the next entry at that
-pointer overwrites every word before its own commit. An absent lane writes
+stays in storage that the reader cannot reach, and the next commit at that
+pointer overwrites every word and the marks. An absent lane writes
 zero words in the same cycles as a member lane.
 
 Each entry has four leaf gates, one for each word. Words 0 to 2 open theirs
@@ -985,9 +985,9 @@ enable (``sdfxtp``) takes the place of the one with enable.
      - ``unwrap_live`` and the bank's parity
 
 A bank word is written once every 16 core cycles of a chirp, at one word
-of 128, and a FIFO entry takes its four corrected words one a cycle from
-the rotator's output register and the whole entry once more at the commit,
-at one entry of 8. A tap moves with each
+of 128, and a FIFO entry stores words 0 to 2 one a cycle from the
+rotator's output register and all four words with the marks at the
+commit, at one entry of 8. A tap moves with each
 sample that the line takes, about one cycle in four.
 
 Between frames the branch gates stop every lane, so what remains is the
