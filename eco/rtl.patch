@@ -87,18 +87,17 @@ diff -ruN a/rtl/pnc.v b/rtl/pnc.v
 diff -ruN a/rtl/pnc_fifo_entry.v b/rtl/pnc_fifo_entry.v
 --- a/rtl/pnc_fifo_entry.v
 +++ b/rtl/pnc_fifo_entry.v
-@@ -0,0 +1,66 @@
+@@ -0,0 +1,55 @@
 +module pnc_fifo_entry (
 +    input  wire         clk,
 +    input  wire [3:0]   word_enable,
-+    input  wire         mark_enable,
 +    input  wire [141:0] d,
 +    output wire [141:0] q
 +);
 +
-+    // One gate for each word and one for the marks. The layout splits each into gates of at most
-+    // eight flops, and a split never crosses from one word to the next.
-+    wire [4:0]   gclk;
++    // One gate for each word. The marks are stored only at the commit, with word 3, so they share
++    // its gate. The layout splits each gate into gates of at most eight flops.
++    wire [3:0]   gclk;
 +    reg  [141:0] bits;
 +
 +    pnc_leaf_gate u_gate (
@@ -125,12 +124,6 @@ diff -ruN a/rtl/pnc_fifo_entry.v b/rtl/pnc_fifo_entry.v
 +        .gclk   (gclk[3])
 +    );
 +
-+    pnc_leaf_gate u_gate_marks (
-+        .clk    (clk),
-+        .enable (mark_enable),
-+        .gclk   (gclk[4])
-+    );
-+
 +    always @(posedge gclk[0]) begin
 +        bits[31:0] <= d[31:0];
 +    end
@@ -144,11 +137,7 @@ diff -ruN a/rtl/pnc_fifo_entry.v b/rtl/pnc_fifo_entry.v
 +    end
 +
 +    always @(posedge gclk[3]) begin
-+        bits[127:96] <= d[127:96];
-+    end
-+
-+    always @(posedge gclk[4]) begin
-+        bits[141:128] <= d[141:128];
++        bits[141:96] <= d[141:96];
 +    end
 +
 +    assign q = bits;
@@ -165,7 +154,7 @@ diff -ruN a/rtl/pnc_out_fifo.v b/rtl/pnc_out_fifo.v
      input  wire [127:0] wr_data,
      input  wire         wr_first,
      input  wire         wr_last,
-@@ -123,18 +124,24 @@
+@@ -123,18 +124,23 @@
      end
  
      // entries
@@ -192,7 +181,6 @@ diff -ruN a/rtl/pnc_out_fifo.v b/rtl/pnc_out_fifo.v
 +            pnc_fifo_entry u_entry (
 +                .clk         (clk_rot),
 +                .word_enable (word_store & {4{selected}}),
-+                .mark_enable (wr_accept & selected),
 +                .d           (wr_word_bits),
 +                .q           (stored[e])
              );
