@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Fold the layout's copies of leaf clock gates back onto the RTL's gates in a flat netlist.
 
-The layout splits each RTL leaf gate (u_gate.u_cell) into copies named u_gate_N.u_cell and
-u_gate..._bN.u_cell. A copy passes the fold only where its CLK, GATE and SCE pins reach the same
-source as its gate's, through buffers, inverters and delay cells with the same inversion; its
-flops then move onto the gate's output net and the copy is left out. Any other case fails.
+The layout splits each RTL leaf gate (u_gate.u_cell, u_gate_word1.u_cell) into copies named
+u_gate_N.u_cell and u_gate..._bN.u_cell. A copy is folded onto the one RTL gate of its instance
+whose CLK, GATE and SCE pins reach the same sources as the copy's, through buffers, inverters and
+delay cells with the same inversion, whatever the copy is named after. Its flops then move onto
+that gate's output net and the copy is left out. A copy that matches no gate of its instance fails,
+and so do two gates of one instance with the same sources.
 """
 
 import argparse
@@ -15,9 +17,12 @@ IDENT = r"(?:\\\S+\s|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)"
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(" + IDENT + r")\s*\((.*?)\)\s*;", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(" + IDENT + r")?\s*\)")
 GATE_CELL = re.compile(r"^sky130_fd_sc_hd__sdlclkp_\d+$")
-COPY_NAME = re.compile(r"^\\?(.*\.u_gate)((?:_\d+)?(?:_b\d+)*)\.u_cell$")
+# an RTL gate's word never reads b<digits>, which marks a copy
+RTL_WORD = r"(?:_(?!b\d+(?![A-Za-z0-9]))[A-Za-z][A-Za-z0-9]*)?"
+LEAF_NAME = re.compile(r"^\\?(.*)\.(u_gate" + RTL_WORD + r")((?:_\d+)?(?:_b\d+)*)\.u_cell$")
 PASSING = re.compile(r"^sky130_fd_sc_hd__(clkbuf|buf|bufbuf|clkdlybuf4s\d+|dlygate4sd\d+|dlymetal6s\d+s|clkinv|inv)_\d+$")
 INVERTING = re.compile(r"^sky130_fd_sc_hd__(clkinv|inv)_\d+$")
+INPUT_PINS = ("CLK", "GATE", "SCE")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "CON"}
 
 
@@ -52,6 +57,33 @@ def source(net, drivers, inverted=False, depth=0):
     return net, inverted
 
 
+def sources(inst, drivers):
+    return tuple(source(inst["pins"][pin], drivers) if inst["pins"].get(pin) else None for pin in INPUT_PINS)
+
+
+def describe(key):
+    words = []
+    for pin, found in zip(INPUT_PINS, key):
+        if found is None:
+            words.append(f"{pin} unconnected")
+        else:
+            words.append(f"{pin} {found[0]}" + (" inverted" if found[1] else ""))
+    return ", ".join(words)
+
+
+def differences(copy, gate, drivers):
+    found = []
+    for pin in INPUT_PINS:
+        if not copy["pins"].get(pin) or not gate["pins"].get(pin):
+            found.append(f"{copy['name']}: {pin} unconnected")
+            continue
+        mine = source(copy["pins"][pin], drivers)
+        theirs = source(gate["pins"][pin], drivers)
+        if mine != theirs:
+            found.append(f"{copy['name']}: {pin} reaches {mine}, its gate's {theirs}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -76,47 +108,69 @@ def main():
     for inst in instances:
         if not GATE_CELL.match(inst["cell"]):
             continue
-        match = COPY_NAME.match(inst["name"])
+        match = LEAF_NAME.match(inst["name"])
         if not match:
             continue
-        if match.group(2):
-            copies.append((inst, match.group(1)))
+        prefix, stem = match.group(1), match.group(1) + "." + match.group(2)
+        if match.group(3):
+            copies.append((inst, prefix, stem))
         else:
-            gates[match.group(1)] = inst
+            gates.setdefault(prefix, {})[stem] = inst
     if not gates:
         raise SystemExit("fold: no leaf gate u_gate.u_cell found")
+    gate_count = sum(len(group) for group in gates.values())
 
     failures = []
+    keys = {}
+    for group in gates.values():
+        seen = {}
+        for gate in group.values():
+            key = sources(gate, drivers)
+            keys[id(gate)] = key
+            if None in key:
+                continue
+            if key in seen:
+                failures.append(f"{seen[key]['name']} and {gate['name']}: same CLK, GATE and SCE sources")
+            else:
+                seen[key] = gate
+
     moves = {}
-    for copy, stem in copies:
-        gate = gates.get(stem)
-        if gate is None:
+    for copy, prefix, stem in copies:
+        group = gates.get(prefix, {})
+        key = sources(copy, drivers)
+        matches = [gate for gate in group.values() if None not in key and keys[id(gate)] == key]
+        if len(matches) > 1:
+            # reported with its gates
+            continue
+        if matches:
+            gate = matches[0]
+        elif stem in group and len(group) == 1:
+            # a copy of a lone gate is reported pin by pin against it
+            gate = group[stem]
+            failures.extend(differences(copy, gate, drivers))
+        elif group:
+            names = ", ".join(sorted(name[len(prefix) + 1:] for name in group))
+            failures.append(f"{copy['name']}: {describe(key)} match none of {names}")
+            continue
+        else:
             failures.append(f"{copy['name']}: no gate {stem}.u_cell")
             continue
-        for pin in ("CLK", "GATE", "SCE"):
-            if not copy["pins"].get(pin) or not gate["pins"].get(pin):
-                failures.append(f"{copy['name']}: {pin} unconnected")
-                continue
-            mine = source(copy["pins"][pin], drivers)
-            theirs = source(gate["pins"][pin], drivers)
-            if mine != theirs:
-                failures.append(f"{copy['name']}: {pin} reaches {mine}, its gate's {theirs}")
         if not copy["pins"].get("GCLK") or not gate["pins"].get("GCLK"):
             failures.append(f"{copy['name']}: GCLK unconnected")
             continue
         moves[copy["pins"]["GCLK"]] = gate["pins"]["GCLK"]
 
     with open(args.report, "w") as report:
-        report.write(f"gates\t{len(gates)}\ncopies\t{len(copies)}\nfailures\t{len(failures)}\n")
+        report.write(f"gates\t{gate_count}\ncopies\t{len(copies)}\nfailures\t{len(failures)}\n")
         for line in failures:
             report.write(f"FAIL\t{line}\n")
     if failures:
         for line in failures[:20]:
             print(f"fold: {line}", file=sys.stderr)
-        raise SystemExit(f"fold: {len(failures)} of {len(copies)} copies do not match their gates")
+        raise SystemExit(f"fold: {len(failures)} failures among {len(copies)} copies and their gates")
 
     # copies out, their flops onto the gate's net
-    dropped = {id(copy) for copy, _ in copies}
+    dropped = {id(copy) for copy, _, _ in copies}
     pieces = []
     last = 0
     for inst in instances:
@@ -135,7 +189,7 @@ def main():
     pieces.append(text[last:])
     with open(args.output, "w") as handle:
         handle.write("".join(pieces))
-    print(f"fold: {len(copies)} copies of {len(gates)} leaf gates folded")
+    print(f"fold: {len(copies)} copies of {gate_count} leaf gates folded")
 
 
 if __name__ == "__main__":
