@@ -1,0 +1,342 @@
+Testbench of release 1.3
+========================
+
+Release 1.3 stores each word of an output FIFO entry in the cycle after the
+rotator's output register takes it, and commits the entry with word 3 as
+before (Rotator and Entry write in the specification). Every word then
+reaches the FIFO 7 core cycles after its ring read, where release 1.2 took
+10 cycles for word 0. The testbench of release 1.2 stays as it is in
+``tb/``. The changes below stand in ``eco/tb.patch``, which is applied with
+``patch -p1`` to a copy of the repository tree, as ``eco/rtl.patch`` is.
+
+The patch adds an entry write monitor and one run, ``entry_write``. Nothing
+changes in the stimulus of the existing runs, and the stream that they see
+at the ports is the same on the RTL of both releases.
+
+Entry write monitor
+-------------------
+
+The monitor reaches inside the block, which the bench that sign-off runs
+must not do, and a netlist has none of its names. It therefore has a top
+of its own, ``pnc_entry_tb``, which contains ``pnc_tb`` unchanged in its
+ports and one ``pnc_entry_monitor`` on each rotator lane. It runs on the
+RTL only. Its errors count in the testbench's own, so a failed rule gives
+``BENCH FAIL``, and its counts are printed ahead of the last line.
+
+.. list-table:: Files of the patch
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``pnc_entry_monitor.sv``
+     - Rules below for one rotator lane and its FIFO's write side
+   * - ``pnc_entry_tb.sv``
+     - Top with ``pnc_tb`` and four monitors, the tready pattern tracker,
+       the summary, and the cases that ``entry_write`` must reach
+   * - ``pnc_tb.sv``
+     - The ``entry_write`` run, a held tready pattern, and the summary
+       lines of a top around it
+
+The monitor samples at every falling edge of the rotator clock, so a
+gated branch and the capture pulses of ``shift`` count as the rotator sees
+them. A ring read is taken at the rising edge that ends a cycle in which
+``ring_rd_en`` is high. It is word ``c`` of its sample index, with ``c``
+the two low bits of ``ring_rd_addr``, because every chirp's base is a
+multiple of 512. Reads of words 0 to 3 in order make one entry. All four
+rotators step together, so an absent lane, which reads nothing, takes the
+steps of the lanes that read. A word is stored at the last edge at which
+its 32 bits in the entry changed before the commit, and its latency counts
+the cycles from the read edge to that edge, both included.
+
+.. list-table:: Rules
+   :header-rows: 1
+
+   * - Rule
+     - Judged
+   * - Every word is in the FIFO storage at most 8 core cycles after its
+       ring read
+     - At the commit, for each word whose bits changed after its read
+   * - The commit (write pointer up by one) comes 6 edges after the ring
+       read of word 3, and matches the oldest entry read
+     - Every commit. A commit with no matching reads must be a closing
+       entry, with the overflow mark and four zero words
+   * - A word that finds its FIFO full in its store cycle (6 edges after
+       its read) is stored with the commit
+     - Counted per run. It is an error unless tready was held beyond the
+       tolerated pattern (low for more than 16 out_clk cycles, or low
+       again within 32) or a core or stream reset began within the last
+       2 us
+   * - Storage changes only in the entry under the write pointer, with the
+       write side open and not full
+     - Every cycle, outside test mode
+   * - An entry is never committed after one of its words found the write
+       side closed
+     - Every commit
+   * - Every rotator that reads in a cycle reads the same ring address
+     - Every cycle
+
+A word whose bits did not change is not measured. This happens where zero
+words follow zero words, mostly on absent lanes, and the summary counts
+them. An entry that is read and never committed (cut by a reset, a closed
+write side or an abandoned readout) is counted, and so are those of its
+words that were stored ahead.
+
+.. list-table:: Summary lines
+   :header-rows: 1
+
+   * - Line
+     - Contents
+   * - ``entry words``
+     - Words checked, read and absent, and not measured
+   * - ``entry latency``
+     - Words by latency, for each word of an entry
+   * - ``entry full words``
+     - Words that found the FIFO full, those excused, and words due while
+       the write side was closed
+   * - ``entry fill``
+     - Store cycles of word 0 by the entries in the FIFO, 0 to 8
+   * - ``entry closing entries``
+     - Closing entries, those of absent lanes and those that replace words
+       stored ahead, and entries read and never committed
+   * - ``entry cuts``
+     - Core resets and closings of the write side in cycle 1, 2 or 3 after
+       the store of an entry's word 0, that is before its commit, and
+       other cuts during a readout
+
+Run ``entry_write``
+-------------------
+
+The run plays the profiles case and then the lane3 case, in four parts.
+With tready held high, the rotators read a chirp in step with the lanes'
+words of the next one, so a reset timed on the lanes' words falls in a
+known cycle of an entry. Four consecutive offsets then cover every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Drives
+     - Checks
+   * - Nearly full
+     - Profiles, 4 chirps with tready low 20 and high 28 out_clk cycles
+     - Every beat exact, counters zero, word 0 due with 7 entries in the
+       FIFO
+   * - Stream resets
+     - 4 rounds of 3 chirps, tready high, an out reset at word 300 to 303
+       of the third chirp
+     - As ``out_resets``. The write side closes in cycles 1, 2 and 3
+       after a word-0 store
+   * - Core resets
+     - 4 core resets at word 300 to 303 of the third chirp, each followed
+       by the chirps from the first
+     - As ``resets``. A core reset falls in cycles 1, 2 and 3 after a
+       word-0 store
+   * - Overflow
+     - Lane3 case (lane 3 silent, late or short, never a member) with
+       tready low 80 and high 50 cycles, then high
+     - Cut packets, ``CHIRPS``, ``LOST_WORDS`` and ``OVERFLOWS`` as in
+       ``tready_over``. Word 0 finds the FIFO full, and on every lane a
+       closing entry replaces words stored ahead of an abandoned entry
+
+At the end, the top fails the run if any lane missed one of the cases
+named in the Checks column. Through the port-level top alone, the run
+checks the stream and the counters only.
+
+Running
+-------
+
+The monitor top runs with the make include's bench targets, with the top,
+sources and build folder given on the command line::
+
+    make -f tools/sim.mk bench BENCH_TOP=pnc_entry_tb BENCH_DIR=build/entry \
+      BENCH_SOURCES="tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv tb/pnc_entry_monitor.sv tb/pnc_entry_tb.sv" \
+      BENCH_RUNS="workload profiles separate modulation lane3 settings tready_ok tready_over registers resets out_resets shift scan_clock entry_write"
+
+``bench-verilator`` takes the same variables. Without them the targets
+run ``pnc_tb`` as before, and ``BENCH_RUNS`` can add ``entry_write``.
+
+Results
+-------
+
+Seed 1, team's simulator and Verilator 5.046, on a machine with a load of
+about 4 to 6 on 15 cores. Times include the team's simulator's compile.
+Verilator's builds took 33 s for ``pnc_tb`` and 42 s for ``pnc_entry_tb``.
+
+.. list-table:: Release 1.3 RTL
+   :header-rows: 1
+
+   * - Run
+     - ``pnc_tb``
+     - ``pnc_entry_tb``
+     - Team's simulator (s), ``pnc_tb`` / ``pnc_entry_tb``
+     - Verilator (s), ``pnc_tb`` / ``pnc_entry_tb``
+   * - ``workload``
+     - Pass, ``samples_per_cycle`` 4.000
+     - Pass
+     - 2.2 / 2.9
+     - 5.6 / 6.7
+   * - ``profiles``
+     - Pass
+     - Pass
+     - 1.1 / 1.3
+     - 1.9 / 1.9
+   * - ``separate``
+     - Pass
+     - Pass
+     - 0.7 / 0.9
+     - 1.7 / 1.7
+   * - ``modulation``
+     - Pass
+     - Pass
+     - 1.5 / 1.7
+     - 4.0 / 3.7
+   * - ``lane3``
+     - Pass
+     - Pass
+     - 1.3 / 1.5
+     - 3.0 / 3.4
+   * - ``settings``
+     - Pass
+     - Pass
+     - 1.4 / 1.5
+     - 3.6 / 3.7
+   * - ``tready_ok``
+     - Pass
+     - Pass
+     - 2.2 / 2.1
+     - 6.3 / 6.7
+   * - ``tready_over``
+     - Pass
+     - Pass
+     - 2.3 / 2.5
+     - 7.4 / 7.7
+   * - ``registers``
+     - Pass
+     - Pass
+     - 2.2 / 2.7
+     - 11.9 / 10.6
+   * - ``resets``
+     - Pass
+     - Pass
+     - 4.2 / 5.4
+     - 28.2 / 25.3
+   * - ``out_resets``
+     - Pass
+     - Pass
+     - 2.7 / 3.7
+     - 11.1 / 12.7
+   * - ``shift``
+     - Pass
+     - Pass
+     - 1.5 / 1.7
+     - 5.0 / 6.8
+   * - ``scan_clock``
+     - Pass
+     - Pass
+     - 0.8 / 0.8
+     - 2.1 / 2.6
+   * - ``entry_write``
+     - Pass
+     - Pass
+     - 3.9 / 5.3
+     - 14.4 / 14.0
+
+On the release 1.3 RTL every word of every run took 7 cycles, apart from
+words that found the FIFO full and were stored with the commit. These are
+24 words in ``tready_over``, 12 in ``resets`` (in its round with tready
+held low) and 552 in ``entry_write``, all excused, and none in any other
+run. The existing runs already reach some of the cases of the review.
+
+.. list-table:: Cases reached, counted over the four lanes
+   :header-rows: 1
+
+   * - Run
+     - Word 0 due with 7 / 8 entries
+     - Core reset in cycle 1 / 2 / 3
+     - Write side closed in cycle 1 / 2 / 3
+     - Closing entries (absent, over words stored ahead)
+   * - ``tready_ok``
+     - 0 / 0
+     - none
+     - none
+     - none
+   * - ``tready_over``
+     - 8 / 8
+     - none
+     - none
+     - 12 (6, 4)
+   * - ``resets``
+     - 4 / 4
+     - 8 / 4 / 8
+     - none
+     - none
+   * - ``out_resets``
+     - 0 / 0
+     - 0 / 0 / 4
+     - 12 / 4 / 4
+     - none
+   * - ``entry_write``
+     - 696 / 184
+     - 4 / 4 / 4
+     - 4 / 4 / 4
+     - 28 (7, 4)
+
+The reset cases of ``resets`` and ``out_resets`` follow from beat times
+under random tready, so they move with any change of timing, which is why
+``entry_write`` times its resets on the lanes' words.
+
+The stream was traced beat by beat (``+trace``) in every run through
+``pnc_tb``, ``entry_write`` included. The logs of the two releases' RTL
+are identical, times of every beat included, and the twelve existing runs
+give the same logs with the release 1.2 testbench and with the patched one.
+
+On the release 1.2 RTL every run through ``pnc_tb`` passes, because the
+latency of a word is not visible at the ports. Through ``pnc_entry_tb``
+every run fails in the team's simulator, and ``profiles`` and
+``entry_write``, the two that were run there, fail in Verilator too, for
+example::
+
+    ERROR 13128.848 ns profiles: entry monitor lane 0: word 0 of entry 0 stored 10 core cycles after its ring read (limit 8)
+    ERROR 13128.848 ns profiles: entry monitor lane 0: word 1 of entry 0 stored 9 core cycles after its ring read (limit 8)
+    entry latency in core cycles (cycles:words): word 0 10:4096 word 1 9:4096 word 2 8:4096 word 3 7:4096
+    BENCH FAIL profiles: 8192 errors (0 stream protocol, 0 register port protocol), first: entry monitor lane 0: word 0 of entry 0 stored 10 core cycles after its ring read (limit 8)
+
+The other rules were seen to fail on copies of the release 1.3 RTL with
+one fault each. Words stored ahead while the FIFO is full gave
+``entry 1 changed with write pointer 1, write side open 1, full 1`` in
+``tready_over``, and with the excuse window set to zero the same run gave
+``4 words found their FIFO full with tready within the tolerated
+pattern``. Words stored ahead while the write side is closed gave
+``entry 5 changed with write pointer 5, write side open 0, full 0`` in
+``out_resets``. ``entry_write`` with tready low 10 and high 50 cycles in
+its last part misses the full FIFO and the closing entries, and fails on
+them. The rule on an entry committed after its write side closed was not
+seen to fail.
+
+Limits
+------
+
+- The monitor runs on the RTL only. Sign-off's bench (``pnc_tb``) does not
+  reach inside the block, so sign-off, its netlist runs and its mutants do
+  not see these rules.
+- design.json lists twelve runs, the most that sign-off takes. Adding
+  ``entry_write`` there needs another run to go or to be merged.
+- The excuse window of a full word is 2 us after tready leaves the
+  tolerated pattern or a reset begins. A run in which tready stays within
+  the pattern must have no full word at all.
+- With tready low 36 and high 28 cycles (or 100 and 60) in the overflow
+  part, both releases' RTL fail the design's own assertion in the ring
+  wrapper of lane 2 (``address 0 read and written in one cycle``) at
+  611.5 us, where a readout begins in the cycle in which the lanes write
+  word 0 of a chirp three ahead. That readout is abandoned before its
+  first entry and the stream is right, so only the assertion fails. The
+  run uses 80 and 50, which still reaches every case.
+- Two mutants of the release 1.2 bench still survive, and no port-level
+  test can catch either. A FIFO's read valid shown during a flush only
+  holds the packer's idle request high for some out_clk cycles, which
+  changes clock gating and no port, since the packer sends and loads
+  nothing while a flush is asked for. A readout selection flop without
+  reset is loaded at every readout start before any logic reads it, so
+  its value after a reset is never used. The first could be judged by a
+  rule on the packer's idle request in a top such as ``pnc_entry_tb``.
+  Neither was tried here.
