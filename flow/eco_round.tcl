@@ -12,7 +12,7 @@ proc placement_snapshot {} {
 # legalization, routing and fill after a repair
 # cells that the repair left alone are locked, so only new and resized cells move, and the wires of
 # every net at a new, moved or resized cell are routed again
-proc legalize_and_route {placed {edited_nets {}}} {
+proc legalize_and_route {placed {edited_nets {}} {diodes_ahead 1}} {
     global padded_masters reports_dir min_routing_layer max_routing_layer fill_masters tap_master results_dir
     set block [ord::get_db_block]
     set changed {}
@@ -55,8 +55,10 @@ proc legalize_and_route {placed {edited_nets {}}} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    # diodes alone: a repeater that this repair put in on R12d drove a 0.64 pF wire and took 2.55 ns
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    # diodes alone: a repeater that this repair put in on R12d drove a 0.64 pF wire and took 2.55 ns;
+    # a closing pass leaves them to the check on the detailed wires below, since ahead of routing
+    # the repair put in 163 diodes where the pass had changed about 20 nets (R13b)
+    if {$diodes_ahead} { repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only }
     set blockages [block_hidden_contacts]
     detailed_route -output_drc $reports_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer -verbose 1

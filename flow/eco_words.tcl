@@ -347,15 +347,17 @@ foreach inst $added {
 puts "eco words: [llength $added] cells added and placed near their loads"
 
 # legal places for the new cells alone, then repair on the start's parasitics
-# Setup is repaired with 0.1 ns in hand, which the first extraction of R13a took back (-0.062 ns,
-# then a second routing pass that added 139 diodes). Hold takes a margin just under zero, because
+# Setup is repaired with 0.3 ns in hand and slew with 20%: the new enables reach gate copies spread
+# over an entry's columns, whose wires the estimate undercounts, and the first extraction took back
+# 0.1 ns of margin on R13b (a gate enable at -0.015 ns, and five slew misses), then a second routing
+# pass added 163 diodes. Hold takes a margin just under zero, because
 # with a positive one the repair pads every endpoint of the block that meets hold narrowly (253
 # buffers on R13a, outside the change), and the start met hold by 0.060 ns at sign-off.
-set setup_margin 0.1
+set setup_margin 0.3
 set hold_margin -0.001
 remove_fillers
 legalize_new $placed
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 
@@ -374,7 +376,7 @@ while {([sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
     repair_design -slew_margin 10
     repair_timing -setup -setup_margin $setup_margin {*}$repair_options
     repair_timing -hold -hold_margin $hold_margin {*}$repair_options
-    set round [legalize_and_route $placed_now]
+    set round [legalize_and_route $placed_now {} 0]
     extract_stage 9_eco
 }
 report_stage 9_eco
