@@ -62,5 +62,7 @@ equiv: $(EQUIV_NETLIST) $(RTL_LIST) $(RTL_FILES)
 EQUIV_CI_NETLIST ?= $(RESULTS_DIR)/9_eco_netlist.v
 
 .PHONY: ci-equiv
+# the inner call takes the netlist as made here, because make passes no -o on to it, and a build
+# whose results are given by -o (the ECO's) would otherwise be rebuilt from its stages
 ci-equiv: $(EQUIV_CI_NETLIST)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv EQUIV_NETLIST=$(EQUIV_CI_NETLIST)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(EQUIV_CI_NETLIST) equiv EQUIV_NETLIST=$(EQUIV_CI_NETLIST)
