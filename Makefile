@@ -158,4 +158,5 @@ FORCE:
 
 include mk/backend.mk
 include mk/ci.mk
+include mk/eco.mk
 -include tools/equiv.mk

@@ -6,9 +6,10 @@ EARLY_DEF = $(RESULTS_DIR)/5_place.def
 .PHONY: ci ci-layout ci-function ci-bench ci-model ci-flow ci-early ci-fold ci-atspeed ci-xprop check-floorplan check-sram-slew atspeed-netlist
 
 # function: lock, design, bench, coverage and mutants, each in its own output folder
-ci-function:
+ci-function: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(CHECK_DIR)/function
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CHECK_DIR)/mutants
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/eco_function
 
 # every run of design.json once more in the simulator, from unknown values, because sign-off runs them in Verilator
 ci-bench:
@@ -76,10 +77,10 @@ $(ATSPEED_DIR)/$(SRAM).v: $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
 	@mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
 
-$(ATSPEED_DIR)/reference.f: rtl/files.f $(ATSPEED_DIR)/$(SRAM).v
+$(ATSPEED_DIR)/reference.f: $(RTL_LIST) $(ATSPEED_DIR)/$(SRAM).v
 	@mkdir -p $(@D)
-	{ echo '+incdir+$(ATSPEED_DATA)'; echo '+incdir+rtl'; echo '+define+RTL_REFERENCE'; echo tests/atspeed/cell_models.v; \
-	  echo '$(ATSPEED_DIR)/$(SRAM).v'; sed -e 's@//.*@@' rtl/files.f; printf '%s\n' $(ATSPEED_TB); } > $@
+	{ echo '+incdir+$(ATSPEED_DATA)'; echo '+incdir+$(patsubst %/,%,$(dir $(RTL_LIST)))'; echo '+define+RTL_REFERENCE'; echo tests/atspeed/cell_models.v; \
+	  echo '$(ATSPEED_DIR)/$(SRAM).v'; printf '%s\n' $(RTL_FILES); printf '%s\n' $(ATSPEED_TB); } > $@
 
 $(ATSPEED_DIR)/netlist.f: $(ATSPEED_DIR)/$(SRAM).v
 	@mkdir -p $(@D)
@@ -170,14 +171,17 @@ idle-power: $(RESULTS_DIR)/9_eco.def $(SCAN_DIR)/$(SRAM).v
 	    --output $(CHECK_DIR)/idle_power.rst || status=1; \
 	exit $$status
 
-# whole sign-off: the flow to GDS and views, the sign-off command, then the project's own checks
+# whole sign-off: the flow to GDS and views, the sign-off command, then the project's own checks,
+# and the same for the ECO of release 1.3 on that layout
 .PHONY: signoff signoff-own
 # the run renews runs/signoff.csv, which the record check compares later runs with; the project's own
 # checks run whatever the verdict, and the target then fails if the command did
 SIGNOFF_RECORD ?= --record
 signoff: gds views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || status=$$?; \
-	$(MAKE) --no-print-directory --keep-going signoff-own && exit $$status
+	$(MAKE) --no-print-directory --keep-going signoff-own || { [ $$status -ne 0 ] || status=1; }; \
+	$(MAKE) --no-print-directory eco-signoff || { [ $$status -ne 0 ] || status=1; }; \
+	exit $$status
 
 signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop idle-power ci-fold ci-equiv gate-timing
 	$(PYTHON) checks/flow_check.py $(REPORTS_DIR) signoff/pending

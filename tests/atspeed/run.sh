@@ -35,7 +35,7 @@ cell_models() {
     cell_models
     echo "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
     echo "+incdir+$rtl"
-    sed -e 's@//.*@@' -e "s@^rtl/@$rtl/@" rtl/files.f
+    sed -e 's@//.*@@' -e "s@^rtl/@$rtl/@" "$rtl/files.f"
     echo "tests/atspeed/clock_watch.sv"
     echo "tests/atspeed/tb_atspeed_top.sv"
 } > "$out/top.f"

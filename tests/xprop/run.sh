@@ -16,7 +16,7 @@ sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$kit/sky130_sram_macros/ve
     echo "$kit/sky130_fd_sc_hd/verilog/primitives.v"
     echo "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
     echo "$out/sram.v"
-    sed "s|^rtl/|$rtl/|" rtl/files.f
+    sed "s|^rtl/|$rtl/|" "$rtl/files.f"
     echo "tests/xprop/tb_xprop.sv"
 } > "$out/xprop.f" || exit 1
 
