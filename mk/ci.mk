@@ -176,12 +176,15 @@ idle-power: $(RESULTS_DIR)/9_eco.def $(SCAN_DIR)/$(SRAM).v
 .PHONY: signoff signoff-own
 # the run renews runs/signoff.csv, which the record check compares later runs with; the project's own
 # checks run whatever the verdict, and the target then fails if the command did
+# The verdict is kept in a file, because a line that calls make runs even under make -n, and the
+# sign-off command must not.
 SIGNOFF_RECORD ?= --record
 signoff: gds views
-	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || status=$$?; \
-	$(MAKE) --no-print-directory --keep-going signoff-own || { [ $$status -ne 0 ] || status=1; }; \
-	$(MAKE) --no-print-directory eco-signoff || { [ $$status -ne 0 ] || status=1; }; \
-	exit $$status
+	@rm -f $(BUILD_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || touch $(BUILD_DIR)/signoff.failed
+	$(MAKE) --no-print-directory --keep-going signoff-own; own=$$?; \
+	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
+	[ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ ! -e $(BUILD_DIR)/signoff.failed ]
 
 signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop idle-power ci-fold ci-equiv gate-timing
 	$(PYTHON) checks/flow_check.py $(REPORTS_DIR) signoff/pending

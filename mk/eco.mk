@@ -82,10 +82,12 @@ eco-own: eco-layout
 	$(MAKE) $(ECO_FLAGS) --keep-going signoff-own
 
 # sign-off of the ECO's layout, then the own checks whatever its verdict; the target fails if either did
+# The verdict is kept in a file, because a line that calls make runs even under make -n, and the
+# sign-off command must not.
 eco-signoff: eco-layout
 	$(MAKE) $(ECO_FLAGS) gds views
-	status=0; signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR) || status=$$?; \
-	$(MAKE) --no-print-directory eco-own || { [ $$status -ne 0 ] || status=1; }; \
-	exit $$status
+	@rm -f $(ECO_DIR)/signoff.failed
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR) || touch $(ECO_DIR)/signoff.failed
+	$(MAKE) --no-print-directory eco-own; status=$$?; [ $$status -eq 0 ] && [ ! -e $(ECO_DIR)/signoff.failed ]
 
 endif
