@@ -424,6 +424,41 @@ foreach name [lsort $added_names] { puts $handle "added\t$name" }
 foreach name [lsort $removed_names] { puts $handle "removed\t$name" }
 close $handle
 foreach stage {2_floorplan 4_scan} { file copy -force $start_dir/$stage.def $results_dir/$stage.def }
+
+# the reports of the release flow's last stages, with the same figures, for the flow check
+# every global route of the round ends without -allow_congestion, which stops on overflow, so a
+# round that gets here has none
+set changed_cells [llength $added_names]
+incr changed_cells [llength $removed_names]
+incr changed_cells $resized
+set report [open $reports_dir/eco.txt w]
+puts $report "figure\tbefore\tafter"
+puts $report "changed_cells\t0\t$changed_cells"
+puts $report "closing_passes\t-\t$closing_passes"
+puts $report "setup_slack_ns\t[format %.3f $before_setup]\t[format %.3f [worst_slack -max]]"
+puts $report "hold_slack_ns\t[format %.3f $before_hold]\t[format %.3f [worst_slack -min]]"
+puts $report "slew_misses\t-\t[sta::max_slew_violation_count]"
+puts $report "capacitance_misses\t-\t[sta::max_capacitance_violation_count]"
+puts $report "router_violations\t-\t[dict get $round violations]"
+puts $report "antenna_violations\t-\t[dict get $round antennas]"
+puts $report "hidden_contact_conflicts\t-\t[dict get $round contact_conflicts]"
+close $report
+set report [open $reports_dir/route.txt w]
+puts $report "global_overflow\t0"
+puts $report "router_violations\t[dict get $round violations]"
+puts $report "antenna_violations\t[dict get $round antennas]"
+puts $report "hidden_contact_conflicts\t[dict get $round contact_conflicts]"
+close $report
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+set report [open $reports_dir/8_final_checks.txt w]
+puts $report "antenna_violations\t[dict get $round antennas]"
+puts $report "unrouted_nets\t$unrouted"
+close $report
 if {[dict get $round violations] > 0 || [dict get $round antennas] > 0} {
     error "eco words: [dict get $round violations] router and [dict get $round antennas] antenna violations remain"
 }

@@ -60,14 +60,25 @@ eco-synth: $(ECO_NETLIST)
 ECO_OUTPUTS = $(addprefix $(ECO_RESULTS)/,9_eco.odb 9_eco.def 9_eco.v 9_eco.sdc 9_eco_netlist.v 9_eco_slow.spef \
     9_eco_fast.spef scan_chains.txt 2_floorplan.def 4_scan.def)
 
-$(ECO_DIR)/stamps/layout: $(ECO_START_DIR)/9_eco.def $(ECO_NETLIST) $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) \
-    flow/eco_words.tcl flow/extract.tcl $(MODE_INPUTS) FORCE
+# edit list
+# the cones of what the change touches, the entry's storage and gates and the rotators' new flops,
+# between the release's synthesis and the patched RTL's
+ECO_SCOPE = 'u_out_fifo*.g_entry*.u_entry.*' 'u_rotator*.wr_word*'
+ECO_EDITS = $(ECO_DIR)/eco_edits.tcl
+
+$(ECO_EDITS): $(NETLIST) $(ECO_NETLIST) flow/eco_cones.py
+	@mkdir -p $(ECO_REPORTS)
+	$(PYTHON) flow/eco_cones.py $(NETLIST) $(ECO_NETLIST) $@ --report $(ECO_REPORTS)/eco_cones.txt \
+	    --scope $(ECO_SCOPE) || { rm -f $@; exit 1; }
+
+$(ECO_DIR)/stamps/layout: $(ECO_START_DIR)/9_eco.def $(ECO_EDITS) $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) \
+    flow/eco_words.tcl flow/eco_round.tcl flow/extract.tcl $(MODE_INPUTS) FORCE
 	$(call update_stamp,$(PNR_VERSION) $(EXTRACT_VERSION))
 
 $(ECO_RESULTS)/9_eco.def: $(ECO_DIR)/stamps/layout
 	@mkdir -p $(ECO_DIR)/logs
 	rm -f $@ $(ECO_COPIES)
-	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) ECO_START_DIR=$(ECO_START_DIR) ECO_NETLIST=$(ECO_NETLIST) \
+	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) ECO_START_DIR=$(ECO_START_DIR) ECO_EDITS=$(ECO_EDITS) \
 	    $(PNR_RUN) -log $(ECO_DIR)/logs/9_eco.log flow/eco_words.tcl || { rm -f $@; exit 1; }
 	@for file in $(ECO_OUTPUTS); do test -s $$file || { echo "eco: $$file is missing"; rm -f $@; exit 1; }; done
 
