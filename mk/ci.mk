@@ -10,6 +10,7 @@ ci-function: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(CHECK_DIR)/function
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CHECK_DIR)/mutants
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/eco_function
+	$(MAKE) --no-print-directory eco-entry-bench
 
 # every run of design.json once more in the simulator, from unknown values, because sign-off runs them in Verilator
 ci-bench:

@@ -11,11 +11,11 @@ ECO_SIGNOFF_DIR = build/signoff/$(DESIGN)_eco
 
 # the test patch is applied only where eco/tb.patch exists, and the copies are made again when it
 # comes or goes
-ECO_SOURCES = $(wildcard rtl/* tb/*)
+ECO_SOURCES = $(wildcard rtl/* tb/* tests/cases/*/*)
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_PATCH = patch -p1 -s -N --batch --no-backup-if-mismatch -d $(ECO_SRC).new
 
-.PHONY: eco-src eco-synth eco-layout eco-views eco-own eco-signoff
+.PHONY: eco-src eco-synth eco-layout eco-views eco-own eco-signoff eco-entry-bench
 
 # patched sources
 # rtl/ and tb/ stay frozen, and their copies under build/eco/src take the patches
@@ -26,6 +26,7 @@ $(ECO_RTL_LIST): $(ECO_DIR)/stamps/src
 	rm -rf $(ECO_SRC) $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
 	cp -R rtl tb $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new/tests && cp -R tests/cases $(ECO_SRC).new/tests
 	$(ECO_PATCH) -i $(abspath eco/rtl.patch)
 	$(if $(wildcard eco/tb.patch),$(ECO_PATCH) -i $(abspath eco/tb.patch))
 	mv $(ECO_SRC).new $(ECO_SRC)
@@ -45,6 +46,17 @@ ECO_FLAGS = --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_LIST=$(ECO_RTL_LIST) \
     SIGNOFF_CONFIG=$(ECO_CONFIG) CHECK_DIR=$(ECO_DIR)/checks ATSPEED_DIR=$(ECO_DIR)/atspeed/netlist \
     POWER_BENCH="$(addprefix $(ECO_SRC)/,$(POWER_BENCH))" RTL=$(ECO_SRC)/rtl OUT=$(ECO_DIR)/tests \
     $(addprefix -o ,$(ECO_GIVEN))
+
+# entry write monitor
+# every bench run and entry_write under the monitor's top, on the patched RTL, whose copy the
+# simulator reads from its own folder
+ECO_ENTRY_RUNS = workload profiles separate modulation lane3 settings tready_ok tready_over registers resets \
+    out_resets shift scan_clock entry_write
+ECO_ENTRY_SOURCES = tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv tb/pnc_entry_monitor.sv tb/pnc_entry_tb.sv
+
+eco-entry-bench: $(ECO_RTL_LIST)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(abspath tools/sim.mk) bench BENCH_TOP=pnc_entry_tb \
+	    BENCH_DIR=$(abspath $(ECO_DIR))/entry_bench BENCH_SOURCES="$(ECO_ENTRY_SOURCES)" BENCH_RUNS="$(ECO_ENTRY_RUNS)"
 
 # the ECO's own rules, which a call of the flow on build/eco must not see
 ifneq ($(BUILD_DIR),$(ECO_DIR))
@@ -90,7 +102,8 @@ eco-views: eco-layout
 
 # the project's own checks, as signoff-own runs them on the release
 eco-own: eco-layout
-	$(MAKE) $(ECO_FLAGS) --keep-going signoff-own
+	@status=0; $(MAKE) --no-print-directory eco-entry-bench || status=1; \
+	$(MAKE) $(ECO_FLAGS) --keep-going signoff-own || status=1; exit $$status
 
 # sign-off of the ECO's layout, then the own checks whatever its verdict; the target fails if either did
 # The verdict is kept in a file, because a line that calls make runs even under make -n, and the
