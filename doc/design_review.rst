@@ -218,8 +218,8 @@ requirements by a reader who had no part in them, before the RTL change.
        its entry in the cycle after the output register takes it, 7
        cycles after its ring read, and the entry is committed with word 3
        as before.
-     - The bench's per-word latency assertion in every run of release
-       1.3, seen failing on release 1.2's RTL
+     - The entry write monitor (``make eco-entry-bench``) in every bench
+       run of release 1.3, seen failing in every run on release 1.2's RTL
    * - 3
      - The clock budget had no row for a leaf gate. ``sdlclkp_2`` with 24
        flops takes about 0.55 ns at ss by its Liberty, against 0.2 ns for
@@ -377,8 +377,8 @@ from the plan alone, served findings 1 and 5.
      - Medium
      - The plan gives both figures and reads the requirements' limit as
        the store into the FIFO storage.
-     - Bench latency assertion (store), bench runs ``resets`` and
-       ``out_resets`` (loss counts)
+     - Entry write monitor (store latency), and ``entry_write`` with core
+       and out resets in each cycle between a word-0 store and its commit
    * - 3
      - On R12i the copies of an entry's one gate carry, after the ECO,
        the enables of different words, so the fold of copies onto their
@@ -409,7 +409,7 @@ from the plan alone, served findings 1 and 5.
        reset.
      - Low
      - The plan says so. Those entries are flushed by the read side.
-     - Bench run ``out_resets``
+     - ``entry_write`` (out resets at four offsets on every lane)
    * - 6
      - An asynchronous core reset clears the write pointer bit by bit,
        and a decode passing through a committed, unread entry can pulse
