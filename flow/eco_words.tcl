@@ -287,6 +287,72 @@ foreach line $chain_lines {
 }
 close $handle
 
+# clock-pin slew
+# The first ECO layout (R13d) left the clock-pin slew of core_clk_tree_956_net at 150.5 ps at tt,
+# over the 150 ps limit, where R12i had 147.9 ps: the net runs 290 um from a clkinv_16, the largest
+# clock inverter, and its routing moved where new wires passed. Its farthest flops move to the
+# nearest leaf net under the same branch gate, so that its wire ends short of them.
+set relief_net core_clk_tree_956_net
+set relief_count 4
+proc branch_gate {net} {
+    for {set level 0} {$level < 32} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return "" }
+        if {[string match u_occ_core.u_gate* [$driver getName]]} { return [$driver getName] }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+set source_net [$block findNet $relief_net]
+if {$source_net eq "NULL"} { error "eco words: no net $relief_net" }
+set source_gate [branch_gate $source_net]
+lassign [[driver_of $source_net] getLocation] dx dy
+set sinks {}
+foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+}
+set far [lrange [lsort -integer -decreasing -index 0 $sinks] 0 [expr {$relief_count - 1}]]
+set cx [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / double($relief_count))}]
+set cy [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 3 }]] / double($relief_count))}]
+set target ""
+set best 0
+foreach net [$block getNets] {
+    if {$net eq $source_net || [$net getSigType] ne "CLOCK" || ![string match core_clk_tree_* [$net getName]]} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match *clkinv_16 [[$driver getMaster] getName]]} continue
+    set flops 0
+    foreach iterm [$net getITerms] { if {[[$iterm getMTerm] getName] eq "CLK" && ![$iterm isOutputSignal]} { incr flops } }
+    if {$flops == 0} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$target ne "" && $distance >= $best} continue
+    if {[branch_gate $net] ne $source_gate} continue
+    set target $net
+    set best $distance
+}
+if {$target eq ""} { error "eco words: no leaf net under $source_gate near the far flops of $relief_net" }
+set relieved {}
+foreach sink $far {
+    set iterm [lindex $sink 1]
+    lappend relieved [[$iterm getInst] getName]
+    set held [$source_net isDoNotTouch]
+    $source_net setDoNotTouch 0
+    $iterm disconnect
+    $source_net setDoNotTouch $held
+    connect_held $iterm $target
+}
+lappend edited_nets [$source_net getName] [$target getName]
+puts "eco words: [join $relieved {, }] move from $relief_net to [$target getName] under $source_gate"
+
 # places
 # a new cell starts at the mean of the cells that it connects to, its flops for a gate, and only
 # the fill under it gives way
@@ -412,6 +478,7 @@ puts $report "new_gates\t-\t[llength $new_gates]"
 puts $report "flops_on_new_gates\t-\t$moved_flops"
 puts $report "gates_rewired\t-\t$rewired_gates"
 puts $report "closing_passes\t-\t$closing_passes"
+puts $report "clock_sinks_moved\t-\t[llength $relieved]"
 puts $report "setup_slack_ns\t[format %.3f $before_setup]\t[format %.3f [worst_slack -max]]"
 puts $report "hold_slack_ns\t[format %.3f $before_hold]\t[format %.3f [worst_slack -min]]"
 puts $report "slew_misses\t-\t[sta::max_slew_violation_count]"

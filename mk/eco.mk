@@ -111,7 +111,7 @@ eco-own: eco-layout
 eco-signoff: eco-layout
 	$(MAKE) $(ECO_FLAGS) gds views
 	@rm -f $(ECO_DIR)/signoff.failed
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR) || touch $(ECO_DIR)/signoff.failed
+	signoff run $(ECO_CONFIG) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_DIR) || touch $(ECO_DIR)/signoff.failed
 	$(MAKE) --no-print-directory eco-own; status=$$?; [ $$status -eq 0 ] && [ ! -e $(ECO_DIR)/signoff.failed ]
 
 endif

@@ -13,11 +13,41 @@ def = "build/eco/results/9_eco.def"
 gds = "build/eco/results/pnc.gds"
 
 # the routed layout of release 1.2
-# The leaf gates that the change adds will be listed under except, with their reason, once the first
-# ECO round has named them.
+# The entry enables of release 1.2 that no gate reads any more are removed (the first six names),
+# the rotators get three flops each, and the flops of the three gates of each entry that crossed a
+# word boundary after the layout's bit-order split move to a new gate of their word, named as the
+# RTL gate of that word. Four flops of rotator 2 move to a nearer leaf net of their branch, for the
+# clock-pin slew at tt that the ECO's routing had raised to 150.5 ps.
 [frozen]
 start = "build/flow/results/9_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "load_slew52415", "rebuffer60523", "remap69346", "remap69347", "remap69348", "u_out_fifo1._0719_",
+    "u_rotator*.wr_word*",
+    "u_rotator2.ic_high[0]*", "u_rotator2.ic_high[1]*", "u_rotator2.qs_high[0]*", "u_rotator2.qs_high[1]*",
+    "u_out_fifo*.g_entry*.u_entry.u_gate_word*",
+    "u_out_fifo*.g_entry*.u_entry.bits[32]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[33]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[34]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[35]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[36]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[37]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[38]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[64]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[65]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[66]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[67]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[68]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[69]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[70]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[96]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[97]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[98]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[99]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[100]*",
+    "u_out_fifo*.g_entry*.u_entry.bits[101]*"
+]
+reason = "release 1.3 stores each word of a FIFO entry as it arrives: the entry's gates take one enable a word, the old entry enables are swept, new flops and gates stand where the change needs them, and four far flops of one leaf net of rotator 2 take a nearer leaf net of the same branch for the clock-pin slew"
 
 [[mode]]
 name = "func"
