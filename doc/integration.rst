@@ -14,6 +14,8 @@ function, clocking and resets in the Keithro-PNC specification.
 These notes are those of release 1.2, layout R12i, which puts the storage
 words behind leaf clock gates. Its die is narrower than that of release 1.1
 (R11), and its pin positions and clock figures differ from those of R11.
+Release 1.3 (layout R13e) changes them only as the section Release 1.3
+below gives.
 
 Figures that are read from the layout name the run that gave them. Unless
 a figure names another run, it is one of layout R12i, run R12i, built from
@@ -21,6 +23,48 @@ the layout inputs of commit 5e1cbb5. The release build is a clean ``make
 signoff`` of commit 436ac56, whose layout inputs are those of 5e1cbb5 and
 whose routed DEF is the same file. The state of sign-off is given under
 Sign-off.
+
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO on R12i's routed database (run record
+Entry write ECO on R12i). It stores each word of an output FIFO entry as it
+arrives, so every word reaches the FIFO storage 7 core cycles after its
+ring read, where word 0 took 10. Nothing changes at the ports: the stream,
+the register map, the resets and the test sequence are those of release
+1.2, and the bench's beat logs are the same on both releases. The ECO's
+sign-off configuration holds its layout to R12i's ports, pin shapes, pin
+order, outline and placement (no cell of R12i moved), and to its clock
+tree except for the changes that it lists with their reason.
+
+.. list-table:: What changes at the block's boundary, R12i against R13e
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+   * - Outline, pins, pin shapes and order
+     - unchanged (sign-off ``frozen``); the abstract LEF differs only in
+       the antenna figures of a few pins whose nets took new diodes
+   * - Per-mode constraints
+     - unchanged, byte for byte
+   * - Clock insertion at ss, latest sink (``checks/clock_report.tcl``)
+     - core_clk 3.903 ns (3.891), out_clk 2.130 ns (2.124); skew core_clk
+       0.594 ns (0.582), scan_clk 0.594 ns (0.584)
+   * - Standard-cell power under the workload at tt
+     - 191.0 mW (189.8), 22.1 mW between frames (22.1)
+   * - Placed cells, standard-cell area
+     - 136,824 (136,185), 1.653 mm2 (1.648)
+   * - Routed netlist
+     - 12 new flops (``u_rotatorN.wr_word``), 96 new leaf gates
+       (``u_out_fifoN.g_entry[e].u_entry.u_gate_wordK``), the copied enable
+       logic (``eco13_*``) and its repair cells
+
+The views of R13e are written by ``make eco-views`` into
+``build/eco/views/``, and their check passed (559 pins and 908 shapes in
+the LEF and the GDS alike, each mode's constraints read back alone, and
+the func and capture models at ss and ff timed against the routed design
+within 0.010 ns). Figures in the rest of these notes are those of R12i,
+which R13e keeps within the amounts above.
 
 Outline and pins
 ----------------

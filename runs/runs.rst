@@ -220,6 +220,56 @@ macros.
      - 0
      - 133,456
      - 5.57
+   * - R13a
+     - e0a7725 with the release ECO stage's margins
+     - functional ECO on R12i, GDS
+     - +0.088
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 132,107
+     - 5.58
+   * - R13b
+     - e0a7725
+     - functional ECO on R12i, GDS
+     - +0.155
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 131,826
+     - 5.58
+   * - R13c
+     - e0a7725 with margins 0.3 ns and 20%
+     - functional ECO on R12i, GDS
+     - +0.314
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 131,830
+     - 5.58
+   * - R13d
+     - 599d9ce (also 1221026 by make)
+     - functional ECO on R12i, GDS, sign-off
+     - +0.314
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 131,830
+     - 5.58
+   * - R13e
+     - 2c04ae3
+     - functional ECO on R12i, GDS, views, sign-off
+     - +0.077
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 131,823
+     - 5.58
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture. The ECO round of commit
@@ -234,6 +284,11 @@ core_clk skew limit, R12d the setup slack and R12e the clock-pin slew at
 tt, R12h the core_clk insertion and skew, and R12j and R12k, with narrower cores,
 the core_clk skew. R12i is the release layout (``runs/clock_gating.rst``).
 Their cell count leaves out the antenna diodes, as the runs above do.
+R13a to R13e are the functional ECO of release 1.3 on R12i's routed
+database (``runs/eco_words.rst``), whose figures are the ECO stage's own on
+its extraction, at ss for setup and ff for hold. R13a added 1,069 cells,
+over the 1,000 of the ECO's target, R13d missed the clock-pin slew at tt in
+sign-off, and R13e is the release layout.
 
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
@@ -243,4 +298,4 @@ address pin drivers (R7), core_clk tree after the branch gates (R8, R9),
 Repeated clock lines at ss (a trial on the databases of R9),
 ECO slew report against sign-off (R9), Whole sign-off of R10 and R11,
 Standard-cell power of R11 and leaf clock gates, Leaf clock gates (R12a to
-R12k).
+R12k), Entry write ECO on R12i (R13a to R13e).

@@ -17,3 +17,21 @@ pnc,setup_slack_ns,0.26838
 pnc,synth_cells,107525
 pnc,timed_endpoints,197341
 pnc,wire_length_um,8.2205e+06
+pnc_eco,bench_idle_end_ns,184268
+pnc_eco,bench_idle_start_ns,164268
+pnc_eco,bench_load_end_ns,162121
+pnc_eco,bench_load_start_ns,2696.8
+pnc_eco,bench_samples_per_cycle,4
+pnc_eco,cell_area_um2,1.65285e+06
+pnc_eco,core_area_um2,9.75272e+06
+pnc_eco,die_area_um2,9.88488e+06
+pnc_eco,excepted_endpoints,5474
+pnc_eco,exceptions,25
+pnc_eco,hold_slack_ns,0.053159
+pnc_eco,max_delays_ns,29
+pnc_eco,period_ns,9.091
+pnc_eco,power_mw,336.927
+pnc_eco,setup_slack_ns,0.075887
+pnc_eco,synth_cells,107227
+pnc_eco,timed_endpoints,197725
+pnc_eco,wire_length_um,8.29953e+06
