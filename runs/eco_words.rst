@@ -152,7 +152,7 @@ Release layout (R13e)
 ``make eco-layout`` of commit 2c04ae3 wrote R13e. ``signoff run
 signoff/pnc_eco.toml --record`` on it gave SIGNOFF PASS for ``pnc_eco``
 with 30 checks passed (rebuilt, levels, faults and record not applicable),
-and ``runs/signoff.csv`` took its figures. ``frozen`` passed with the
+and ``runs/signoff.csv`` took its figures. ``signoff run signoff/pnc_eco.toml --release`` on the same build then gave SIGNOFF PASS with 31 checks passed, record among them. ``frozen`` passed with the
 changes that its ``except`` list allows (6 removed cells, 744 clock tree
 changes: 632 FIFO flops on new gates, 96 new gates, 12 new flops and the 4
 flops moved for the clock-pin slew).
