@@ -241,6 +241,13 @@ gate-timing: $(RESULTS_DIR)/9_eco.def
 	@mkdir -p $(CHECKS_DIR) $(LOG_DIR)
 	GATE_REPORT=$(CHECKS_DIR)/gate_timing.txt $(PNR_RUN) -log $(LOG_DIR)/gate_timing.log checks/gate_timing.tcl
 
+# half-cycle macro reads: setup at ss and hold at ff from each macro's read data to its capture flops
+# in func and capture, and the skew between the macro's clock pin and those flops
+.PHONY: macro-read
+macro-read: $(RESULTS_DIR)/9_eco.def $(SDC) $(CAPTURE_SDC) $(MACRO_VIEWS)
+	@mkdir -p $(CHECKS_DIR) $(LOG_DIR)
+	MACRO_READ_REPORT=$(CHECKS_DIR)/macro_read.txt $(PNR_RUN) -log $(LOG_DIR)/macro_read.log checks/macro_read.tcl
+
 clock_trial: $(foreach mode,$(CLOCK_MODES),$(CHECKS_DIR)/clock_trial_$(mode)_ss.pass)
 clock_report: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS_DIR)/clock_$(mode)_$(corner).pass))
 
