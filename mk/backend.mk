@@ -248,6 +248,14 @@ macro-read: $(RESULTS_DIR)/9_eco.def $(SDC) $(CAPTURE_SDC) $(MACRO_VIEWS)
 	@mkdir -p $(CHECKS_DIR) $(LOG_DIR)
 	MACRO_READ_REPORT=$(CHECKS_DIR)/macro_read.txt $(PNR_RUN) -log $(LOG_DIR)/macro_read.log checks/macro_read.tcl
 
+# standard cells whose outputs drive nothing but antenna diodes, by cell type, in the routed netlist
+.PHONY: dead-cells
+DEAD_NETLIST = $(RESULTS_DIR)/9_eco_netlist.v
+DEAD_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+dead-cells: $(DEAD_NETLIST) checks/dead_cells.py
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) checks/dead_cells.py $(DEAD_NETLIST) --lef $(DEAD_LEFS) --report $(CHECKS_DIR)/dead_cells.txt
+
 clock_trial: $(foreach mode,$(CLOCK_MODES),$(CHECKS_DIR)/clock_trial_$(mode)_ss.pass)
 clock_report: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CHECKS_DIR)/clock_$(mode)_$(corner).pass))
 
