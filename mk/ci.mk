@@ -187,7 +187,8 @@ signoff: gds views
 	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
 	[ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ ! -e $(BUILD_DIR)/signoff.failed ]
 
-signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop idle-power ci-fold ci-equiv gate-timing
+signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop idle-power ci-fold ci-equiv gate-timing \
+    macro-read dead-cells
 	$(PYTHON) checks/flow_check.py $(REPORTS_DIR) signoff/pending
 
 # power by unit and kind on the load window, and the saving of leaf clock gates per register group
