@@ -298,4 +298,5 @@ address pin drivers (R7), core_clk tree after the branch gates (R8, R9),
 Repeated clock lines at ss (a trial on the databases of R9),
 ECO slew report against sign-off (R9), Whole sign-off of R10 and R11,
 Standard-cell power of R11 and leaf clock gates, Leaf clock gates (R12a to
-R12k), Entry write ECO on R12i (R13a to R13e).
+R12k), Entry write ECO on R12i (R13a to R13e), Half-cycle macro read and
+dead cells (R12i, R13e).
