@@ -309,11 +309,11 @@ diff -ruN a/tb/pnc_entry_monitor.sv b/tb/pnc_entry_monitor.sv
 diff -ruN a/tb/pnc_entry_tb.sv b/tb/pnc_entry_tb.sv
 --- a/tb/pnc_entry_tb.sv
 +++ b/tb/pnc_entry_tb.sv
-@@ -0,0 +1,268 @@
+@@ -0,0 +1,308 @@
 +`timescale 1ns/1ps
 +
-+// The testbench with the entry write monitors on the four rotator lanes. It reaches inside the block,
-+// so it runs on the RTL only.
++// The testbench with the entry write monitors on the four rotator lanes, the last angle latency monitor
++// and the packer's idle request monitor. It reaches inside the block, so it runs on the RTL only.
 +module pnc_entry_tb;
 +
 +  pnc_tb bench ();
@@ -406,6 +406,44 @@ diff -ruN a/tb/pnc_entry_tb.sv b/tb/pnc_entry_tb.sv
 +                 bench.dut.u_out_fifo3.g_entry[3].u_entry.bits, bench.dut.u_out_fifo3.g_entry[2].u_entry.bits,
 +                 bench.dut.u_out_fifo3.g_entry[1].u_entry.bits, bench.dut.u_out_fifo3.g_entry[0].u_entry.bits})
 +  );
++
++  // last angle of each lane's chirp after its last sample
++  pnc_latency_monitor u_latency (
++    .clk_free    (bench.dut.clk_free),
++    .clk_est     (bench.dut.clk_est),
++    .rst_n       (bench.dut.rst_estimator_n & bench.dut.rst_control_n & (&bench.dut.rst_lane_n)),
++    .last_word   ({bench.dut.u_ingest3.counted & bench.dut.u_ingest3.at_last,
++                   bench.dut.u_ingest2.counted & bench.dut.u_ingest2.at_last,
++                   bench.dut.u_ingest1.counted & bench.dut.u_ingest1.at_last,
++                   bench.dut.u_ingest0.counted & bench.dut.u_ingest0.at_last}),
++    .lane_parity (bench.dut.u_sequencer.lane_par),
++    .entry_chirp ({bench.dut.u_sequencer.entry_chirp[1], bench.dut.u_sequencer.entry_chirp[0]}),
++    .drop_held   (bench.dut.u_sequencer.abandon),
++    .drop_parity (bench.dut.u_sequencer.next_par),
++    .est_start   (bench.dut.u_estimator.est_start),
++    .est_parity  (bench.dut.u_estimator.est_parity),
++    .angle_write (bench.dut.u_angle_store.as_wr_en),
++    .angle_addr  (bench.dut.u_angle_store.as_wr_addr),
++    .out_clk     (bench.dut.oclk_free),
++    .packet_end  (bench.m_axis_tvalid & bench.m_axis_tready & bench.m_axis_tlast & !bench.m_axis_tuser[3])
++  );
++
++  // packer's data branch request during a flush
++  pnc_idle_monitor u_idle (
++    .clk         (bench.dut.oclk_free),
++    .rst_n       (bench.dut.out_rst_n_s),
++    .test        (test),
++    .flush_req   (bench.dut.fifo_rd_flush_req),
++    .packet_open (bench.dut.u_packer.packet_open),
++    .busy        (bench.dut.packer_busy)
++  );
++
++  always @(u_latency.errors or u_idle.errors) begin
++    while (u_latency.messages.size() > 0)
++      bench.fail({"latency monitor ", u_latency.messages.pop_front()});
++    while (u_idle.messages.size() > 0)
++      bench.fail({"idle monitor ", u_idle.messages.pop_front()});
++  end
 +
 +  // every reading lane reads the same ring address
 +  always @(negedge clk) begin
@@ -564,9 +602,11 @@ diff -ruN a/tb/pnc_entry_tb.sv b/tb/pnc_entry_tb.sv
 +            $sformatf("entry fill at the store of word 0 (0 to 8 entries): %s\n", fills),
 +            $sformatf("entry closing entries: %0d (%0d absent, %0d over words stored ahead), entries read and not committed: %0d (%0d with words stored ahead)\n",
 +                      closing, absent_closing, closing_ahead, uncommitted, ahead),
-+            $sformatf("entry cuts after word 0 stored, cycles 1/2/3 (other): core reset %0d/%0d/%0d (%0d), write side closed %0d/%0d/%0d (%0d)",
++            $sformatf("entry cuts after word 0 stored, cycles 1/2/3 (other): core reset %0d/%0d/%0d (%0d), write side closed %0d/%0d/%0d (%0d)\n",
 +                      reset_cuts[1], reset_cuts[2], reset_cuts[3], reset_cuts[0], close_cuts[1], close_cuts[2],
-+                      close_cuts[3], close_cuts[0])};
++                      close_cuts[3], close_cuts[0]),
++            u_latency.report(), "\n",
++            u_idle.report()};
 +  endfunction
 +
 +  initial begin
@@ -575,6 +615,264 @@ diff -ruN a/tb/pnc_entry_tb.sv b/tb/pnc_entry_tb.sv
 +      #100.0;
 +      bench.monitor_report = report();
 +    end
++  end
++
++endmodule
+diff -ruN a/tb/pnc_idle_monitor.sv b/tb/pnc_idle_monitor.sv
+--- a/tb/pnc_idle_monitor.sv
++++ b/tb/pnc_idle_monitor.sv
+@@ -0,0 +1,62 @@
++`timescale 1ns/1ps
++
++// The packer's request for its data branch while every output FIFO is flushed and no packet is open,
++// sampled at every falling edge of the packer's free clock.
++module pnc_idle_monitor (
++    input  logic       clk,
++    input  logic       rst_n,
++    input  logic       test,
++    input  logic [3:0] flush_req,
++    input  logic       packet_open,
++    input  logic       busy
++);
++
++  // the request is held this many cycles after the packer's last work
++  localparam int HOLD = 16;
++
++  // results, read by the testbench top
++  int errors = 0;
++  string messages [$];
++  int flushes = 0;
++  int longest = 0;
++  int held = 0;
++  int late_flushes = 0;
++
++  int quiet = 0;
++  bit reset_seen = 1'b0;
++  bit reported = 1'b0;
++
++  always @(negedge clk) begin
++    if (rst_n !== 1'b1)
++      reset_seen = 1'b1;
++
++    if (!reset_seen || test !== 1'b0 || flush_req !== 4'hf || packet_open !== 1'b0)
++      quiet = 0;
++    else begin
++      if (quiet == 0) begin
++        flushes++;
++        reported = 1'b0;
++      end
++      if (busy !== 1'b0) begin
++        if (quiet + 1 > held)
++          held = quiet + 1;
++        if (quiet >= HOLD && !reported) begin
++          reported = 1'b1;
++          late_flushes++;
++          errors++;
++          messages.push_back($sformatf("packer requests its data branch %0d out_clk cycles into a flush with no packet open (at most %0d)",
++                                       quiet + 1, HOLD));
++        end
++      end
++      quiet++;
++      if (quiet > longest)
++        longest = quiet;
++    end
++  end
++
++  function automatic string report();
++    return $sformatf("packer request in flushes: %0d flushes with no packet open, longest %0d out_clk cycles, request held at most %0d cycles into one (limit %0d), %0d beyond",
++                     flushes, longest, held, HOLD, late_flushes);
++  endfunction
++
++endmodule
+diff -ruN a/tb/pnc_latency_monitor.sv b/tb/pnc_latency_monitor.sv
+--- a/tb/pnc_latency_monitor.sv
++++ b/tb/pnc_latency_monitor.sv
+@@ -0,0 +1,188 @@
++`timescale 1ns/1ps
++
++// Each lane's last sample of a chirp against the angle store's write of index 255 for that chirp.
++// Time counts in rising edges of the free core clock branch, so a sample period is four edges.
++module pnc_latency_monitor (
++    input  logic            clk_free,
++    input  logic            clk_est,
++    input  logic            rst_n,
++    input  logic [3:0]      last_word,
++    input  logic [3:0]      lane_parity,
++    input  logic [1:0][7:0] entry_chirp,
++    input  logic            drop_held,
++    input  logic            drop_parity,
++    input  logic            est_start,
++    input  logic            est_parity,
++    input  logic            angle_write,
++    input  logic [8:0]      angle_addr,
++    input  logic            out_clk,
++    input  logic            packet_end
++);
++
++  localparam int CYCLES_PER_SAMPLE = 4;
++
++  int limit_periods = 128;
++  int limit = 512;
++
++  // results, read by the testbench top
++  int errors = 0;
++  string messages [$];
++  int measured = 0;
++  int chirps = 0;
++  int worst = -1;
++  int worst_lane = 0;
++  int worst_chirp = 0;
++  int lane_worst [4] = '{-1, -1, -1, -1};
++  int cut_by_reset = 0;
++  int dropped = 0;
++  int late = 0;
++
++  // one chirp in flight a lane and parity
++  bit pending [4][2];
++  bit started [4][2];
++  bit overdue [4][2];
++  int last_cycle [4][2];
++  int chirp_number [4][2];
++
++  int cycle = 0;
++  bit none_reported = 1'b0;
++
++  function automatic void error(string text);
++    errors++;
++    messages.push_back(text);
++  endfunction
++
++  function automatic void clear(int lane, int parity);
++    pending[lane][parity] = 1'b0;
++    started[lane][parity] = 1'b0;
++    overdue[lane][parity] = 1'b0;
++  endfunction
++
++  function automatic int open_count();
++    int total;
++    total = 0;
++    for (int lane = 0; lane < 4; lane++)
++      for (int parity = 0; parity < 2; parity++)
++        total += pending[lane][parity];
++    return total;
++  endfunction
++
++  function automatic string periods(int cycles);
++    return $sformatf("%0.2f", real'(cycles) / CYCLES_PER_SAMPLE);
++  endfunction
++
++  // a core reset ends every chirp in flight before its angles
++  function automatic void reset_all();
++    for (int lane = 0; lane < 4; lane++)
++      for (int parity = 0; parity < 2; parity++)
++        if (pending[lane][parity]) begin
++          cut_by_reset++;
++          clear(lane, parity);
++        end
++  endfunction
++
++  always @(negedge rst_n)
++    reset_all();
++
++  always @(negedge clk_free) begin
++    int parity;
++    cycle++;
++
++    if (rst_n !== 1'b1)
++      reset_all();
++    else begin
++      // estimation start at the next edge
++      if (est_start === 1'b1)
++        for (int lane = 0; lane < 4; lane++)
++          if (pending[lane][est_parity])
++            started[lane][est_parity] = 1'b1;
++
++      // the opening of the chirp two after a held one drops it, unless its estimation has begun
++      if (drop_held === 1'b1)
++        for (int lane = 0; lane < 4; lane++)
++          if (pending[lane][drop_parity] && !started[lane][drop_parity]) begin
++            dropped++;
++            clear(lane, drop_parity);
++          end
++
++      // The ingest counts the 1,024th word in its second stage, so the port register took that word
++      // at the edge before this cycle's.
++      for (int lane = 0; lane < 4; lane++)
++        if (last_word[lane] === 1'b1) begin
++          parity = lane_parity[lane];
++          if (pending[lane][parity] && !overdue[lane][parity])
++            error($sformatf("lane %0d: chirp %0d completed before the last angle of chirp %0d was written", lane,
++                            entry_chirp[parity], chirp_number[lane][parity]));
++          clear(lane, parity);
++          pending[lane][parity] = 1'b1;
++          last_cycle[lane][parity] = cycle - 1;
++          chirp_number[lane][parity] = entry_chirp[parity];
++        end
++
++      // a write at the next edge would already be late
++      for (int lane = 0; lane < 4; lane++)
++        for (parity = 0; parity < 2; parity++)
++          if (pending[lane][parity] && !overdue[lane][parity] && cycle + 1 - last_cycle[lane][parity] > limit) begin
++            overdue[lane][parity] = 1'b1;
++            late++;
++            error($sformatf("lane %0d: last angle of chirp %0d not written within %0d core cycles (%0d sample periods) of its last sample",
++                            lane, chirp_number[lane][parity], limit, limit_periods));
++          end
++    end
++  end
++
++  // the store takes the write at this edge
++  always @(posedge clk_est) begin
++    int latency;
++    int parity;
++    bit any;
++    if (rst_n === 1'b1 && angle_write === 1'b1 && angle_addr[7:0] === 8'd255) begin
++      parity = angle_addr[8];
++      any = 1'b0;
++      for (int lane = 0; lane < 4; lane++)
++        if (pending[lane][parity] && started[lane][parity]) begin
++          latency = cycle + 1 - last_cycle[lane][parity];
++          measured++;
++          any = 1'b1;
++          if (latency > lane_worst[lane])
++            lane_worst[lane] = latency;
++          if (latency > worst) begin
++            worst = latency;
++            worst_lane = lane;
++            worst_chirp = chirp_number[lane][parity];
++          end
++          clear(lane, parity);
++        end
++      if (any)
++        chirps++;
++    end
++  end
++
++  // a whole packet comes only from a chirp whose last angle was written before its readout ended
++  always @(posedge out_clk) begin
++    if (packet_end === 1'b1 && measured == 0 && !none_reported) begin
++      none_reported = 1'b1;
++      error("a whole packet ended, but no chirp's last angle was measured");
++    end
++  end
++
++  function automatic string report();
++    string lanes;
++    lanes = "";
++    for (int lane = 0; lane < 4; lane++)
++      lanes = {lanes, lane == 0 ? "" : "/", lane_worst[lane] < 0 ? "-" : $sformatf("%0d", lane_worst[lane])};
++    if (measured == 0)
++      return $sformatf("last angle: no chirp measured, %0d cut by a core reset, %0d dropped before estimation, %0d open",
++                       cut_by_reset, dropped, open_count());
++    return {$sformatf("last angle: %0d lane chirps of %0d chirps measured, worst %0d core cycles (%s sample periods, limit %0d) on lane %0d chirp %0d, ",
++                      measured, chirps, worst, periods(worst), limit_periods, worst_lane, worst_chirp),
++            $sformatf("worst by lane %s, %0d late, %0d cut by a core reset, %0d dropped before estimation, %0d open",
++                      lanes, late, cut_by_reset, dropped, open_count())};
++  endfunction
++
++  initial begin
++    if ($value$plusargs("last_angle_limit=%d", limit_periods))
++      limit = limit_periods * CYCLES_PER_SAMPLE;
 +  end
 +
 +endmodule

@@ -9,9 +9,10 @@ reaches the FIFO 7 core cycles after its ring read, where release 1.2 took
 ``tb/``. The changes below stand in ``eco/tb.patch``, which is applied with
 ``patch -p1`` to a copy of the repository tree, as ``eco/rtl.patch`` is.
 
-The patch adds an entry write monitor and one run, ``entry_write``. Nothing
-changes in the stimulus of the existing runs, and the stream that they see
-at the ports is the same on the RTL of both releases.
+The patch adds an entry write monitor, a last angle monitor, a monitor of
+the packer's idle request and one run, ``entry_write``. Nothing changes in
+the stimulus of the existing runs, and the stream that they see at the
+ports is the same on the RTL of both releases.
 
 Entry write monitor
 -------------------
@@ -19,9 +20,10 @@ Entry write monitor
 The monitor reaches inside the block, which the bench that sign-off runs
 must not do, and a netlist has none of its names. It therefore has a top
 of its own, ``pnc_entry_tb``, which contains ``pnc_tb`` unchanged in its
-ports and one ``pnc_entry_monitor`` on each rotator lane. It runs on the
-RTL only. Its errors count in the testbench's own, so a failed rule gives
-``BENCH FAIL``, and its counts are printed ahead of the last line.
+ports, one ``pnc_entry_monitor`` on each rotator lane, one
+``pnc_latency_monitor`` and one ``pnc_idle_monitor``. It runs on the RTL
+only. The monitors' errors count in the testbench's own, so a failed rule
+gives ``BENCH FAIL``, and their counts are printed ahead of the last line.
 
 .. list-table:: Files of the patch
    :header-rows: 1
@@ -30,8 +32,14 @@ RTL only. Its errors count in the testbench's own, so a failed rule gives
      - Contents
    * - ``pnc_entry_monitor.sv``
      - Rules below for one rotator lane and its FIFO's write side
+   * - ``pnc_latency_monitor.sv``
+     - Last angle of each lane's chirp after its last sample (Last angle
+       monitor)
+   * - ``pnc_idle_monitor.sv``
+     - The packer's idle request during a flush (Packer idle request
+       monitor)
    * - ``pnc_entry_tb.sv``
-     - Top with ``pnc_tb`` and four monitors, the tready pattern tracker,
+     - Top with ``pnc_tb`` and the six monitors, the tready pattern tracker,
        the summary, and the cases that ``entry_write`` must reach
    * - ``pnc_tb.sv``
      - The ``entry_write`` run, a held tready pattern, and the summary
@@ -102,6 +110,216 @@ words that were stored ahead.
      - Core resets and closings of the write side in cycle 1, 2 or 3 after
        the store of an entry's word 0, that is before its commit, and
        other cuts during a readout
+   * - ``last angle``
+     - Lane chirps and chirps measured, the worst latency with its lane and
+       chirp, the worst of each lane, and the chirps late, cut by a core
+       reset, dropped before estimation and still open
+   * - ``packer request in flushes``
+     - Flushes with no packet open, the longest, the most cycles into one
+       with the request high, and flushes beyond the hold
+
+Last angle monitor
+------------------
+
+The ring holds 1.5 chirps, so the requirements give each chirp's last angle
+at most 128 sample periods after its last sample, FIR group delay included.
+A sample period is 4 core cycles, since core_clk runs at four times the
+sample rate, so the limit is 512 core cycles. ``pnc_latency_monitor``
+measures this time for every member lane of every chirp, because each lane
+has its own ring. Time counts in rising edges of the always-enabled branch
+of core_clk, so the test clock and the capture pulses count as the block
+sees them.
+
+.. list-table:: Measurement points
+   :header-rows: 1
+
+   * - Point
+     - Edge
+     - Seen as
+   * - Last sample
+     - The rising edge at which the lane's input register takes its
+       1,024th word of the chirp, the word that completes the lane as a
+       member (Words and closing in the specification)
+     - The word in the ingest's second stage with ``counted`` and
+       ``at_last`` high, one edge after the input register took it
+   * - Last angle
+     - The rising edge of the estimator branch at which the angle store
+       writes address ``{parity, 255}`` of that chirp
+     - ``as_wr_en`` and ``as_wr_addr`` of ``u_angle_store`` at that edge,
+       in an estimation that started after the last sample
+
+The latency counts the edges after the last sample up to and including the
+last angle. A lane whose last word comes early waits for the other members
+and for the closing, so the earliest lane of a chirp gives its worst
+figure.
+
+.. list-table:: Rules
+   :header-rows: 1
+
+   * - Rule
+     - Judged
+   * - The last angle of a lane's chirp is written at most 512 core cycles
+       (128 sample periods) after the lane's last sample
+     - At the first edge at which the write would be late. ``+last_angle_limit=N``
+       sets the limit to ``N`` sample periods
+   * - A run that delivers a whole packet has measured at least one chirp
+     - At the last beat of every packet without ``tuser[3]``, because its
+       chirp's last angle was written before its readout ended
+   * - A lane completes no chirp while the last angle of the chirp before
+       it of the same parity is still due
+     - At every last sample
+
+A core reset ends the chirps in flight with their estimation, so a lane's
+chirp that a core reset cuts before its last angle is counted and not
+judged. The sequencer drops a chirp that it still holds when the chirp two
+after it opens (Overflow in the specification). If its estimation has not
+started by then, the chirp is counted as dropped and not judged. Once it
+has started, the angles are written and judged. An out reset, a flush and
+an abandoned readout stop the readout only. The angles of such a chirp are
+still written, and its lanes are judged like any other. A lane that leaves
+a chirp before its 1,024th word (late, short, or started again early) has
+no last sample and is not measured.
+
+.. list-table:: Last angle after the last sample, ``make eco-entry-bench``
+   :header-rows: 1
+
+   * - Run
+     - Lane chirps (chirps)
+     - Worst, core cycles
+     - Worst, sample periods
+     - Cut by a core reset
+   * - ``workload``
+     - 64 (16)
+     - 351
+     - 87.75
+     - 0
+   * - ``profiles``
+     - 16 (4)
+     - 350
+     - 87.50
+     - 0
+   * - ``separate``
+     - 12 (3)
+     - 350
+     - 87.50
+     - 0
+   * - ``modulation``
+     - 32 (8)
+     - 351
+     - 87.75
+     - 0
+   * - ``lane3``
+     - 24 (8)
+     - 472
+     - 118.00
+     - 0
+   * - ``settings``
+     - 26 (8)
+     - 356
+     - 89.00
+     - 0
+   * - ``tready_ok``
+     - 64 (16)
+     - 351
+     - 87.75
+     - 0
+   * - ``tready_over``
+     - 67 (19)
+     - 351
+     - 87.75
+     - 0
+   * - ``registers``
+     - 60 (15)
+     - 350
+     - 87.50
+     - 0
+   * - ``resets``
+     - 172 (43)
+     - 361
+     - 90.25
+     - 8
+   * - ``out_resets``
+     - 128 (32)
+     - 350
+     - 87.50
+     - 0
+   * - ``shift``
+     - 20 (5)
+     - 351
+     - 87.75
+     - 0
+   * - ``scan_clock``
+     - 8 (2)
+     - 351
+     - 87.75
+     - 0
+   * - ``entry_write``
+     - 128 (34)
+     - 472
+     - 118.00
+     - 16
+
+Where the lanes start within a few cycles of each other, the worst is 350
+or 351 cycles, on the lane that completes first, and the chirp's last lane
+gives up to 3 cycles less (348 in ``workload``). The figure of 346 cycles
+in the README's targets table was counted from the ingest's count of the
+last lane's word, two edges after its input register. ``resets`` plays one
+lane 11 cycles late, and ``settings`` has gaps in ``valid``. In ``lane3``
+and the last part of ``entry_write``, lane 3 stops after word 600, so the
+chirp closes at the timeout, 1,200 cycles after its opening, and the other
+lanes wait 121 cycles more. By the closing rule, the timeout bounds that
+wait for a lane that completes at full rate, so such a lane stays near 472
+cycles whatever the other members do. No run drops a chirp before its
+estimation, so that case was not reached.
+
+The rule was seen to fail three ways. With ``+last_angle_limit=87`` (348
+cycles), ``workload`` fails on lanes 0, 1 and 3 of every chirp (48 errors)
+and passes lane 2 at 348 cycles. On a copy of the RTL whose sequencer
+waits 162 cycles more before each estimation start, ``workload`` fails on
+lane 1 of every chirp at 513 cycles, while every beat of the stream is
+still exact and ``pnc_tb`` passes. With 161 cycles it gives 512 and passes.
+With the last sample input of the monitor tied low in a copy of the top,
+``workload`` fails with ``a whole packet ended, but no chirp's last angle
+was measured``. The rule on a lane that completes while an angle is due
+was not seen to fail, because the limit always fails first.
+
+Packer idle request monitor
+---------------------------
+
+Between frames the branch gate of out_clk's data branch (the FIFO read
+sides and the packer's data path) stops it while the packer's idle request
+(``busy``) is low. The packer raises the request while it has work, a packet open
+or a FIFO head valid, and holds it for 16 out_clk cycles after its last
+work, so that the gap between back-to-back chirps costs no restart. A FIFO
+asks for a flush from a reset of either side until the flush handshake
+ends, and shows no head while it asks, because the entries that it holds
+then are discarded. So while all four FIFOs ask for a flush and no packet
+is open, the packer has no work, and its request can only be the end of
+that hold.
+
+.. list-table:: Rule
+   :header-rows: 1
+
+   * - Rule
+     - Judged
+   * - While all four FIFOs ask for a flush and no packet is open, the
+       idle request is high only in the first 16 out_clk cycles
+     - At every falling edge of the packer's free clock, outside test mode,
+       once the stream reset has been seen
+
+The rule has no margin. A packet that closes in the cycle before such a
+flush keeps the request high for exactly 16 cycles, and ``resets`` and
+``entry_write`` reach that case. It cannot fail without a fault, because
+every FIFO's head valid is low while that FIFO asks for a flush.
+
+The rule was seen to fail on the mutant that survives sign-off's mutant
+check, FIFO 1's head valid without its ``rd_run & ~rd_seen_req`` term, in
+a copy of the patched RTL. ``resets``, ``out_resets`` and ``entry_write``
+fail with 2, 8 and 6 errors (``packer requests its data branch 22 out_clk
+cycles into a flush with no packet open (at most 16)``), the request being
+high up to 26 cycles into a flush, and the other 11 runs pass. The same
+three runs fail in Verilator with the design's assertions off. The
+unmutated RTL passes all 14 runs.
 
 Run ``entry_write``
 -------------------
@@ -149,7 +367,7 @@ The monitor top runs with the make include's bench targets, with the top,
 sources and build folder given on the command line::
 
     make -f tools/sim.mk bench BENCH_TOP=pnc_entry_tb BENCH_DIR=build/entry \
-      BENCH_SOURCES="tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv tb/pnc_entry_monitor.sv tb/pnc_entry_tb.sv" \
+      BENCH_SOURCES="tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv tb/pnc_entry_monitor.sv tb/pnc_latency_monitor.sv tb/pnc_idle_monitor.sv tb/pnc_entry_tb.sv" \
       BENCH_RUNS="workload profiles separate modulation lane3 settings tready_ok tready_over registers resets out_resets shift scan_clock entry_write"
 
 ``bench-verilator`` takes the same variables. Without them the targets
@@ -161,6 +379,9 @@ Results
 Seed 1, team's simulator and Verilator 5.046, on a machine with a load of
 about 4 to 6 on 15 cores. Times include the team's simulator's compile.
 Verilator's builds took 33 s for ``pnc_tb`` and 42 s for ``pnc_entry_tb``.
+The times below were taken before the last angle and idle request monitors
+were added. With them, ``make eco-entry-bench`` passes all 14 runs in 39 s
+in the team's simulator at two threads a run, with a load of about 18.
 
 .. list-table:: Release 1.3 RTL
    :header-rows: 1
@@ -316,9 +537,12 @@ seen to fail.
 Limits
 ------
 
-- The monitor runs on the RTL only. Sign-off's bench (``pnc_tb``) does not
+- The monitors run on the RTL only. Sign-off's bench (``pnc_tb``) does not
   reach inside the block, so sign-off, its netlist runs and its mutants do
   not see these rules.
+- The last angle limit counts edges of the core branch. In ``scan_clock``
+  and the capture steps of ``shift`` these are scan_clk edges and capture
+  pulses, so the figure there is in the block's cycles and not in time.
 - design.json lists twelve runs, the most that sign-off takes. Adding
   ``entry_write`` there needs another run to go or to be merged.
 - The excuse window of a full word is 2 us after tready leaves the
@@ -331,12 +555,17 @@ Limits
   word 0 of a chirp three ahead. That readout is abandoned before its
   first entry and the stream is right, so only the assertion fails. The
   run uses 80 and 50, which still reaches every case.
-- Two mutants of the release 1.2 bench still survive, and no port-level
-  test can catch either. A FIFO's read valid shown during a flush only
-  holds the packer's idle request high for some out_clk cycles, which
-  changes clock gating and no port, since the packer sends and loads
-  nothing while a flush is asked for. A readout selection flop without
-  reset is loaded at every readout start before any logic reads it, so
-  its value after a reset is never used. The first could be judged by a
-  rule on the packer's idle request in a top such as ``pnc_entry_tb``.
-  Neither was tried here.
+- Two mutants of the release 1.2 bench still survive sign-off's mutant
+  check, which runs ``pnc_tb`` alone in Verilator without the design's
+  assertions. A FIFO's read valid shown during a flush only holds the
+  packer's idle request high for some out_clk cycles, which changes clock
+  gating and no port. The packer idle request monitor catches it in
+  ``resets``, ``out_resets`` and ``entry_write``, and in the team's
+  simulator the packer's own assertion (``FIFO head outside a packet is
+  not first of a chirp``) fires in the same runs, which then exit with 1.
+  Sign-off sees neither. A readout selection flop without reset
+  (``u_sequencer.rd_sel``) is read only where a readout start is armed,
+  and the request that arms it loads the flop in the same edge, so its
+  value after a reset is never used. No test of the ports or of the
+  block's behaviour can observe it. Only a four-state run that checks the
+  flop itself would see it unknown after a core reset.

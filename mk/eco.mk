@@ -47,12 +47,13 @@ ECO_FLAGS = --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_LIST=$(ECO_RTL_LIST) \
     POWER_BENCH="$(addprefix $(ECO_SRC)/,$(POWER_BENCH))" RTL=$(ECO_SRC)/rtl OUT=$(ECO_DIR)/tests \
     $(addprefix -o ,$(ECO_GIVEN))
 
-# entry write monitor
-# every bench run and entry_write under the monitor's top, on the patched RTL, whose copy the
+# entry write, last angle and packer idle request monitors
+# every bench run and entry_write under the monitors' top, on the patched RTL, whose copy the
 # simulator reads from its own folder
 ECO_ENTRY_RUNS = workload profiles separate modulation lane3 settings tready_ok tready_over registers resets \
     out_resets shift scan_clock entry_write
-ECO_ENTRY_SOURCES = tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv tb/pnc_entry_monitor.sv tb/pnc_entry_tb.sv
+ECO_ENTRY_SOURCES = tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv tb/pnc_entry_monitor.sv \
+    tb/pnc_latency_monitor.sv tb/pnc_idle_monitor.sv tb/pnc_entry_tb.sv
 
 eco-entry-bench: $(ECO_RTL_LIST)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(abspath tools/sim.mk) bench BENCH_TOP=pnc_entry_tb \
