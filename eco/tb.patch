@@ -309,7 +309,7 @@ diff -ruN a/tb/pnc_entry_monitor.sv b/tb/pnc_entry_monitor.sv
 diff -ruN a/tb/pnc_entry_tb.sv b/tb/pnc_entry_tb.sv
 --- a/tb/pnc_entry_tb.sv
 +++ b/tb/pnc_entry_tb.sv
-@@ -0,0 +1,268 @@
+@@ -0,0 +1,516 @@
 +`timescale 1ns/1ps
 +
 +// The testbench with the entry write monitors on the four rotator lanes. It reaches inside the block,
@@ -421,16 +421,21 @@ diff -ruN a/tb/pnc_entry_tb.sv b/tb/pnc_entry_tb.sv
 +  realtime reset_time = -1.0e9;
 +  int low_cycles = 0;
 +  int high_cycles = 1000;
++  int beyond_pauses = 0;
 +
 +  always @(posedge bench.out_clk) begin
 +    if (bench.out_rst_n !== 1'b1) begin
 +      low_cycles = 0;
 +      high_cycles = 1000;
 +    end else if (bench.m_axis_tready !== 1'b1) begin
-+      if (low_cycles == 0 && high_cycles < 32)
++      if (low_cycles == 0 && high_cycles < 32) begin
 +        beyond_time = $realtime;
++        beyond_pauses++;
++      end
 +      low_cycles++;
 +      high_cycles = 0;
++      if (low_cycles == 17)
++        beyond_pauses++;
 +      if (low_cycles > 16)
 +        beyond_time = $realtime;
 +    end else begin
@@ -458,6 +463,37 @@ diff -ruN a/tb/pnc_entry_tb.sv b/tb/pnc_entry_tb.sv
 +        bench.fail($sformatf("%0d words found their FIFO full with tready within the tolerated pattern",
 +                             total - full_words));
 +      full_words = total;
++    end
++  end
++
++  // readout stalls, one decision for the four lanes
++  pnc_stall_monitor u_stalls (
++    .clk        (clk),
++    .rst_n      (bench.dut.u_readout.rst_n),
++    .test       (test),
++    .issue      ((bench.dut.u_readout.running && bench.dut.u_readout.fetched && !bench.dut.u_readout.word[10])
++                 || (bench.dut.u_readout.active && bench.dut.u_readout.closing && bench.dut.u_readout.accepting)),
++    .ready      (bench.dut.fifo_wr_ready),
++    .reading    (bench.dut.u_readout.active),
++    .ahead      (bench.dut.u_readout.ahead),
++    .read_word  (bench.dut.u_readout.word),
++    .write_word (bench.dut.u_readout.wr_word_max)
++  );
++
++  // no stall within the tolerated pattern, judged in tready_phase and counted in every run
++  bit stall_rule = 1'b0;
++  int stalls_seen = 0;
++  int excused_stalls = 0;
++  string pause_place = "no pause placed yet";
++
++  always @(negedge clk) begin
++    if (u_stalls.stalls > stalls_seen) begin
++      if ($realtime - beyond_time < EXCUSE_NS || $realtime - reset_time < EXCUSE_NS)
++        excused_stalls += u_stalls.stalls - stalls_seen;
++      else if (stall_rule)
++        bench.fail($sformatf("readout stalled with tready within the tolerated pattern, wr_ready %b, last %s",
++                             u_stalls.stall_ready, pause_place));
++      stalls_seen = u_stalls.stalls;
 +    end
 +  end
 +
@@ -494,6 +530,212 @@ diff -ruN a/tb/pnc_entry_tb.sv b/tb/pnc_entry_tb.sv
 +    check_reached(1, u_lane1.cut_by_reset, u_lane1.cut_by_close, u_lane1.fill_at_word0, u_lane1.closing_over_ahead);
 +    check_reached(2, u_lane2.cut_by_reset, u_lane2.cut_by_close, u_lane2.fill_at_word0, u_lane2.closing_over_ahead);
 +    check_reached(3, u_lane3.cut_by_reset, u_lane3.cut_by_close, u_lane3.fill_at_word0, u_lane3.closing_over_ahead);
++  end
++
++  // run tready_phase
++  localparam int ENTRY_STEPS = 40;
++  localparam int CORE_STEPS = 11;
++  localparam int START_GAP = 64;
++
++  int pause_low = 16;
++  int pause_high = 32;
++  int offset_first = 3;
++  int offset_last = 12;
++  bit placing = 1'b0;
++  int pauses = 0;
++  int step_pauses [2][ENTRY_STEPS];
++  int starts = 0;
++  int start_offsets [$];
++  int start_steps [$];
++  realtime commit_time = -1.0e9;
++  event readout_start;
++
++  initial
++    for (int step = 0; step < ENTRY_STEPS; step++) begin
++      step_pauses[0][step] = 0;
++      step_pauses[1][step] = 0;
++    end
++
++  // commits, and the first one after an idle stream
++  always @(bench.dut.u_out_fifo0.wr_bin) begin
++    if ($realtime - commit_time > START_GAP * bench.core_period)
++      -> readout_start;
++    commit_time = $realtime;
++  end
++
++  function automatic bit committing();
++    return bench.dut.u_readout.active === 1'b1 && $realtime - commit_time < 4.0 * bench.core_period;
++  endfunction
++
++  // step of the entry period, from the last commit, at which a pause asked for now begins. The held
++  // pattern takes it at the next out_clk edge and the block samples it one edge later.
++  function automatic int entry_step();
++    real period;
++    real phase;
++    period = 4.0 * bench.core_period;
++    phase = bench.out_rise_time + 2.0 * bench.OUT_PERIOD - commit_time;
++    phase = phase - period * $floor(phase / period);
++    return int'($floor(phase * ENTRY_STEPS / period)) % ENTRY_STEPS;
++  endfunction
++
++  // eleventh of the out_clk period in which the last core_clk edge fell
++  function automatic int core_step();
++    real phase;
++    phase = bench.core_tick_time - 1.0 - bench.out_rise_time;
++    if (phase < 0.0)
++      phase += bench.OUT_PERIOD;
++    return int'($floor(phase * CORE_STEPS / bench.OUT_PERIOD)) % CORE_STEPS;
++  endfunction
++
++  task automatic ask_pause();
++    bench.hold_ready(pause_low, 1 << 20);
++    pauses++;
++  endtask
++
++  task automatic place_pause(int kind);
++    int step;
++    step = entry_step();
++    ask_pause();
++    step_pauses[kind][step]++;
++    pause_place = $sformatf("pause at %0.1f ns, step %0d of %0d of an entry after its commit, %0s", $realtime + 19.0,
++                            step, ENTRY_STEPS, kind == 0 ? "after a longer gap" : "after the shortest gap");
++  endtask
++
++  // pauses across the entry period while the readout commits
++  // A pause at the target step follows the shortest wait that reaches it, and the next one follows the
++  // shortest gap allowed, so both kinds reach every step as the target moves on.
++  task automatic pauses_in_readout();
++    int target;
++    target = 0;
++    while (placing) begin
++      bench.wait_out_cycles(pause_low + pause_high);
++      while (placing && !(committing() && entry_step() == target))
++        @(bench.out_tick);
++      if (!placing)
++        break;
++      place_pause(0);
++      bench.wait_out_cycles(pause_low + pause_high);
++      if (placing && committing())
++        place_pause(1);
++      target = (target + 1) % ENTRY_STEPS;
++    end
++  endtask
++
++  // one pause at each readout start, its first low edge the given out_clk edge after the first commit
++  // A pause is asked for two edges ahead, so the first offset is 3.
++  task automatic pauses_at_starts();
++    int offset;
++    int step;
++    forever begin
++      @(readout_start);
++      if (start_offsets.size() == 0)
++        continue;
++      offset = start_offsets.pop_front();
++      step = start_steps.pop_front();
++      repeat (offset - 2)
++        @(posedge bench.out_clk);
++      @(bench.out_tick);
++      ask_pause();
++      starts++;
++      pause_place = $sformatf("pause at %0.1f ns, out_clk edge %0d after the first commit of a readout, chirp started in eleventh %0d",
++                              $realtime + 19.0, offset, step);
++    end
++  endtask
++
++  task automatic wait_readout_idle();
++    do
++      @(bench.core_tick);
++    while ($realtime - commit_time < START_GAP * bench.core_period);
++  endtask
++
++  task automatic run_tready_phase();
++    int chirp;
++    void'($value$plusargs("pause_low=%d", pause_low));
++    void'($value$plusargs("pause_high=%d", pause_high));
++    void'($value$plusargs("offset_first=%d", offset_first));
++    void'($value$plusargs("offset_last=%d", offset_last));
++    if (offset_first < 3)
++      offset_first = 3;
++    bench.write_case_settings();
++    #500.0;
++    stall_rule = 1'b1;
++
++    // back-to-back chirps
++    placing = 1'b1;
++    fork
++      pauses_in_readout();
++    join_none
++    @(bench.core_tick);
++    bench.play_chirps(0, bench.case_chirps);
++    bench.wait_playing_done();
++    wait_readout_idle();
++    placing = 1'b0;
++    bench.drain();
++    bench.check_counters(bench.sent_count, 0, 0, 0, bench.last_absent());
++
++    // single chirps, each readout starting after an idle stream
++    fork
++      pauses_at_starts();
++    join_none
++    chirp = 0;
++    for (int offset = offset_first; offset <= offset_last; offset++)
++      for (int step = 0; step < CORE_STEPS; step++) begin
++        while (core_step() != step)
++          @(bench.core_tick);
++        start_offsets.push_back(offset);
++        start_steps.push_back(step);
++        bench.play_chirps(chirp, chirp + 1);
++        chirp = (chirp + 1) % bench.case_chirps;
++        bench.wait_playing_done();
++        bench.wait_core_cycles(START_GAP);
++      end
++    wait_readout_idle();
++    bench.drain();
++    bench.check_counters(bench.sent_count, 0, 0, 0, bench.last_absent());
++
++    // the pattern and the phases that the run must have reached, unless another pattern was asked for
++    if (pause_low <= 16 && pause_high >= 32) begin
++      if (beyond_pauses > 0)
++        bench.fail($sformatf("tready left the tolerated pattern %0d times", beyond_pauses));
++      for (int kind = 0; kind < 2; kind++)
++        for (int step = 0; step < ENTRY_STEPS; step++)
++          if (step_pauses[kind][step] == 0)
++            bench.fail($sformatf("no pause %0s at step %0d of the entry period",
++                                 kind == 0 ? "after a longer gap" : "after the shortest gap", step));
++    end
++    if (starts != (offset_last - offset_first + 1) * CORE_STEPS)
++      bench.fail($sformatf("%0d readout starts with a pause, expected %0d", starts,
++                           (offset_last - offset_first + 1) * CORE_STEPS));
++  endtask
++
++  function automatic string phase_report();
++    int least [2];
++    if (pauses == 0)
++      return "";
++    least = '{1 << 30, 1 << 30};
++    for (int kind = 0; kind < 2; kind++)
++      for (int step = 0; step < ENTRY_STEPS; step++)
++        if (step_pauses[kind][step] < least[kind])
++          least[kind] = step_pauses[kind][step];
++    return {"\n", $sformatf("tready pauses: %0d of %0d cycles low, %0d beyond the tolerated pattern; at each of %0d steps of an entry at least %0d after a longer gap and %0d after exactly %0d high; %0d at readout starts (edges %0d to %0d, %0d core phases)",
++                             pauses, pause_low, beyond_pauses, ENTRY_STEPS, least[0], least[1], pause_high, starts,
++                             offset_first, offset_last, CORE_STEPS)};
++  endfunction
++
++  // pnc_tb refuses a run name that it does not know, so it is given tready_ok, whose case is the same,
++  // until the case is loaded
++  initial begin
++    string name;
++    if ($value$plusargs("test=%s", name) && name == "tready_phase") begin
++      #1.0;
++      bench.test_name = "tready_ok";
++      wait (bench.case_name != "");
++      bench.test_name = name;
++      @(bench.tests_start);
++      run_tready_phase();
++      bench.monitor_report = report();
++      bench.finish_run();
++    end
 +  end
 +
 +  // summary for the end of the run, refreshed every 100 ns
@@ -564,9 +806,15 @@ diff -ruN a/tb/pnc_entry_tb.sv b/tb/pnc_entry_tb.sv
 +            $sformatf("entry fill at the store of word 0 (0 to 8 entries): %s\n", fills),
 +            $sformatf("entry closing entries: %0d (%0d absent, %0d over words stored ahead), entries read and not committed: %0d (%0d with words stored ahead)\n",
 +                      closing, absent_closing, closing_ahead, uncommitted, ahead),
-+            $sformatf("entry cuts after word 0 stored, cycles 1/2/3 (other): core reset %0d/%0d/%0d (%0d), write side closed %0d/%0d/%0d (%0d)",
++            $sformatf("entry cuts after word 0 stored, cycles 1/2/3 (other): core reset %0d/%0d/%0d (%0d), write side closed %0d/%0d/%0d (%0d)\n",
 +                      reset_cuts[1], reset_cuts[2], reset_cuts[3], reset_cuts[0], close_cuts[1], close_cuts[2],
-+                      close_cuts[3], close_cuts[0])};
++                      close_cuts[3], close_cuts[0]),
++            $sformatf("entry stalls: %0d (%0d excused), stall cycles by lane %0d/%0d/%0d/%0d, least readout margin %0s",
++                      u_stalls.stalls, excused_stalls, u_stalls.lane_cycles[0], u_stalls.lane_cycles[1],
++                      u_stalls.lane_cycles[2], u_stalls.lane_cycles[3],
++                      u_stalls.least_margin == 1 << 30 ? "none"
++                      : $sformatf("%0d words at %0.1f ns", u_stalls.least_margin, u_stalls.least_margin_time)),
++            phase_report()};
 +  endfunction
 +
 +  initial begin
@@ -574,6 +822,70 @@ diff -ruN a/tb/pnc_entry_tb.sv b/tb/pnc_entry_tb.sv
 +    forever begin
 +      #100.0;
 +      bench.monitor_report = report();
++    end
++  end
++
++endmodule
+diff -ruN a/tb/pnc_stall_monitor.sv b/tb/pnc_stall_monitor.sv
+--- a/tb/pnc_stall_monitor.sv
++++ b/tb/pnc_stall_monitor.sv
+@@ -0,0 +1,60 @@
++`timescale 1ns/1ps
++
++// The readout's stall decision for the four rotator lanes, sampled at every falling edge of the rotator
++// clock. A lane stalls the readout in a cycle in which the readout has a word or a closing entry to issue
++// and that lane's wr_ready is low.
++module pnc_stall_monitor (
++    input  logic        clk,
++    input  logic        rst_n,
++    input  logic        test,
++    input  logic        issue,
++    input  logic [3:0]  ready,
++    input  logic        reading,
++    input  logic [7:0]  ahead,
++    input  logic [10:0] read_word,
++    input  logic [10:0] write_word
++);
++
++  // the overflow decision's gap for a readout one chirp behind the newest
++  localparam int OVERFLOW_GAP = 504;
++
++  // results, read by the testbench top
++  int stalls = 0;
++  int cycles = 0;
++  int lane_cycles [4] = '{0, 0, 0, 0};
++  logic [3:0] stall_ready = 4'hF;
++  int least_margin = 1 << 30;
++  realtime least_margin_time = 0.0;
++
++  bit stalled = 1'b0;
++
++  always @(negedge clk) begin
++    int margin;
++    if (rst_n !== 1'b1 || test) begin
++      stalled = 1'b0;
++    end else begin
++      if (issue === 1'b1 && ready !== 4'hF) begin
++        if (!stalled) begin
++          stalls++;
++          stall_ready = ready;
++        end
++        stalled = 1'b1;
++        cycles++;
++        for (int lane = 0; lane < 4; lane++)
++          if (ready[lane] !== 1'b1)
++            lane_cycles[lane]++;
++      end else
++        stalled = 1'b0;
++
++      // words left before the readout of the chirp behind the newest is abandoned
++      if (reading === 1'b1 && ahead === 8'd1 && !$isunknown({read_word, write_word})) begin
++        margin = int'(read_word) + OVERFLOW_GAP - int'(write_word);
++        if (margin < least_margin) begin
++          least_margin = margin;
++          least_margin_time = $realtime;
++        end
++      end
 +    end
 +  end
 +

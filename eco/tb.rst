@@ -9,9 +9,10 @@ reaches the FIFO 7 core cycles after its ring read, where release 1.2 took
 ``tb/``. The changes below stand in ``eco/tb.patch``, which is applied with
 ``patch -p1`` to a copy of the repository tree, as ``eco/rtl.patch`` is.
 
-The patch adds an entry write monitor and one run, ``entry_write``. Nothing
-changes in the stimulus of the existing runs, and the stream that they see
-at the ports is the same on the RTL of both releases.
+The patch adds an entry write monitor, a stall monitor and two runs,
+``entry_write`` and ``tready_phase``. Nothing changes in the stimulus of
+the existing runs, and the stream that they see at the ports is the same on
+the RTL of both releases.
 
 Entry write monitor
 -------------------
@@ -30,9 +31,13 @@ RTL only. Its errors count in the testbench's own, so a failed rule gives
      - Contents
    * - ``pnc_entry_monitor.sv``
      - Rules below for one rotator lane and its FIFO's write side
+   * - ``pnc_stall_monitor.sv``
+     - Stall cycles of the readout for each lane, and the readout's least
+       margin to the overflow decision
    * - ``pnc_entry_tb.sv``
-     - Top with ``pnc_tb`` and four monitors, the tready pattern tracker,
-       the summary, and the cases that ``entry_write`` must reach
+     - Top with ``pnc_tb``, four entry monitors and the stall monitor, the
+       tready pattern tracker, the summary, the cases that ``entry_write``
+       must reach, and the run ``tready_phase``
    * - ``pnc_tb.sv``
      - The ``entry_write`` run, a held tready pattern, and the summary
        lines of a top around it
@@ -74,6 +79,16 @@ the cycles from the read edge to that edge, both included.
      - Every commit
    * - Every rotator that reads in a cycle reads the same ring address
      - Every cycle
+   * - The readout never stalls on ``wr_ready`` while tready keeps to the
+       tolerated pattern
+     - Every stall in ``tready_phase``, excused as a full word is. Other
+       runs count stalls only
+
+A stall cycle of a lane is a cycle in which the readout has a word or a
+closing entry to issue and that lane's ``wr_ready`` is low. The readout's
+margin is the number of words that the newest chirp can still write before
+the readout of the chirp behind it is abandoned (``word + 504`` less the
+highest word written), so a negative least margin means an overflow.
 
 A word whose bits did not change is not measured. This happens where zero
 words follow zero words, mostly on absent lanes, and the summary counts
@@ -102,6 +117,13 @@ words that were stored ahead.
      - Core resets and closings of the write side in cycle 1, 2 or 3 after
        the store of an entry's word 0, that is before its commit, and
        other cuts during a readout
+   * - ``entry stalls``
+     - Stalls of the readout on ``wr_ready`` and those excused, stall
+       cycles of each lane, and the least margin with its time
+   * - ``tready pauses``
+     - In ``tready_phase`` only, the pauses placed, those beyond the
+       tolerated pattern, the fewest at any step of an entry for each kind
+       of gap, and the pauses at readout starts
 
 Run ``entry_write``
 -------------------
@@ -142,6 +164,130 @@ At the end, the top fails the run if any lane missed one of the cases
 named in the Checks column. Through the port-level top alone, the run
 checks the stream and the counters only.
 
+Run ``tready_phase``
+--------------------
+
+The Keithro-PNC interface document (Output stream) tolerates tready low
+for up to 16 consecutive out_clk cycles with at least 32 high between such
+pauses, and the specification (Entry write) adds that the rotators do not
+stall then. The design review (Entry write review, finding 1) gives a phase
+of out_clk against core_clk at which this pattern stalls them all the
+same. The run keeps tready to the tolerated pattern, with every pause
+exactly 16 cycles low, and places each pause at a chosen phase. It plays
+the workload case.
+
+core_clk runs 11 cycles in 10 of out_clk, so a core_clk edge falls at one
+of 11 offsets within the out_clk period, 1/11 cycle (0.909 ns) apart, and
+the offsets drift by about 1 ns every 100 us. A pause is placed at an
+out_clk edge chosen against the readout's commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Drives
+     - Phases
+   * - Back-to-back chirps
+     - The 16 chirps of the case back to back. Pauses in pairs: the first
+       after the shortest wait of 32 or more high cycles that brings it to
+       a target step, the second after exactly 32 high. The target moves
+       on by one step at each pair
+     - The pause's first low edge at each of 40 steps of 1/11 out_clk
+       cycle across the 4 core cycles of an entry, counted from the last
+       commit. Every step got at least two pauses of each kind
+   * - Readout starts
+     - 110 single chirps, at least 64 core cycles apart, so the stream
+       is idle and the packer's clock branch stopped when each readout
+       starts. One pause at each readout start
+     - The chirp's first core edge in each eleventh of the out_clk period,
+       and the pause's first low edge at out_clk edges 3 to 12 after the
+       readout's first commit (``+offset_first=N``, ``+offset_last=N``)
+
+The run judges the stall rule and every beat, with the counters read after
+each part. It fails if tready left the tolerated pattern, if a step of an
+entry got no pause of either kind, or if a readout start got no pause.
+``+pause_low=N`` and ``+pause_high=N`` change the pattern, and the run then
+skips the checks on the pattern and the steps. pnc_tb knows only its own
+run names, so the top lends it the name ``tready_ok``, whose case is the
+same, until the case is loaded.
+
+Status: listed miss
+~~~~~~~~~~~~~~~~~~~
+
+``tready_phase`` fails on the RTL of both releases. It is not among the
+runs of ``make eco-entry-bench``, and ``make eco-entry-misses`` runs it
+alone and fails while the fault stands.
+
+In the back-to-back part no pause stalls the readout, at any of the 40
+steps. The stalls come at readout starts. The packer's clock branch
+stopped while the stream was idle, and the first load of a packet waits
+for it to restart, one out_clk cycle later than an entry is taken in a
+running readout. A pause that begins just after that first beat pair is
+loaded then finds one more committed entry in the FIFO, the write side
+counts 7 and ``wr_ready`` falls.
+
+.. list-table:: Team's simulator, seed 1
+   :header-rows: 1
+
+   * - RTL, options
+     - Stalls (excused)
+     - Stall cycles of each lane
+     - Least margin (words)
+     - Result
+   * - Release 1.3
+     - 24 (0)
+     - 32
+     - 412
+     - Fail, 24 stall errors
+   * - Release 1.2
+     - 24 (0)
+     - 32
+     - 412
+     - Fail, 24 stall errors and the latency rule on every entry
+   * - Release 1.3, ``+pause_low=17``
+     - 103 (103)
+     - 140
+     - 376
+     - Pass
+   * - Release 1.3, ``+offset_first=10 +offset_last=16``
+     - 0
+     - 0
+     - 412
+     - Pass
+   * - Release 1.3 with the packer's idle request held high
+     - 0
+     - 0
+     - 412
+     - Pass
+   * - Release 1.3 with ``wr_ready`` low from 6 entries
+     - 521 (0)
+     - 1,379
+     - 11
+     - Fail, stalls in the back-to-back part from its first pause
+
+In both releases the stalls come at the same times, from 593.0 us to
+822.7 us, at edges 6 (eleventh 9 and 10), 7 and 8 (every eleventh) after
+the first commit, so 24 of the 110 readout starts. Each stall lasts one or
+two cycles, all four lanes at once. Every packet was exact and
+``LOST_WORDS`` and ``OVERFLOWS`` stayed zero, so the ports lost nothing.
+The least margin, 412 words, is that of a running readout without a stall
+(``workload`` has the same), because a stall at a readout start spends
+less than the idle gap before it restored. The first error reads::
+
+    ERROR 593007.516 ns tready_phase: readout stalled with tready within the tolerated pattern, wr_ready 0000, last pause at 592798.3 ns, out_clk edge 6 after the first commit of a readout, chirp started in eleventh 9
+
+The run takes 12 s in the team's simulator with two threads, and 38 s in
+Verilator after a build of 67 s, which gives the same stalls. With pauses
+of 17 cycles every pause is beyond the pattern, the readout stalls in the
+back-to-back part too, and every stall is excused. With the first offset
+at 10 the rule passes, and so it does when the packer's idle request is
+held high, which keeps its clock branch running. A copy of the RTL whose
+``wr_ready`` falls at 6 entries, the count that the review's failing case
+takes, stalls at each of the 40 steps in the back-to-back part. A copy of
+the top whose pauses are 17 cycles while it reckons 16, and whose target
+moves by two steps, fails on ``tready left the tolerated pattern`` and on
+steps without a pause.
+
 Running
 -------
 
@@ -149,11 +295,13 @@ The monitor top runs with the make include's bench targets, with the top,
 sources and build folder given on the command line::
 
     make -f tools/sim.mk bench BENCH_TOP=pnc_entry_tb BENCH_DIR=build/entry \
-      BENCH_SOURCES="tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv tb/pnc_entry_monitor.sv tb/pnc_entry_tb.sv" \
+      BENCH_SOURCES="tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv tb/pnc_entry_monitor.sv tb/pnc_stall_monitor.sv tb/pnc_entry_tb.sv" \
       BENCH_RUNS="workload profiles separate modulation lane3 settings tready_ok tready_over registers resets out_resets shift scan_clock entry_write"
 
 ``bench-verilator`` takes the same variables. Without them the targets
 run ``pnc_tb`` as before, and ``BENCH_RUNS`` can add ``entry_write``.
+``BENCH_RUNS=tready_phase`` runs the listed miss, which is what ``make
+eco-entry-misses`` does on the patched copy.
 
 Results
 -------
@@ -321,9 +469,18 @@ Limits
   not see these rules.
 - design.json lists twelve runs, the most that sign-off takes. Adding
   ``entry_write`` there needs another run to go or to be merged.
-- The excuse window of a full word is 2 us after tready leaves the
-  tolerated pattern or a reset begins. A run in which tready stays within
-  the pattern must have no full word at all.
+- The excuse window of a full word or a stall is 2 us after tready leaves
+  the tolerated pattern or a reset begins. A run in which tready stays
+  within the pattern must have no full word at all.
+- The stall rule is judged in ``tready_phase`` only. Of the other runs,
+  ``tready_over``, ``resets`` and ``entry_write`` stall (4, 1 and 188
+  stalls), every stall excused, and the rest do not stall.
+- ``tready_phase`` places no pause at out_clk edges 1 and 2 after a
+  readout's first commit, because a pause is asked for two edges ahead. A
+  pause that begins there ends sooner after the packet's first load than
+  one at edges 6 to 8, so it leaves fewer entries in the FIFO. The
+  back-to-back part gives each step two pauses of each kind, and the
+  clocks drift by less than two steps over that part.
 - With tready low 36 and high 28 cycles (or 100 and 60) in the overflow
   part, both releases' RTL fail the design's own assertion in the ring
   wrapper of lane 2 (``address 0 read and written in one cycle``) at

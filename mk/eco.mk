@@ -15,7 +15,7 @@ ECO_SOURCES = $(wildcard rtl/* tb/* tests/cases/*/*)
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_PATCH = patch -p1 -s -N --batch --no-backup-if-mismatch -d $(ECO_SRC).new
 
-.PHONY: eco-src eco-synth eco-layout eco-views eco-own eco-signoff eco-entry-bench
+.PHONY: eco-src eco-synth eco-layout eco-views eco-own eco-signoff eco-entry-bench eco-entry-misses
 
 # patched sources
 # rtl/ and tb/ stay frozen, and their copies under build/eco/src take the patches
@@ -52,11 +52,21 @@ ECO_FLAGS = --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_LIST=$(ECO_RTL_LIST) \
 # simulator reads from its own folder
 ECO_ENTRY_RUNS = workload profiles separate modulation lane3 settings tready_ok tready_over registers resets \
     out_resets shift scan_clock entry_write
-ECO_ENTRY_SOURCES = tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv tb/pnc_entry_monitor.sv tb/pnc_entry_tb.sv
+ECO_ENTRY_SOURCES = tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv tb/pnc_entry_monitor.sv \
+    tb/pnc_stall_monitor.sv tb/pnc_entry_tb.sv
 
 eco-entry-bench: $(ECO_RTL_LIST)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(abspath tools/sim.mk) bench BENCH_TOP=pnc_entry_tb \
 	    BENCH_DIR=$(abspath $(ECO_DIR))/entry_bench BENCH_SOURCES="$(ECO_ENTRY_SOURCES)" BENCH_RUNS="$(ECO_ENTRY_RUNS)"
+
+# listed misses
+# runs of the monitor's top that fail on a known open fault, kept out of ECO_ENTRY_RUNS and CI, so
+# this target fails until the fault is fixed
+ECO_ENTRY_MISSES = tready_phase
+
+eco-entry-misses: $(ECO_RTL_LIST)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(abspath tools/sim.mk) bench BENCH_TOP=pnc_entry_tb \
+	    BENCH_DIR=$(abspath $(ECO_DIR))/entry_misses BENCH_SOURCES="$(ECO_ENTRY_SOURCES)" BENCH_RUNS="$(ECO_ENTRY_MISSES)"
 
 # the ECO's own rules, which a call of the flow on build/eco must not see
 ifneq ($(BUILD_DIR),$(ECO_DIR))
