@@ -368,7 +368,9 @@ from the plan alone, served findings 1 and 5.
        three-entry margin made the rotators stall in ``tready_ok`` (see
        Entry write). The plan no longer claims that a full FIFO needs
        tready beyond the tolerance. Listed open.
-     - None (open)
+     - Entry monitor run ``tready_phase`` (``make eco-entry-misses``), a
+       listed miss. It finds no stall in a running readout at any phase,
+       and 24 stalls at readout starts after an idle stream
    * - 2
      - A word stored ahead is readable only after the commit, which is
        still 10, 9, 8 and 7 cycles after the ring reads of words 0 to 3,
