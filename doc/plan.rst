@@ -480,9 +480,9 @@ stores it then. The FIFO can be full in a word's store cycle only after the
 rotators have stalled for room, and the bench counts such words (the
 ``tready_over`` run has them). A three-entry margin on ``wr_ready`` would
 rule them out, but it made the rotators stall in the bench's ``tready_ok``
-run and lost words there, so the margin stays at two entries. The design
-review shows that even two entries can stall within the tolerance at some
-phases of out_clk against core_clk (see the design review).
+run and lost words there, so the margin stays at two entries. Even two
+entries stall within the tolerance at a readout start after an idle stream
+(below).
 
 While the write side is not open (a core reset, or an out reset or flush
 once the write side has seen it, 2 to 3 core cycles later), no word is
@@ -513,7 +513,16 @@ joins. A new layout of this RTL would split each word on its own (18 gates
 an entry, as now), where the ECO has 21.
 
 The block tolerates tready low for up to 16 consecutive out_clk cycles, with
-at least 32 cycles high between such pauses, with no stall. Longer pauses
+at least 32 cycles high between such pauses, without losing a word. Within
+a running readout such a pattern causes no stall at any phase of out_clk
+against core_clk. At a readout start after an idle stream it can. The
+packer's first read after its clock restarts comes one out_clk cycle late,
+so a pause that begins 6 to 8 out_clk edges after the readout's first
+commit finds one more entry in the FIFO, the write side counts 7, and
+``wr_ready`` falls for one or two core cycles. The idle gap before such a
+stall has restored more of the latency margin than the stall spends. This
+is a known deviation from the rule that a tolerated pause causes no stall,
+and the entry monitor's run ``tready_phase`` fails on it. Longer pauses
 stall the rotators and spend the latency margin, and a pattern whose
 average drains fewer than 55 M beats/s overflows.
 
