@@ -259,16 +259,21 @@ What was not checked
 --------------------
 
 * the sweep of release 1.2's entry enables stopped at their antenna
-  diodes, which it counted as loads: 59 cells more than on R12i drive only
-  diodes (the same count on both netlists) and stay in the layout, where
-  they switch with the write pointer;
+  diodes, which it counted as loads: 26 cells that drive only diodes and 33
+  that drive only those stay in the layout, where they switch with the
+  write pointer (``make dead-cells``: 213 cells with their fan-in on R13e
+  against 154 on R12i, run record Half-cycle macro read and dead cells);
 * the edit list leaves 8,141 end points whose cones the second synthesis
   rebuilt in another structure as they are; the equivalence checks of the
   final netlist cover them;
 * the ``except`` list of ``signoff/pnc_eco.toml`` names the six removed
   cells of this run, so a different ECO result would need it written again;
-* the last-angle and half-cycle read figures of the README come from a
-  probe on the RTL and an OpenSTA session that are not committed checks;
+* the last-angle and half-cycle read figures of the README first came
+  from a probe on the RTL and an STA session. Both now come from committed
+  checks (the entry top's last angle monitor and ``make macro-read``),
+  which were added after this run and give the same half-cycle figures
+  and, over all 14 runs, a worse last angle (118.0 sample periods in
+  ``lane3`` against the probe's 86.5 in ``workload``);
 * R13a to R13c were run by hand with the stage script of the commits
   named, R13d and R13e through ``make eco-layout``, whose R13d DEF was
   identical (sha256 bb6d32ad...) to the hand run.
