@@ -59,6 +59,12 @@ tree except for the changes that it lists with their reason.
        (``u_out_fifoN.g_entry[e].u_entry.u_gate_wordK``), the copied enable
        logic (``eco13_*``) and its repair cells
 
+``make signoff`` on a clean checkout of commit a0103c2 rebuilt R12i and
+R13e with the same routed DEFs as their first builds and gave SIGNOFF PASS
+for both (29 and 30 checks), every own check passing on both layouts, and
+``signoff run signoff/pnc_eco.toml --release`` then passed with 31 checks.
+The figures above come from that build.
+
 The views of R13e are written by ``make eco-views`` into
 ``build/eco/views/``, and their check passed (559 pins and 908 shapes in
 the LEF and the GDS alike, each mode's constraints read back alone, and

@@ -255,6 +255,54 @@ its ring read but for those that found the FIFO full). The flow check
 found no miss in the ECO's own reports.
 
 
+Clean build
+-----------
+
+``make signoff`` on a clean clone of commit a0103c2 beside the locked
+limits, with an empty build folder and four threads, rebuilt the whole
+chain in one command and ended with exit 0 after 250 minutes. Both routed
+DEFs equal their first builds, and every sign-off figure of
+``runs/signoff.csv`` came out the same, so the file was renewed without a
+change.
+
+.. list-table:: Clean build of a0103c2 against the first builds
+   :header-rows: 1
+
+   * - Item
+     - First build
+     - Clean build
+   * - R12i routed DEF (sha256)
+     - 743c181b8bbba4f2... (436ac56)
+     - the same
+   * - R13e routed DEF (sha256)
+     - 999a8fd93ff1edfb... (2c04ae3 on a copy of R12i)
+     - the same
+   * - R13e routed netlist (sha256)
+     - ba24a03002c69969...
+     - the same
+   * - Sign-off of ``pnc``, ``pnc_eco``
+     - PASS (29), PASS (30)
+     - PASS (29), PASS (30)
+   * - Own checks on R12i and R13e
+     - passed
+     - passed, with the figures of the tables above
+
+The lines of the sign-off reports::
+
+    SIGNOFF PASS pnc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  frozen       7 of 7 items passed, 699 s
+            note: placement: frozen.except allows 6 changes
+            note: clock_tree: frozen.except allows 744 changes
+    SIGNOFF PASS pnc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``signoff run signoff/pnc_eco.toml --release`` on that build, started when
+the ECO's record run had passed and run beside its own checks, took 54
+minutes::
+
+    SIGNOFF PASS pnc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its report has ``"release": true`` and an empty ``not_run`` list.
+
 What was not checked
 --------------------
 

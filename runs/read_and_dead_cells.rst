@@ -157,3 +157,10 @@ the scan chains.
 
 Not checked: the power that the dead cells take, and whether synthesis
 leaves them in earlier releases.
+
+On the clean build of commit a0103c2 (run record Entry write ECO on R12i,
+section Clean build), ``make macro-read dead-cells`` and the same targets
+with the ECO's flags, run from commit 047bc7e on that build, gave the same
+figures: setup +3.038 ns, hold +4.781 ns (R13e +4.780 ns) and skew 0.247 ns
+(R13e 0.246 ns), and 31 and 57 dead cells with 154 and 213 in their
+fan-in.

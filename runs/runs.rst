@@ -288,7 +288,8 @@ R13a to R13e are the functional ECO of release 1.3 on R12i's routed
 database (``runs/eco_words.rst``), whose figures are the ECO stage's own on
 its extraction, at ss for setup and ff for hold. R13a added 1,069 cells,
 over the 1,000 of the ECO's target, R13d missed the clock-pin slew at tt in
-sign-off, and R13e is the release layout.
+sign-off, and R13e is the release layout. The clean ``make signoff`` of
+commit a0103c2 built the same routed DEF of R13e again.
 
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
