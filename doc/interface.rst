@@ -282,7 +282,7 @@ and ignores writes, and is still acknowledged. Under ``reg_rst_n``
      - ``ID``
      - RO
      - 0x504E_tt01
-     - ``tt`` is REF_TAPS
+     - ``tt`` is REF_TAPS in binary (0x10 at 16 taps)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -315,7 +315,9 @@ and ignores writes, and is still acknowledged. Under ``reg_rst_n``
      - RO
      - 0
      - bits 7:0 number of the last chirp opened, bits 11:8 absent lanes of
-       the last chirp closed, bit 12 a chirp is in flight
+       the last chirp closed, bit 12 a chirp is open, waits for its
+       estimation or readout, or is read out (until its last entry is in
+       the output FIFOs)
    * - 0x0044
      - ``CHIRPS``
      - RO
@@ -358,8 +360,9 @@ Where requests meet
        by more than 400 ns.
    * - A status register is read while its counter counts
      - The status registers are a copy, taken in one core cycle, that is
-       never more than 600 ns old. All status fields of one read come from
-       the same copy.
+       never more than 600 ns old. A read shows every event at the ports
+       that came more than 600 ns before the start of its ack cycle. All
+       status fields of one read come from the same copy.
    * - Two status registers are read one after the other
      - Each read may come from a newer copy. The order of events between
        them is free.
@@ -367,13 +370,14 @@ Where requests meet
      - The chirp completes with the settings that it latched.
    * - ``core_rst_n`` while the out side sends a packet
      - See the resets in the specification. The packet closes with
-       bit 3 and tlast, and the lost words count in ``LOST_WORDS`` after
-       the reset ends, as far as the core side saw them.
+       bit 3 and tlast. ``LOST_WORDS``, which the reset clears, does not
+       count the cut packet's words.
    * - ``out_rst_n`` during a packet
      - tvalid falls at once. The core side drops the chirp in flight,
        counts it in ``DROPPED`` and its words in ``LOST_WORDS``, and
-       resumes at the next chirp that opens after the out side has left
-       reset.
+       resumes at the next chirp that opens at least 16 core_clk cycles
+       after ``out_rst_n`` rises. A chirp that opens earlier may be dropped
+       and counted in the same way.
    * - Overflow and a core reset together
      - The core reset wins. The packet closes once, with bit 3.
    * - Both stream resets together

@@ -49,8 +49,10 @@ boundaries where another reading would give a different result.
   mask bit are set at that cycle. This includes a lane that has completed the
   newest chirp while other lanes are still finishing it, which is how
   back-to-back chirps open.
-* Start words in one cycle are taken in lane order, so the lowest lane opens
-  and the others join.
+* Start words in one cycle are taken in lane order. The lowest lane that
+  opens a chirp gives it its ``txid``, and every enabled lane above it joins.
+  A lower lane whose start would be late stays out, where the specification
+  has every enabled lane join, and no case has such a start.
 * A member that has not completed 1,200 cycles after the opening is dropped
   in that cycle, and words arriving from that cycle on are ignored.
 * The members used by the estimator are the lanes that completed. A chirp
@@ -219,8 +221,9 @@ limit that the alignment of the estimates at ``4j + 1.5`` removes.
 
 At 200 kHz the rotator's 10-bit phase step, not the interpolation, sets the
 corrected residual. The modulation cases run with ``SMOOTH`` at 0, because
-the three-point smoothing also filters the modulation. With the reset weights
-of 2 the linear model gives -26.4 dB at 500 kHz and -41.6 dB at 200 kHz.
+the three-point smoothing also filters the modulation. At 48 taps and with
+the reset weights of 2, the linear model gives -26.4 dB at 500 kHz and
+-41.6 dB at 200 kHz.
 
 Limits of the model
 -------------------

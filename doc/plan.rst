@@ -186,11 +186,11 @@ Reference filter
 
 The filter has ``N = REF_TAPS`` taps (even, 16 to 56). Its coefficients are
 a Hamming-windowed sinc with a cutoff of 0.1 of the channel sample rate,
-scaled by 2^15, rounded, mirrored and corrected on the middle pair so that
-they sum to exactly 32,768. ``model/fir_coeffs.py`` makes them and writes
-``rtl/pnc_fir_coeffs.vh``. Samples outside ``0 .. 255`` of the same chirp
-count as zero, so each chirp is filtered alone. The estimate ``j = 0 .. 63``
-is::
+normalized to a sum of 1, scaled by 2^15, rounded, mirrored and corrected
+on the middle pair so that they sum to exactly 32,768.
+``model/fir_coeffs.py`` makes them and writes ``rtl/pnc_fir_coeffs.vh``.
+Samples outside ``0 .. 255`` of the same chirp count as zero, so each chirp
+is filtered alone. The estimate ``j = 0 .. 63`` is::
 
     z[j] = sum over k = 0 .. N-1 of h[k] * y[4j + 1 + N/2 - k]
     v[j] = sat_18((z[j] + 2^14) >>> 15)            (I and Q alike)
@@ -331,22 +331,27 @@ A start word (``smpN_valid`` and ``smpN_start`` high) on a lane is taken
 as follows, in lane order when several arrive in one cycle:
 
 1. It joins the newest chirp if it arrives at most ``ALIGN.WINDOW`` cycles
-   after that chirp's opening, the lane is not yet a member of it, and the
+   after that chirp's opening, the lane has not yet been a member of it (a
+   lane that completed it or left it by an early start has been), and the
    chirp's latched lane mask enables the lane.
-2. Otherwise, if the newest chirp is still open and the lane is not a
-   member of it, the start is late. The lane's words are ignored until its
-   next start, and the lane counts as absent for that chirp
+2. Otherwise, if the newest chirp is still open and the lane has not yet
+   been a member of it, the start is late. The lane's words are ignored
+   until its next start, and the lane counts as absent for that chirp
    (``STATUS.ABSENT``).
 3. Otherwise, with ``CTRL.ENABLE`` set and the lane enabled by the current
    settings, it opens a new chirp. This is how back-to-back chirps open: the
    lane has completed the newest chirp.
 
+Every enabled lane whose start word arrives in the cycle of an opening joins
+that chirp, even one that rule 2 would make late. The chirp takes the
+``txid`` of the lowest lane that opens it by rule 3.
+
 At the opening, the sequencer latches one complete set of settings (mask,
-designated channels, tuning words, smoothing weights) and passes that copy
-with the chirp to the ingest lanes, extractors, estimator and rotators. It
-also takes the chirp's ``txid`` from the opening lane and its chirp number
-from a counter that advances at every opening, including chirps that are
-later lost.
+alignment window, designated channels, tuning words, smoothing weights) and
+passes that copy with the chirp to the ingest lanes, extractors, estimator
+and rotators. It also takes the chirp's ``txid`` from the opening lane and
+its chirp number from a counter that advances at every opening, including
+chirps that are later lost.
 
 Words and closing
 ~~~~~~~~~~~~~~~~~
@@ -357,9 +362,10 @@ A member lane counts its valid words. Gaps in ``valid`` are allowed. Word
 1,024th word. The chirp closes when every member has completed, or 1,200
 cycles after its opening. A member that has not completed by then, or whose
 next start arrives early, is dropped from the chirp and counts as absent.
-Words from the closing cycle on are ignored. A chirp whose every member is
-dropped gives no packet and counts in ``DROPPED``, and its chirp number is
-missing from the stream.
+Words from the closing cycle on are ignored. A start word in the closing
+cycle finds the chirp still open. A chirp whose every member is dropped
+gives no packet, its chirp number is missing from the stream, and
+``STATUS`` shows every lane absent.
 
 Readout
 ~~~~~~~
@@ -419,15 +425,22 @@ chirp, when:
 The margin of 8 words covers the read pipeline. The decision is common to
 all four rotators. Each rotator then writes one closing entry of zero words
 marked last and overflow, as soon as its FIFO has room, so all four FIFOs
-end the chirp at the same sample index. The words not read are counted
-(``LOST_WORDS``), and readout resumes at the next chirp whose angles are
-ready. The readout holds one chirp waiting behind the one it reads, which
-the sequencer hands over when that chirp's estimation starts. A waiting
-chirp whose every word is lost before its readout starts (three chirps
-behind, or two behind with ``w >= 503``) is dropped, and a chirp that the
-sequencer still holds when the chirp two after it opens is dropped too.
-A dropped chirp gives no packet, counts as an overflow, and its chirp
-number is missing from the stream.
+end the chirp at the same sample index. The words not delivered are
+counted (``LOST_WORDS``), ``1024 - 4s`` for each member lane, where ``s``
+is the sample index of the closing entry. Readout resumes at the next chirp
+whose angles are ready.
+
+The readout holds one chirp waiting behind the one it reads, which the
+sequencer hands over when that chirp's estimation starts. A waiting chirp
+is dropped when every word of it is lost before its readout starts (three
+chirps behind, or two behind with ``w >= 503``), or when the sequencer
+hands over the next chirp before the waiting chirp's readout has started
+(one overflow, 1,024 words for each member lane). A chirp that the
+sequencer still holds when the chirp two after it opens is dropped too. An
+open chirp counts as held, and its drop counts 1,024 words for each lane
+that is a member at that opening, completed or still sending. A dropped
+chirp gives no packet, counts as an overflow, and its chirp number is
+missing from the stream.
 
 Output
 ------
@@ -796,7 +809,10 @@ A core reset alone: the out side finishes the beat in flight, closes an
 open packet with zero beats up to an odd beat that carries tlast and the
 overflow flag, and then flushes its FIFOs. The core side keeps its FIFO
 writes blocked and drops chirps until the out side acknowledges the flush
-through a synchronized handshake, and then resumes at a chirp's word 0.
+through a synchronized handshake, and then resumes at a chirp's word 0. A
+start word in the first 12 core_clk cycles after ``core_rst_n`` rises may
+be ignored, or open a chirp that is dropped and counted in ``DROPPED`` and
+``LOST_WORDS``.
 
 An out reset alone: tvalid falls at once. The core side drops and counts
 its words until the out side has left reset and the next chirp opens.
