@@ -337,10 +337,13 @@ and ignores writes, and is still acknowledged. Under ``reg_rst_n``
      - ``DROPPED``
      - RO
      - 0
-     - chirps dropped whole after a reset of either stream side
+     - chirps whose readout a reset of either stream side abandons or
+       prevents
 
 Unused bits read zero. Writes to RO registers are ignored. The counters are
-32 bits, wrap, and are cleared only by ``core_rst_n``.
+32 bits, wrap, and are cleared only by ``core_rst_n``. Their copy for the
+register port is cleared with them, so a read during or right after a core
+reset returns zero.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -367,17 +370,22 @@ Where requests meet
      - Each read may come from a newer copy. The order of events between
        them is free.
    * - ``reg_rst_n`` while a chirp is processed
-     - The chirp completes with the settings that it latched.
+     - The chirp completes with the settings that it latched. The reset
+       clears neither the status counters nor their copy, and a status
+       read from the first request after its release returns the counters.
    * - ``core_rst_n`` while the out side sends a packet
      - See the resets in the specification. The packet closes with
        bit 3 and tlast. ``LOST_WORDS``, which the reset clears, does not
        count the cut packet's words.
    * - ``out_rst_n`` during a packet
-     - tvalid falls at once. The core side drops the chirp in flight,
-       counts it in ``DROPPED`` and its words in ``LOST_WORDS``, and
-       resumes at the next chirp that opens at least 16 core_clk cycles
-       after ``out_rst_n`` rises. A chirp that opens earlier may be dropped
-       and counted in the same way.
+     - tvalid falls at once. The core side abandons the chirp that it
+       reads out, if any, and counts it in ``DROPPED``. ``LOST_WORDS``
+       counts every word of the member lanes that was not taken at the
+       port, including words already in the output FIFOs and words of an
+       earlier chirp whose packet had not ended. Readout resumes at the
+       next chirp that opens at least 16 core_clk cycles after
+       ``out_rst_n`` rises. A chirp that opens earlier may be dropped and
+       counted in the same way.
    * - Overflow and a core reset together
      - The core reset wins. The packet closes once, with bit 3.
    * - Both stream resets together

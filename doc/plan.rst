@@ -90,8 +90,9 @@ Wrappers: ``pnc_sram`` (macro instance ``u_macro``), ``pnc_clock_gate``
 assertion, two-flop release, bypassed when ``test_mode`` is high) and
 ``pnc_reset_stage`` (one more release flop, bypassed the same way). The
 reg_clk test mux is ``u_reg_clk_mux``, the reset synchronizers are
-``u_core_rst_sync``, ``u_out_rst_sync`` and ``u_reg_rst_sync``, and the core
-release stages are ``u_lane0_release`` to ``u_lane3_release``,
+``u_core_rst_sync``, ``u_out_rst_sync``, ``u_reg_rst_sync`` and
+``u_status_rst_sync`` (``core_rst_n`` on reg_clk), and the core release
+stages are ``u_lane0_release`` to ``u_lane3_release``,
 ``u_ring0_release`` to ``u_ring3_release``, ``u_output0_release`` to
 ``u_output3_release``, ``u_estimator_release``, ``u_readout_release`` and
 ``u_control_release``.
@@ -238,6 +239,12 @@ Each extractor holds two banks of 64 values of ``u``, selected by chirp
 parity, so the estimator reads chirp ``n`` while chirp ``n+1``'s first
 estimates are written.
 
+A lane can start chirp ``n+2`` while its extractor still delivers chirp
+``n``'s last estimates. Chirp ``n`` is then dropped (see Overflow), and its
+remaining estimates still fill the bank of its parity ahead of chirp
+``n+2``'s first estimate. The estimator waits for chirp ``n+2``'s own 64th
+estimate.
+
 Cross-chip estimator
 --------------------
 
@@ -335,16 +342,21 @@ as follows, in lane order when several arrive in one cycle:
    lane that completed it or left it by an early start has been), and the
    chirp's latched lane mask enables the lane.
 2. Otherwise, if the newest chirp is still open and the lane has not yet
-   been a member of it, the start is late. The lane's words are ignored
+   been a member of it (a lane that completed it or left it by an early
+   start has been), the start is late. The lane's words are ignored
    until its next start, and the lane counts as absent for that chirp
    (``STATUS.ABSENT``).
 3. Otherwise, with ``CTRL.ENABLE`` set and the lane enabled by the current
-   settings, it opens a new chirp. This is how back-to-back chirps open: the
-   lane has completed the newest chirp.
+   settings, it opens a new chirp. A lane that has completed the newest
+   chirp opens the next one this way (back-to-back chirps), and so does a
+   member that starts again before its 1,024th word, within the alignment
+   window or after it.
 
 Every enabled lane whose start word arrives in the cycle of an opening joins
-that chirp, even one that rule 2 would make late. The chirp takes the
-``txid`` of the lowest lane that opens it by rule 3.
+that chirp, even one that rule 1 would place in the older chirp or rule 2
+would make late. A start word in that cycle from a lane that the current
+settings do not enable is late. The chirp takes the ``txid`` of the lowest
+lane that opens it by rule 3.
 
 At the opening, the sequencer latches one complete set of settings (mask,
 alignment window, designated channels, tuning words, smoothing weights) and
@@ -359,12 +371,13 @@ Words and closing
 A member lane counts its valid words. Gaps in ``valid`` are allowed. Word
 ``w`` goes to ring address ``(base + w) mod 1536``, where ``base`` is
 ``(2n mod 3) * 512`` for chirp number ``n``. A member completes at its
-1,024th word. The chirp closes when every member has completed, or 1,200
-cycles after its opening. A member that has not completed by then, or whose
-next start arrives early, is dropped from the chirp and counts as absent.
-Words from the closing cycle on are ignored. A start word in the closing
-cycle finds the chirp still open. A chirp whose every member is dropped
-gives no packet, its chirp number is missing from the stream, and
+1,024th word. It is dropped from the chirp when its next start arrives
+early, or when it has not completed 1,200 cycles after the opening, and it
+then counts as absent and its later words are not taken into the chirp. The
+chirp closes in the cycle in which the last of its members completes or is
+dropped. A start word in the closing cycle finds the chirp still open, and
+one in the next cycle finds it closed. A chirp whose every member is
+dropped gives no packet, its chirp number is missing from the stream, and
 ``STATUS`` shows every lane absent.
 
 Readout
@@ -372,8 +385,9 @@ Readout
 
 After the closing and the last estimates, the estimator runs (about 256
 cycles), and the rotators read the chirp while the next one is written. All
-four rotators step together, with one stall decision: they stall while any
-output FIFO is full or the angle is not yet written.
+four rotators step together, with one stall decision: they stall while the
+angle is not yet written or any output FIFO's ``wr_ready`` is low, which it
+is while fewer than two of its entries are free.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -412,35 +426,53 @@ ring read (see Rotator and Entry write), where the limit is 8.
 Overflow
 ~~~~~~~~
 
-The readout of chirp ``n`` is abandoned, with ``r`` the next word to be read
-and ``w`` the highest word written so far by the members of the newest
-chirp, when:
+A lane's ring is written only by the chirps of which the lane is a member.
+The readout of chirp ``n`` is abandoned, with ``r`` the next word to be
+read, when a member lane of chirp ``n`` has since joined a later chirp and,
+with ``m`` the last chirp that the lane has joined and ``w`` the highest
+word that it has written in ``m``:
 
-* the newest chirp is ``n+1`` and ``w >= r + 504``, because its word ``w``
-  overwrites word ``w - 512`` of chirp ``n``;
-* the newest chirp is ``n+2`` and ``w + 520 >= r``, because its word ``w``
-  overwrites word ``w + 512`` of chirp ``n``;
-* the newest chirp is ``n+3`` or later.
+* ``m`` is ``n+1`` and ``w >= r + 504``, because its word ``w`` overwrites
+  word ``w - 512`` of chirp ``n``;
+* ``m`` is ``n+2`` and ``w + 520 >= r``, because its word ``w`` overwrites
+  word ``w + 512`` of chirp ``n``;
+* ``m`` is ``n+3`` or later.
 
-The margin of 8 words covers the read pipeline. The decision is common to
-all four rotators. Each rotator then writes one closing entry of zero words
-marked last and overflow, as soon as its FIFO has room, so all four FIFOs
-end the chirp at the same sample index. The words not delivered are
-counted (``LOST_WORDS``), ``1024 - 4s`` for each member lane, where ``s``
-is the sample index of the closing entry. Readout resumes at the next chirp
-whose angles are ready.
+The readout is also abandoned when the estimation of a later chirp of the
+same parity starts, because that chirp's angles overwrite those of chirp
+``n``. The margin of 8 words covers the read pipeline, and the decision
+stops reads from the next cycle. No ring address may be read in the cycle
+in which it is written, because the macro's read data is then undefined,
+and the ring wrapper asserts this. The decision is therefore taken one
+cycle ahead of the ring writes, from the lanes' word counts, and a readout
+is abandoned before its first read if a member lane whose chirp ``m`` is
+``n+1`` would write its word 512 over word 0 in the cycle of that read.
+
+The decision is common to all four rotators. Each rotator then writes one
+closing entry of zero words marked last and overflow, so all four FIFOs end
+the chirp at the same sample index. The closing entry is issued only while
+``wr_ready`` is high and no entry has been issued in the three cycles
+before, so that every FIFO has room for it behind the entries still in the
+rotator pipeline. The words not delivered are counted (``LOST_WORDS``),
+``1024 - 4s`` for each member lane, where ``s`` is the sample index of the
+closing entry. Readout resumes at the next chirp whose angles are ready.
 
 The readout holds one chirp waiting behind the one it reads, which the
 sequencer hands over when that chirp's estimation starts. A waiting chirp
-is dropped when every word of it is lost before its readout starts (three
-chirps behind, or two behind with ``w >= 503``), or when the sequencer
-hands over the next chirp before the waiting chirp's readout has started
-(one overflow, 1,024 words for each member lane). A chirp that the
-sequencer still holds when the chirp two after it opens is dropped too. An
-open chirp counts as held, and its drop counts 1,024 words for each lane
-that is a member at that opening, completed or still sending. A dropped
-chirp gives no packet, counts as an overflow, and its chirp number is
-missing from the stream.
+``n`` is dropped when its readout starts if a member lane's chirp ``m`` is
+``n+3`` or later, or ``n+2`` with ``w >= 503``, or if the estimation of a
+later chirp of its parity has started. It is also dropped when the sequencer
+hands over the next chirp before the waiting chirp's readout has started. A
+chirp that the sequencer still holds when the chirp two after it opens is
+dropped too. An open chirp counts as held, and its members are the lanes
+that are members at that opening, completed or still sending. A dropped
+chirp gives no packet, counts as one overflow and 1,024 lost words for each
+member lane, and its chirp number is missing from the stream.
+
+The readout passes every loss to the status counters through a register
+stage (the ``event_`` registers) that holds the terms of the lost-word sum,
+so ``OVERFLOWS``, ``DROPPED`` and ``LOST_WORDS`` of one event change in the
+same cycle.
 
 Output
 ------
@@ -773,7 +805,9 @@ Resets
 
 ``core_rst_n``, ``out_rst_n`` and ``reg_rst_n`` are active low, asserted
 asynchronously and released through a two-flop synchronizer in their own
-domain. In test modes the synchronizer is bypassed.
+domain. ``core_rst_n`` also passes a synchronizer on reg_clk, which resets
+the register side's status copy and its handshake. In test modes the
+synchronizers are bypassed.
 
 The core reset reaches about 30,000 flops across the die, so its release is
 registered once more beside each group of units, by a flop on the free
@@ -797,13 +831,15 @@ with the synchronizer.
    * - core_rst_n
      - 16 core_clk cycles
      - ingest, extractors, estimator, rotators, FIFO write sides,
-       sequencer, settings copy in the core domain
+       sequencer, settings copy in the core domain, status counters and
+       their copy in the register domain
    * - out_rst_n
      - 16 out_clk cycles
-     - FIFO read sides, packer
+     - FIFO read sides except their delivered counts, packer
    * - reg_rst_n
      - 4 reg_clk cycles
-     - register file (settings return to their reset values)
+     - register file except the status copy (settings return to their
+       reset values)
 
 A core reset alone: the out side finishes the beat in flight, closes an
 open packet with zero beats up to an odd beat that carries tlast and the
@@ -814,12 +850,38 @@ start word in the first 12 core_clk cycles after ``core_rst_n`` rises may
 be ignored, or open a chirp that is dropped and counted in ``DROPPED`` and
 ``LOST_WORDS``.
 
-An out reset alone: tvalid falls at once. The core side drops and counts
-its words until the out side has left reset and the next chirp opens.
+An out reset alone: tvalid falls at once, and the FIFO write sides stop
+accepting once they have seen the reset (see Entry write). The readout
+abandons the chirp that it reads, if any, and counts it in ``DROPPED``.
+Every chirp whose readout has not started and that opened before the write
+sides accept again is dropped and counted in the same way when its readout
+would start. The write sides accept again within 16 core_clk cycles after
+``out_rst_n`` rises, so readout resumes at the next chirp that opens at
+least 16 core_clk cycles after ``out_rst_n`` rises. ``LOST_WORDS`` counts
+every word of the member lanes that the port did not take. For each member
+lane these are the words that the readout had not issued and four words
+for each member entry that it had issued and the port had not taken, in the
+rotator pipeline, the output FIFOs or the packer, whatever its chirp.
+
+The readout counts the member entries that it issues for each lane in 4
+bits (``issued0`` to ``issued3``). Each output FIFO counts its lane's member
+entries taken at the port in a 4-bit Gray count on out_clk
+(``rd_delivered_gray``), lanes 0 and 1 with the even beat and lanes 2 and 3
+with the odd one, leaving out absent lanes and closing entries. The flush
+clears this count while ``rd_ack`` is high, and ``out_rst_n`` does not clear
+it. The readout reads it through a two-flop synchronizer
+(``u_wr_delivered_sync``) in the second cycle in which the write sides do
+not accept, when every beat taken before ``out_rst_n`` fell has passed the
+synchronizer, adds four words for each entry of the difference, and clears
+its own counts until the write sides accept again. At most 11 entries of a
+lane are issued and not taken (two in the rotator pipeline, eight in the
+FIFO and one in the packer), so 4 bits hold the difference.
 
 A register reset alone returns the settings to their reset values, which
 the core side takes at the next chirp opening. The status counters live in
-the core domain and are not cleared by it.
+the core domain, and neither they nor their copy in the register domain are
+cleared by it. The copy is refreshed while ``reg_rst_n`` is low, so a status
+read from the first request after the release returns the counters.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays low under ``reg_rst_n``, tvalid stays low under
