@@ -159,4 +159,5 @@ FORCE:
 include mk/backend.mk
 include mk/ci.mk
 include mk/eco.mk
+include mk/eco14.mk
 -include tools/equiv.mk

@@ -93,15 +93,7 @@
    "+test=registers",
    "+test=resets",
    "+test=out_resets",
-   "+test=shift",
-   "+test=chirp_close_room",
-   "+test=chirp_owed",
-   "+test=chirp_restart",
-   "+test=chirp_closing",
-   "+test=overflow_members",
-   "+test=ring_collision",
-   "+test=status_reset",
-   "+test=out_reset_lost"
+   "+test=shift"
   ],
   "timescale": "1ns/1ps"
  },

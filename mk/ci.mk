@@ -6,11 +6,14 @@ EARLY_DEF = $(RESULTS_DIR)/5_place.def
 .PHONY: ci ci-layout ci-function ci-bench ci-model ci-flow ci-early ci-fold ci-atspeed ci-xprop check-floorplan check-sram-slew atspeed-netlist
 
 # function: lock, design, bench, coverage and mutants, each in its own output folder
-ci-function: eco-src
+# the base RTL and the patched copy of the release, whose new runs are also seen to fail on the
+# release before
+ci-function: eco14-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(CHECK_DIR)/function
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CHECK_DIR)/mutants
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/eco_function
-	$(MAKE) --no-print-directory eco-entry-bench
+	signoff run $(ECO14_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/eco14_function
+	$(MAKE) --no-print-directory eco14-entry-bench
+	$(MAKE) --no-print-directory eco14-detect
 
 # every run of design.json once more in the simulator, from unknown values, because sign-off runs them in Verilator
 ci-bench:
@@ -173,7 +176,7 @@ idle-power: $(RESULTS_DIR)/9_eco.def $(SCAN_DIR)/$(SRAM).v
 	exit $$status
 
 # whole sign-off: the flow to GDS and views, the sign-off command, then the project's own checks,
-# and the same for the ECO of release 1.3 on that layout
+# and the same for the ECO of release 1.3 on that layout and for the ECO of release 1.4 on its result
 .PHONY: signoff signoff-own
 # the run renews runs/signoff.csv, which the record check compares later runs with; the project's own
 # checks run whatever the verdict, and the target then fails if the command did
@@ -185,7 +188,8 @@ signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || touch $(BUILD_DIR)/signoff.failed
 	$(MAKE) --no-print-directory --keep-going signoff-own; own=$$?; \
 	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
-	[ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ ! -e $(BUILD_DIR)/signoff.failed ]
+	$(MAKE) --no-print-directory eco14-signoff; eco14=$$?; \
+	[ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco14 -eq 0 ] && [ ! -e $(BUILD_DIR)/signoff.failed ]
 
 signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop idle-power ci-fold ci-equiv gate-timing \
     macro-read dead-cells
