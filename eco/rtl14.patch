@@ -273,7 +273,7 @@ index 79bcd05..8a5d3d8 100644
  
              if (work)
 diff --git a/rtl/pnc_readout.v b/rtl/pnc_readout.v
-index 8b5aa54..b612625 100644
+index 8b5aa54..d527a00 100644
 --- a/rtl/pnc_readout.v
 +++ b/rtl/pnc_readout.v
 @@ -9,7 +9,8 @@ module pnc_readout (
@@ -334,7 +334,7 @@ index 8b5aa54..b612625 100644
  
    // chirps opened while the output was not accepting
    reg        block_valid;
-@@ -69,6 +84,13 @@ module pnc_readout (
+@@ -69,6 +84,14 @@ module pnc_readout (
    reg        angle_wait;
    reg        write_pending;
  
@@ -343,12 +343,13 @@ index 8b5aa54..b612625 100644
 +  reg [3:0]  issued1;
 +  reg [3:0]  issued2;
 +  reg [3:0]  issued3;
-+  reg [1:0]  accepted;
++  reg [2:0]  accepted;
++  reg [5:0]  undelivered_sum;
 +
    reg [TAG_STAGES-1:0] tag_valid;
    reg [1:0]  tag_slot [0:TAG_STAGES-1];
    reg        tag_write [0:TAG_STAGES-1];
-@@ -81,6 +103,12 @@ module pnc_readout (
+@@ -81,6 +104,12 @@ module pnc_readout (
  
    wire       accepting = &wr_accepting;
    wire       room = &wr_ready;
@@ -361,7 +362,7 @@ index 8b5aa54..b612625 100644
    wire [7:0] sample = word[9:2];
    wire [7:0] sample_next = sample + 8'd1;
  
-@@ -88,25 +116,32 @@ module pnc_readout (
+@@ -88,25 +117,33 @@ module pnc_readout (
    wire est_other = est_wr_parity != act_parity;
    wire angle_ready = est_other || (est_wr_count > {1'b0, sample});
    wire angle_next_ready = est_other || (est_wr_count > {1'b0, sample_next});
@@ -383,9 +384,11 @@ index 8b5aa54..b612625 100644
 +  // is judged by its own last chirp, counted in chirps after n (3 for three
 +  // or more) while that chirp is the newest and kept once it is not.
    wire [7:0]  ahead = wr_chirp - act_chirp;
-   wire [11:0] word_limit = {1'b0, word} + {1'b0, OVERFLOW_GAP};
+-  wire [11:0] word_limit = {1'b0, word} + {1'b0, OVERFLOW_GAP};
 -  wire [11:0] writer_reach = {1'b0, wr_word_max} + SECOND_REACH;
-+  wire [11:0] word_floor = {1'b0, word} - SECOND_REACH;
++  // word + 505 and word - 519, kept beside word so that no adder stands in the decision
++  reg  [11:0] word_limit;
++  reg  [11:0] word_floor;
    wire        ahead_far = (ahead[7:2] != 6'd0) || (ahead == 8'd3);
 -  wire        overflow_now = active && wr_open
 -                          && (((ahead == 8'd1) && ({1'b0, wr_word_max} >= word_limit))
@@ -401,7 +404,7 @@ index 8b5aa54..b612625 100644
    wire last_word = word_go && (word[9:0] == 10'd1023);
    wire chirp_end = last_word || close_go;
    wire sample_end = word_go && (word[1:0] == 2'd3);
-@@ -122,7 +157,35 @@ module pnc_readout (
+@@ -122,7 +159,35 @@ module pnc_readout (
    wire       activation = pending && (!active || chirp_end);
    wire       activate_drop = activation && (!accepting || pend_blocked);
    wire       pend_far = (pend_ahead[7:2] != 6'd0) || (pend_ahead == 8'd3);
@@ -438,7 +441,7 @@ index 8b5aa54..b612625 100644
    wire       activate_lost = activation && !activate_drop && wr_open && pend_gone;
    wire       activate_ok = activation && !activate_drop && !activate_lost;
    wire       fetch_first = activate_ok && pend_angle_ready;
-@@ -133,9 +196,6 @@ module pnc_readout (
+@@ -133,9 +198,6 @@ module pnc_readout (
    wire [3:0]  lost_members = (activate_drop || activate_lost) ? pend_members : act_members;
    wire [2:0]  lost_count = {2'd0, lost_members[0]} + {2'd0, lost_members[1]}
                           + {2'd0, lost_members[2]} + {2'd0, lost_members[3]};
@@ -448,13 +451,14 @@ index 8b5aa54..b612625 100644
  
    // a waiting chirp that the next rd_start replaces loses every word
    wire        pend_replace = rd_start && pending && !activation;
-@@ -144,6 +204,20 @@ module pnc_readout (
+@@ -144,20 +206,44 @@ module pnc_readout (
    wire [12:0] replace_total = {replace_count, 10'd0};
    wire        lost_event = overflow_decide || (drop_now && !closing) || activate_drop || activate_lost;
  
-+  // Entries issued but not delivered are counted one cycle after the output stops accepting, when every
-+  // beat taken before the out reset has passed the synchronizer of the delivered counts.
-+  wire        stop_read = accepted[1] && !accepted[0];
++  // Entries issued but not delivered are taken one cycle after the output stops accepting, when every
++  // beat taken before the out reset has passed the synchronizer of the delivered counts, and summed
++  // into the lost words a cycle later.
++  wire        stop_read = accepted[2] && !accepted[1];
 +  wire        issued_clear = !accepting && !accepted[0];
 +  wire [3:0]  undelivered0 = issued0 - wr_delivered[3:0];
 +  wire [3:0]  undelivered1 = issued1 - wr_delivered[7:4];
@@ -464,12 +468,18 @@ index 8b5aa54..b612625 100644
 +                          + {2'd0, undelivered2} + {2'd0, undelivered3};
 +  // the two terms use separate bits, so they share one adder input
 +  wire [13:0] other_total = (pend_replace ? {1'b0, replace_total} : 14'd0)
-+                          | (stop_read ? {6'd0, undelivered, 2'b00} : 14'd0);
++                          | (stop_read ? {6'd0, undelivered_sum, 2'b00} : 14'd0);
 +
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        active <= 1'b0;
-@@ -155,9 +229,16 @@ module pnc_readout (
+       closing <= 1'b0;
+       fetched <= 1'b0;
+       word <= 11'd0;
++      word_limit <= {1'b0, OVERFLOW_GAP};
++      word_floor <= 12'd0 - SECOND_REACH;
+       addr_next <= 11'd0;
+       act_parity <= 1'b0;
        act_members <= 4'd0;
        act_txid <= 2'd0;
        act_chirp <= 8'd0;
@@ -487,7 +497,25 @@ index 8b5aa54..b612625 100644
  
        if (drop_now)
          active <= 1'b0;
-@@ -201,9 +282,14 @@ module pnc_readout (
+@@ -170,6 +256,8 @@ module pnc_readout (
+         closing <= 1'b0;
+         fetched <= fetch_first;
+         word <= 11'd0;
++        word_limit <= {1'b0, OVERFLOW_GAP};
++        word_floor <= 12'd0 - SECOND_REACH;
+         addr_next <= pend_base;
+         act_parity <= pend_parity;
+         act_members <= pend_members;
+@@ -187,6 +275,8 @@ module pnc_readout (
+           fetched <= 1'b1;
+         if (word_go) begin
+           word <= word + 11'd1;
++          word_limit <= word_limit + 12'd1;
++          word_floor <= word_floor + 12'd1;
+           addr_next <= (addr_next == RING_LAST) ? 11'd0 : addr_next + 11'd1;
+         end
+       end
+@@ -201,9 +291,14 @@ module pnc_readout (
        pend_members <= 4'd0;
        pend_txid <= 2'd0;
        pend_chirp <= 8'd0;
@@ -502,7 +530,7 @@ index 8b5aa54..b612625 100644
        if (rd_start) begin
          pending <= 1'b1;
          pend_parity <= rd_parity;
-@@ -245,17 +331,66 @@ module pnc_readout (
+@@ -245,17 +340,68 @@ module pnc_readout (
    end
  
    // status pulses
@@ -556,9 +584,11 @@ index 8b5aa54..b612625 100644
 +      issued1 <= 4'd0;
 +      issued2 <= 4'd0;
 +      issued3 <= 4'd0;
-+      accepted <= 2'd0;
++      accepted <= 3'd0;
++      undelivered_sum <= 6'd0;
 +    end else begin
-+      accepted <= {accepted[0], accepting};
++      accepted <= {accepted[1:0], accepting};
++      undelivered_sum <= undelivered;
 +      if (issued_clear) begin
 +        issued0 <= 4'd0;
 +        issued1 <= 4'd0;
