@@ -208,10 +208,14 @@ A lane's stream has no back-pressure. The word with ``smpN_valid`` and
 ``smpN_start`` high is word 0 of a chirp, and the lane's next 1,023 valid
 words complete it. Gaps in ``smpN_valid`` are allowed. Words that arrive
 while the lane is not a member of an open chirp, or after its 1,024th word,
-are ignored. The four lanes' start words should arrive within
-``ALIGN.WINDOW`` cycles of each other. A lane that starts later, stops
-early or starts its next chirp before its 1,024th word is absent for that
-chirp, and its output words are zero with the absent mark.
+are ignored. Start words open and join chirps by the rules of the
+specification (Chirp control). A lane joins a chirp only with a start word
+in the cycle of the chirp's opening or at most ``ALIGN.WINDOW`` cycles
+after it. A lane that does not join a chirp, or is dropped from it, is
+absent for that chirp, and its output words are zero with the absent mark.
+A lane is dropped when it starts its next chirp before its 1,024th word, or
+when its 1,024th word comes 1,200 or more core_clk cycles after the start
+word that opened the chirp.
 
 Output stream
 -------------
@@ -338,12 +342,16 @@ and ignores writes, and is still acknowledged. Under ``reg_rst_n``
      - RO
      - 0
      - chirps whose readout a reset of either stream side abandons or
-       prevents
+       prevents. A chirp that overflow abandoned and whose closing entry
+       an out reset cuts off counts here and in ``OVERFLOWS``, and its
+       words count once in ``LOST_WORDS``.
 
 Unused bits read zero. Writes to RO registers are ignored. The counters are
 32 bits, wrap, and are cleared only by ``core_rst_n``. Their copy for the
 register port is cleared with them, so a read during or right after a core
-reset returns zero.
+reset returns zero. The copy is cleared asynchronously, so a status read
+whose ack cycle begins at the reg_clk edge at which ``core_rst_n`` falls
+returns an undefined value.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -364,8 +372,11 @@ Where requests meet
    * - A status register is read while its counter counts
      - The status registers are a copy, taken in one core cycle, that is
        never more than 600 ns old. A read shows every event at the ports
-       that came more than 600 ns before the start of its ack cycle. All
-       status fields of one read come from the same copy.
+       that came more than 600 ns before the start of its ack cycle, except
+       that a chirp dropped when its readout would start is counted in
+       ``OVERFLOWS`` or ``DROPPED`` and in ``LOST_WORDS`` only then (see
+       Overflow and Resets in the specification). All status fields of one
+       read come from the same copy.
    * - Two status registers are read one after the other
      - Each read may come from a newer copy. The order of events between
        them is free.
@@ -389,5 +400,7 @@ Where requests meet
    * - Overflow and a core reset together
      - The core reset wins. The packet closes once, with bit 3.
    * - Both stream resets together
-     - Both sides start empty. The next packet is the first chirp that
-       opens after both have left reset.
+     - Both sides start empty. A chirp that opens at least 16 core_clk
+       cycles after the later of the two resets rises is read out as usual.
+       An earlier start word may be ignored, or open a chirp that is
+       dropped and counted in ``DROPPED`` and ``LOST_WORDS``.

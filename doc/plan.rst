@@ -338,12 +338,10 @@ A start word (``smpN_valid`` and ``smpN_start`` high) on a lane is taken
 as follows, in lane order when several arrive in one cycle:
 
 1. It joins the newest chirp if it arrives at most ``ALIGN.WINDOW`` cycles
-   after that chirp's opening, the lane has not yet been a member of it (a
-   lane that completed it or left it by an early start has been), and the
+   after that chirp's opening, the lane has not joined it before, and the
    chirp's latched lane mask enables the lane.
-2. Otherwise, if the newest chirp is still open and the lane has not yet
-   been a member of it (a lane that completed it or left it by an early
-   start has been), the start is late. The lane's words are ignored
+2. Otherwise, if the newest chirp is still open and the lane has not
+   joined it before, the start is late. The lane's words are ignored
    until its next start, and the lane counts as absent for that chirp
    (``STATUS.ABSENT``).
 3. Otherwise, with ``CTRL.ENABLE`` set and the lane enabled by the current
@@ -368,26 +366,33 @@ chirps that are later lost.
 Words and closing
 ~~~~~~~~~~~~~~~~~
 
-A member lane counts its valid words. Gaps in ``valid`` are allowed. Word
-``w`` goes to ring address ``(base + w) mod 1536``, where ``base`` is
-``(2n mod 3) * 512`` for chirp number ``n``. A member completes at its
-1,024th word. It is dropped from the chirp when its next start arrives
-early, or when it has not completed 1,200 cycles after the opening, and it
-then counts as absent and its later words are not taken into the chirp. The
-chirp closes in the cycle in which the last of its members completes or is
-dropped. A start word in the closing cycle finds the chirp still open, and
-one in the next cycle finds it closed. A chirp whose every member is
-dropped gives no packet, its chirp number is missing from the stream, and
+A lane is a member of a chirp from its join until it is dropped, and a
+lane that completes the chirp stays a member. A member lane counts its
+valid words. Gaps in ``valid`` are allowed. Word ``w`` goes to ring address
+``(base + w) mod 1536``. ``base`` is 0 for the first chirp after a core
+reset and advances by 1,024 modulo 1,536 at every opening, independent of
+the 8-bit chirp number. A member completes at its 1,024th word. It is
+dropped from the chirp when its next start arrives early, or when it has
+not completed 1,200 cycles after the opening, and it then counts as absent
+and its later words are not taken into the chirp. The chirp closes in the
+cycle in which the last of its members completes or is dropped. The newest
+chirp does not close before its alignment window has run out, however, so
+rule 1 can still add a lane after every earlier member has completed or
+been dropped. A start word in the closing cycle finds the chirp still open,
+and one in the next cycle finds it closed. A chirp that loses every member
+gives no packet, its chirp number is missing from the stream, and
 ``STATUS`` shows every lane absent.
 
 Readout
 ~~~~~~~
 
 After the closing and the last estimates, the estimator runs (about 256
-cycles), and the rotators read the chirp while the next one is written. All
-four rotators step together, with one stall decision: they stall while the
-angle is not yet written or any output FIFO's ``wr_ready`` is low, which it
-is while fewer than two of its entries are free.
+cycles), and the rotators read the chirp while the next one is written.
+Chirps are estimated and read out in the order in which they opened, so a
+chirp that closes before an older one waits until that one is estimated or
+dropped. All four rotators step together, with one stall decision: they
+stall while the angle is not yet written or any output FIFO's ``wr_ready``
+is low, which it is while fewer than two of its entries are free.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -453,7 +458,8 @@ closing entry of zero words marked last and overflow, so all four FIFOs end
 the chirp at the same sample index. The closing entry is issued only while
 ``wr_ready`` is high and no entry has been issued in the three cycles
 before, so that every FIFO has room for it behind the entries still in the
-rotator pipeline. The words not delivered are counted (``LOST_WORDS``),
+rotator pipeline. An entry is issued in the cycle in which the rotators
+step to its word 3. The words not delivered are counted (``LOST_WORDS``),
 ``1024 - 4s`` for each member lane, where ``s`` is the sample index of the
 closing entry. Readout resumes at the next chirp whose angles are ready.
 
@@ -461,13 +467,16 @@ The readout holds one chirp waiting behind the one it reads, which the
 sequencer hands over when that chirp's estimation starts. A waiting chirp
 ``n`` is dropped when its readout starts if a member lane's chirp ``m`` is
 ``n+3`` or later, or ``n+2`` with ``w >= 503``, or if the estimation of a
-later chirp of its parity has started. It is also dropped when the sequencer
-hands over the next chirp before the waiting chirp's readout has started. A
-chirp that the sequencer still holds when the chirp two after it opens is
-dropped too. An open chirp counts as held, and its members are the lanes
-that are members at that opening, completed or still sending. A dropped
-chirp gives no packet, counts as one overflow and 1,024 lost words for each
-member lane, and its chirp number is missing from the stream.
+later chirp of its parity has started. With ``m`` = ``n+2`` and ``w`` below
+503 its readout starts, and the rule ``w + 520 >= r`` abandons it at sample
+index 0, so the chirp gives a single beat pair instead of no packet, with
+the same counts as a drop. A waiting chirp is also dropped when the
+sequencer hands over the next chirp before the waiting chirp's readout has
+started. A chirp that the sequencer still holds when the chirp two after it
+opens is dropped too. An open chirp counts as held, and its members are the
+lanes that are members at that opening, completed or still sending. A
+dropped chirp gives no packet, counts as one overflow and 1,024 lost words
+for each member lane, and its chirp number is missing from the stream.
 
 The readout passes every loss to the status counters through a register
 stage (the ``event_`` registers) that holds the terms of the lost-word sum,
@@ -846,22 +855,24 @@ open packet with zero beats up to an odd beat that carries tlast and the
 overflow flag, and then flushes its FIFOs. The core side keeps its FIFO
 writes blocked and drops chirps until the out side acknowledges the flush
 through a synchronized handshake, and then resumes at a chirp's word 0. A
-start word in the first 12 core_clk cycles after ``core_rst_n`` rises may
-be ignored, or open a chirp that is dropped and counted in ``DROPPED`` and
-``LOST_WORDS``.
+chirp that opens at least 16 core_clk cycles after ``core_rst_n`` rises is
+read out as usual, provided that tready keeps to the pauses that the block
+tolerates. An earlier start word may be ignored, or open a chirp that is
+dropped and counted in ``DROPPED`` and ``LOST_WORDS``.
 
 An out reset alone: tvalid falls at once, and the FIFO write sides stop
 accepting once they have seen the reset (see Entry write). The readout
-abandons the chirp that it reads, if any, and counts it in ``DROPPED``.
-Every chirp whose readout has not started and that opened before the write
-sides accept again is dropped and counted in the same way when its readout
-would start. The write sides accept again within 16 core_clk cycles after
-``out_rst_n`` rises, so readout resumes at the next chirp that opens at
-least 16 core_clk cycles after ``out_rst_n`` rises. ``LOST_WORDS`` counts
-every word of the member lanes that the port did not take. For each member
-lane these are the words that the readout had not issued and four words
-for each member entry that it had issued and the port had not taken, in the
-rotator pipeline, the output FIFOs or the packer, whatever its chirp.
+abandons the chirp that it reads, if any, and counts it in ``DROPPED``. When
+``out_rst_n`` rises, the out side runs the same flush handshake as after a
+core reset, and the write sides accept again when it ends, within 16
+core_clk cycles. Every chirp whose readout has not started and that opened
+before the write sides accept again is dropped and counted in the same way
+when its readout would start, so readout resumes at the next chirp that
+opens at least 16 core_clk cycles after ``out_rst_n`` rises. ``LOST_WORDS``
+counts every word of the member lanes that the port did not take. For each
+member lane these are the words that the readout had not issued and four
+words for each member entry that it had issued and the port had not taken,
+in the rotator pipeline, the output FIFOs or the packer, whatever its chirp.
 
 The readout counts the member entries that it issues for each lane in 4
 bits (``issued0`` to ``issued3``). Each output FIFO counts its lane's member
@@ -878,10 +889,12 @@ lane are issued and not taken (two in the rotator pipeline, eight in the
 FIFO and one in the packer), so 4 bits hold the difference.
 
 A register reset alone returns the settings to their reset values, which
-the core side takes at the next chirp opening. The status counters live in
-the core domain, and neither they nor their copy in the register domain are
-cleared by it. The copy is refreshed while ``reg_rst_n`` is low, so a status
-read from the first request after the release returns the counters.
+apply to every chirp that opens more than 400 ns after ``reg_rst_n`` rises.
+A chirp that opens earlier uses the complete set from before the reset or
+the reset values. The status counters live in the core domain, and neither
+they nor their copy in the register domain are cleared by it. The copy is
+refreshed while ``reg_rst_n`` is low, so a status read from the first
+request after the release returns the counters.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` stays low under ``reg_rst_n``, tvalid stays low under
@@ -910,7 +923,9 @@ At 16 taps the extractor's flush is 6 sample periods, and its last estimate
 is ready 50 cycles after the chirp's last sample, against 114 at 48 taps.
 The readout therefore starts about 73 cycles after the chirp's last word,
 which leaves about 439 of the 512 cycles as margin for a run of
-back-to-back chirps.
+back-to-back chirps whose lanes start together. A lane that starts ahead
+of the chirp's last member takes its lead from that margin, so lanes spread
+over a window of 255 cycles leave 184.
 
 Clock budgets
 -------------
