@@ -435,3 +435,166 @@ overflow closing entry, an absent lane, the clock-domain crossing of the
 entries, the gating window at ss (7.5 ns for the new decode) and the ECO's
 bit split.
 
+
+Chirp control review
+--------------------
+
+The rules of release 1.4 (Opening and membership, Words and closing,
+Readout, Overflow, Estimate buffers, Resets, and the interface's Registers
+and Where requests meet) were read against the requirements, with the plan
+and the interface document alone, by a reader who had no part in them.
+Each finding was then checked against the RTL of release 1.4, by reading it
+and, where the table says so, by a simulation of the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan gave the ring base as ``(2n mod 3)*512`` of the 8-bit
+       chirp number, so chirps 255 and 0 would share a base.
+     - Low
+     - The RTL steps the base by its own three-state counter at every
+       opening. The plan now says so.
+     - RTL reading
+   * - 2
+     - A lane that opens a chirp alone 1 to ``1024 - WINDOW`` cycles ahead
+       of the others (after a mask change, an enable between their starts
+       or their starts lost after a core reset) completes in the cycle in
+       which the others start, so their starts are late, and it opens the
+       next chirp alone. The other lanes stay absent in every chirp until
+       its stream pauses. Simulated with leads of 1, 5, 16 and 17 cycles.
+     - High
+     - None in this release. A start from a non-member at least
+       ``1024 - WINDOW`` cycles after the opening should open the next
+       chirp (8 flops for the latched window), which a trial copy of the
+       RTL showed. Listed open.
+     - None (open)
+   * - 3
+     - The plan did not say that an out reset alone ends with the flush
+       that clears the delivered counts, so a second out reset seemed to
+       count against stale counts.
+     - Low
+     - The plan says so. The RTL clears the counts while ``rd_ack`` is
+       high after every reset.
+     - Eight simulations with two out resets and random tready, exact
+       lost-word balance
+   * - 4
+     - The chirp time-out of 1,200 cycles from the opening drops a lane
+       that joins 177 or more cycles after the opening with no gaps,
+       although ``ALIGN.WINDOW`` goes to 255. Simulated at 176, 177 and
+       200 cycles.
+     - Medium
+     - None in this release beyond stating the limit at the interface.
+       A time-out of 1,200 cycles plus the latched window would mend it.
+       Listed open.
+     - None (open)
+   * - 5
+     - A chirp whose every member is dropped within its window could be
+       joined after it had closed.
+     - Medium
+     - The chirp does not close before its window ends, so the join is to
+       an open chirp. The plan now says so.
+     - Simulation with ``set_enable`` forced low
+   * - 6
+     - The core reset's 12-cycle bound fails when tready pauses while the
+       out side closes its packet.
+     - Medium
+     - The plan gives 16 cycles. A 16-cycle pause at one packet phase
+       stopped writes for 16 cycles after the rise.
+     - Simulation at one packet phase
+   * - 7
+     - A core reset clears the FIFO write pointer in several bits at once
+       while the read side runs.
+     - Medium
+     - None needed. The pointer passes a third flop after its
+       synchronizer, and the read side stops on the flush request, which
+       the same reset raises, before it can use the pointer.
+     - RTL reading (a simulation cannot show the metastable case)
+   * - 8
+     - A readout abandoned after its last read would write a closing entry
+       after the last one and stop the packer.
+     - Medium
+     - None needed. The decision needs an active readout, which ends at
+       the last read.
+     - 18 runs of 30 back-to-back chirps under long tready pauses, 454
+       abandoned packets, no deadlock
+   * - 9
+     - An overflowed chirp whose closing entry waits when an out reset
+       comes counts in both OVERFLOWS and DROPPED.
+     - Low
+     - The interface says that one chirp can count in both. LOST_WORDS
+       counts its words once.
+     - RTL reading
+   * - 10
+     - A closing entry at sample 0 without a first mark would stop the
+       packer.
+     - Medium
+     - None needed. The closing entry at sample 0 is marked first.
+     - Stress runs of finding 8 (7 single beat pairs)
+   * - 11
+     - OVERFLOWS, DROPPED and LOST_WORDS count a dropped chirp when its
+       readout would start, which can be microseconds after the event at
+       the ports.
+     - Medium
+     - The interface says when each counts.
+     - RTL reading
+   * - 12
+     - The row for both stream resets together promised a packet for a
+       chirp that both reset rules drop.
+     - Medium
+     - The row gives the first chirp that opens at least 16 core_clk
+       cycles after both rise.
+     - Simulation at 5, 10 and 14 cycles
+   * - 13
+     - The order of estimation and readout was not stated when a later
+       chirp closes first.
+     - Medium
+     - They follow the chirp numbers. The plan says so.
+     - RTL reading
+   * - 14
+     - Nothing said which opening first takes the settings after a
+       register reset.
+     - Medium
+     - The interface gives 400 ns.
+     - RTL reading (about 150 ns)
+   * - 15
+     - Two thresholds decide between no packet and one beat pair for the
+       same loss of a waiting chirp.
+     - Low
+     - The plan states both outcomes, whose counts are the same.
+     - RTL reading
+   * - 16
+     - "No entry issued in the three cycles before" did not define
+       issued.
+     - Low
+     - The plan defines it as the ring read of the entry's word 3.
+     - RTL reading
+   * - 17
+     - A status read whose ack edge meets the fall of ``core_rst_n`` can
+       capture old and cleared bits together, because the copy clears
+       asynchronously on its own reset.
+     - Low
+     - The interface says such a read is undefined.
+     - RTL reading
+   * - 18
+     - The latency margin of 439 cycles left out the lanes' skew.
+     - Low
+     - The plan gives 439 cycles less the skew.
+     - RTL reading
+   * - 19
+     - "Member" also named dropped lanes.
+     - Low
+     - The plan uses it for lanes not dropped.
+     - None needed (document)
+
+The reader found no fault in the ring addresses away from the counter, the
+three overflow cases, the angle store's interlock, the estimate banks of a
+dropped chirp, the opening in one cycle, the sampling of the delivered
+counts after an out reset, the 4-bit issued counts and the age of the
+status copy.

@@ -17,6 +17,19 @@ words behind leaf clock gates. Its die is narrower than that of release 1.1
 Release 1.3 (layout R13e) changes them only as the section Release 1.3
 below gives.
 
+The interface document and the specification state the rules of release
+1.4, whose RTL mends chirp control, the overflow closing entry, the status
+copy under a register reset and LOST_WORDS at an out reset, but whose
+layout is not yet signed off. R13e follows release 1.3's RTL in those
+points: a start can be refused while the lane's extractor delivers the
+chirp two before, a member's restart within the alignment window opens no
+chirp, a chirp stays open two cycles after its last member completes, a
+lane that restarts early can make the overflow rule abandon the other
+lanes' chirp, a closing entry can meet a full FIFO, a readout can read a
+ring address in the cycle in which it is written, the status registers
+read zero for about 350 ns after a register reset, and LOST_WORDS leaves
+out the words in the output FIFOs and the packer at an out reset.
+
 Figures that are read from the layout name the run that gave them. Unless
 a figure names another run, it is one of layout R12i, run R12i, built from
 the layout inputs of commit 5e1cbb5. The release build is a clean ``make
