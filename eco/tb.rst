@@ -1,5 +1,5 @@
-Testbench of release 1.3
-========================
+Testbench of releases 1.3 and 1.4
+==================================
 
 Release 1.3 stores each word of an output FIFO entry in the cycle after the
 rotator's output register takes it, and commits the entry with word 3 as
@@ -726,3 +726,28 @@ Limits
   value after a reset is never used. No test of the ports or of the
   block's behaviour can observe it. Only a four-state run that checks the
   flop itself would see it unknown after a core reset.
+
+Tests of release 1.4
+--------------------
+
+``eco/tb14.patch`` applies on top of ``eco/tb.patch`` and adds eight runs
+to the bench (``chirp_close_room``, ``chirp_owed``, ``chirp_restart``,
+``chirp_closing``, ``overflow_members``, ``ring_collision``,
+``status_reset``, ``out_reset_lost``), a recorder that judges each run's own
+packets (chirp number, txid, absent marks, tlast, bit 3, zero words of
+absent lanes, member words against the case or as a rotation of their
+input), and two checks in the entry top: no ring bank is read and written
+at one address in one cycle, and no entry is committed to a full FIFO.
+``tb/README.rst`` of the patched copy gives each run's input and checks.
+The existing runs' logs are the same with the patch as without it.
+``eco/tb14_readout.patch`` then hooks the stall monitor to the readout's
+per-lane word indices, which replace its highest written word in release
+1.4's RTL, and is applied to the repaired copy only.
+
+The sign-off bench holds at most 12 runs, so the new runs stand in the
+entry bench (``make eco14-entry-bench``) and in CI. ``make eco14-detect``
+runs each of them under the entry top on release 1.3's RTL with the tests
+applied and passes only if each fails; it did, and it failed when pointed
+at the repaired copy. ``ring_collision`` fails on release 1.3 through the
+ring's assertion under the bench top and through the entry top's own check
+under the entry top.

@@ -91,7 +91,29 @@ of every net, since the start's parasitics leave the new nets without any.
 R14b
 ----
 
-R14B_TEXT
+The patch of commit 8720e08, with the repair on estimated wires of every
+net. The edit list had 556 changed register inputs, 205 new registers and
+1,697 cone cells; the stage swept 2,078 cells and added 1,902. On the
+estimates the repair reached -0.054 ns (one endpoint, at
+``u_readout.overflow_seen``), after resizing 7,289 cells of the changed
+units and inserting 1,098 buffers. The detailed router then ended its first
+round with 1,869 violations, most of them shorts and spacing on met1 to
+met3 in one place:
+
+.. code-block:: text
+
+   Violations left: 580 Short on met2, 257 Metal Spacing on met3, 247 Short on met3, 239 Short on met1, 192 Short on met4, ...
+     151 at ( 3114.26 1292.10 ) - ( 3127.93 1311.67 ): an obstruction takes the tracks
+     112 at ( 3113.91 1264.00 ) - ( 3128.39 1280.32 ): an obstruction takes the tracks
+      99 at ( 3114.27 1278.47 ) - ( 3127.90 1292.64 ): an obstruction takes the tracks
+
+That is the readout's corner, where the placement at the loads gathers the
+new cones in front of the readout's registers, and where the repair's
+upsized cells then stand. The run was stopped in its antenna pass, with the
+second detailed route at 2,601 violations, so it has no extracted timing.
+The next run should spread the new cells over the free sites around each
+cone (or weight the placement by timing rather than by the loads alone)
+before the repair.
 
 Open
 ----
