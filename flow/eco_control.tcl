@@ -456,6 +456,16 @@ for {set pass 0} {[llength $pending] && $pass < 100} {incr pass} {
     set pending $later
 }
 if {[llength $pending]} { error "eco control: no place for [lmap inst $pending { $inst getName }]" }
+# Placed at their loads alone, the cones of R14b gathered in the readout's corner, where the router
+# left 1,869 violations, so each gate then moves halfway to the mean of all its neighbours.
+foreach inst $added {
+    if {[regexp {__(s|e|se)?df} [[$inst getMaster] getName]]} continue
+    set mean [mean_location $inst $located]
+    if {$mean eq ""} continue
+    lassign [dict get $located [$inst getName]] x y
+    lassign $mean mx my
+    dict set located [$inst getName] [list [expr {round(($x + $mx) / 2.0)}] [expr {round(($y + $my) / 2.0)}]]
+}
 foreach inst $added {
     lassign [dict get $located [$inst getName]] x y
     $inst setLocation $x $y

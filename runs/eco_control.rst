@@ -1,5 +1,5 @@
-Chirp control ECO on R13e (R14a, R14b)
-======================================
+Chirp control ECO on R13e (R14a to R14c)
+========================================
 
 Release 1.4 mends chirp control, the overflow closing entry and two status
 counts in the sequencer, the readout, the register file, the output FIFOs
@@ -8,7 +8,7 @@ database of R13e, the signed-off layout of release 1.3: ``eco/rtl14.patch``
 on release 1.3's patched copy, the edit list of ``flow/eco_diff.py`` and the
 stage ``flow/eco_control.tcl``, run by ``make eco14-layout`` into
 ``build/eco14``. Every run started from R13e's database (routed DEF sha256
-999a8fd9...). Neither run closed, and no layout of release 1.4 is signed
+999a8fd9...). No run closed, and no layout of release 1.4 is signed
 off.
 
 Edit list
@@ -114,6 +114,21 @@ second detailed route at 2,601 violations, so it has no extracted timing.
 The next run should spread the new cells over the free sites around each
 cone (or weight the placement by timing rather than by the loads alone)
 before the repair.
+
+R14c
+----
+
+R14b's patch and stage, with each new gate then moved halfway from its
+loads' mean to the mean of all its neighbours, to spread the cones out of
+the readout's corner. The repair on estimates reached -0.099 ns (two
+endpoints, at ``u_readout.overflow_seen``) after resizing 4,911 cells and
+inserting 1,245 buffers. The detailed router no longer had one hot spot,
+but it did not converge: over 122 iterations in several starts the
+violations went down to 86 at best and came back to between 150 and 370
+at each new start (171 at the last one). The run was stopped there,
+without an extraction. A
+stage that ends with the router clean needs fewer new cells in the
+readout's neighbourhood, which points back to shorter cones in the RTL.
 
 Open
 ----

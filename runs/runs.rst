@@ -290,6 +290,16 @@ macros.
      - 1,869 (first round)
      - not counted
      - not measured
+   * - R14c
+     - 8720e08 with the gates moved halfway to their neighbours
+     - functional ECO on R13e, stopped in detailed routing
+     - -0.099 (estimate)
+     - not extracted
+     - not extracted
+     - 0
+     - 86 at best, 171 when stopped
+     - not counted
+     - not measured
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture. The ECO round of commit
@@ -310,11 +320,11 @@ its extraction, at ss for setup and ff for hold. R13a added 1,069 cells,
 over the 1,000 of the ECO's target, R13d missed the clock-pin slew at tt in
 sign-off, and R13e is the release layout. The clean ``make signoff`` of
 commit a0103c2 built the same routed DEF of R13e again.
-R14a and R14b are the functional ECO of release 1.4 on R13e's routed
+R14a to R14c are the functional ECO of release 1.4 on R13e's routed
 database (``runs/eco_control.rst``), with the ECO stage's own figures on
 its extraction; R14a missed timing and stopped with router violations,
-and R14b, whose figure is the repair's estimate, was stopped in detailed
-routing. Their cell count includes the antenna diodes.
+and R14b and R14c, whose figures are the repair's estimates, were stopped
+in detailed routing. Their cell count includes the antenna diodes.
 
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
@@ -325,4 +335,4 @@ Repeated clock lines at ss (a trial on the databases of R9),
 ECO slew report against sign-off (R9), Whole sign-off of R10 and R11,
 Standard-cell power of R11 and leaf clock gates, Leaf clock gates (R12a to
 R12k), Entry write ECO on R12i (R13a to R13e), Half-cycle macro read and
-dead cells (R12i, R13e), Chirp control ECO on R13e (R14a, R14b).
+dead cells (R12i, R13e), Chirp control ECO on R13e (R14a to R14c).
