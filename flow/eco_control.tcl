@@ -504,6 +504,18 @@ proc release_start_cells {held} {
 }
 
 remove_fillers
+# R14d placed the new cells on the nearest free sites, and the sequencer's cones and the repair's
+# buffers then filled its neighbourhood to 211% of the routing tracks, so every new cell keeps two
+# free sites on each side, which spreads the cones over more rows
+proc pad_new_cells {} {
+    global block start_names
+    set new {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_names [$inst getName]]} { lappend new $inst }
+    }
+    set_placement_padding -instances $new -left 2 -right 2
+}
+pad_new_cells
 legalize_new $placed
 
 # The start's parasitics leave the new nets without wires, and the first trial repaired on them
@@ -517,12 +529,77 @@ repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 release_start_cells $held
 
 # routing and extraction
-set round [legalize_and_route $placed $edited_nets]
+# R14a to R14c routed only the nets that the edits and the repair touched, around the start's wires,
+# and the router did not converge in the readout's corner (5,633, 1,869 and 86 violations left),
+# while the route stage routes the whole design clean in about a minute. So the changed cells are
+# legalized, every signal net but the clock and dont_touch nets loses its wires, and the whole
+# design is routed again as the route stage does; the clock nets keep their wires and the tree
+# keeps its cells and places.
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
+proc legalize_changed {placed} {
+    global padded_masters block
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set_placement_padding -masters $padded_masters -left 1 -right 1
+    pad_new_cells
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+proc reroute_signal_nets {} {
+    global block layer_adjustments reports_dir
+    set clock_ports {core_clk out_clk reg_clk scan_clk}
+    set kept 0
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch] || [$net getName] in $clock_ports} {
+            if {[$net getWire] ne "NULL"} { incr kept }
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "eco control: wires of $cleared signal nets cleared, $kept clock and dont_touch nets keep theirs"
+    dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+    set congestion_report $reports_dir/eco_congestion.rpt
+    if {[catch {global_route -congestion_report_file $congestion_report -congestion_iterations 100} message]} {
+        error "eco control: global route ends with overflow, see $congestion_report ($message)"
+    }
+}
+legalize_changed $placed
+global_route -end_incremental
+write_db $results_dir/9_eco_placed.odb
+reroute_signal_nets
+estimate_parasitics -global_routing
+puts "eco control: on global routes setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+# repair on the global routes, as the route stage does, before the detailed router fixes the wires;
+# R14d went from -6.08 ns on global routes to -0.65 ns only through two closing passes on extracted
+# wires
+global_route -start_incremental
+set held [hold_start_cells]
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
+release_start_cells $held
+legalize_changed $placed
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "eco control: repaired on global routes setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+global_route -start_incremental
+set round [legalize_and_route [placement_snapshot] {}]
 extract_stage 9_eco
 
 # closing passes on the extracted wires
 set closing_passes 0
-while {([sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0) && $closing_passes < 2} {
+while {([sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0) && $closing_passes < 3} {
     incr closing_passes
     puts "eco control: closing pass $closing_passes, setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]], [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
     remove_fillers

@@ -1,4 +1,4 @@
-Chirp control ECO on R13e (R14a to R14c)
+Chirp control ECO on R13e (R14a to R14e)
 ========================================
 
 Release 1.4 mends chirp control, the overflow closing entry and two status
@@ -8,8 +8,8 @@ database of R13e, the signed-off layout of release 1.3: ``eco/rtl14.patch``
 on release 1.3's patched copy, the edit list of ``flow/eco_diff.py`` and the
 stage ``flow/eco_control.tcl``, run by ``make eco14-layout`` into
 ``build/eco14``. Every run started from R13e's database (routed DEF sha256
-999a8fd9...). No run closed, and no layout of release 1.4 is signed
-off.
+999a8fd9...). No run closed, and release 1.4 is laid out anew instead
+(run record Release 1.4 layout).
 
 Edit list
 ---------
@@ -130,18 +130,64 @@ without an extraction. A
 stage that ends with the router clean needs fewer new cells in the
 readout's neighbourhood, which points back to shorter cones in the RTL.
 
-Open
+R14d
 ----
 
-* No routed layout of release 1.4 meets timing, and none was signed off.
-  The overflow decision and the sequencer's closing logic, which the patch
-  lengthens, do not reach 9.09 ns with the cones placed among R13e's cells.
-  The next steps are to shorten those paths in the RTL (the overflow
-  decision per lane from registered terms, the absent marks from the
-  registered closing), or to lay release 1.4 out anew from its RTL.
-* The ``[frozen]`` table of ``signoff/pnc_eco14.toml`` lists no exceptions
-  yet; the swept cells of the old cones need them once a run closes.
-* The stage's handling of removed registers in the scan chains (the next
-  link takes the removed register's scan input, through the buffers and
-  inverter pairs on its output) has not been checked by the scan shift
-  simulation, which needs a routed layout.
+R14c's patch and stage, with the routing changed. After the edits and the
+repair on estimates, the changed cells were legalized, every signal net
+except the clock and dont_touch nets lost its wires (123,948 nets; 7,383
+kept theirs), and the whole design was routed again as the route stage
+does. The global route found 211% demand near (1587, 1131) um, beside the
+macro of ring 2 under the sequencer, and gave -6.077 ns on global routes.
+The detailed router converged (17,901 violations in its first iteration, 0
+at the end), and two closing passes on extracted wires repaired to:
+
+.. code-block:: text
+
+   eco control: on global routes setup -6.077 ns, hold -0.050 ns
+   eco control: closing pass 1, setup -5.701, hold -0.048, 470 slew and 121 capacitance misses
+   eco control: closing pass 2, setup -1.975, hold 0.018, 142 slew and 44 capacitance misses
+   setup_slack_ns  -0.649   (174 end points, TNS -46.70 ns)
+   cells_added      8067    (1,902 edit cells)
+   slew_misses        68    capacitance_misses 18    router_violations 0
+
+The failing end points were the readout's activation (from
+``u_sequencer.wr_chirp`` to ``word``, ``addr_next``, ``act_*``,
+``event_count``, up to 40 levels) and the sequencer's entry logic (from
+the ingest stages to ``accept_tune``, ``entry_*`` and ``st_absent``). The
+slew misses sat on nets with detours of up to 14 times their bounding box
+(3,542 um of wire in a box 243 um wide) through the sequencer's and the
+readout's neighbourhoods, where the congestion report names the new cones
+and the repair's buffers. A global route of R13e itself, with the same
+wires cleared and kept, gave -0.003 ns and no such spot, so the spot comes
+from the ECO's cells and not from the kept clock wires.
+
+R14e
+----
+
+R14d with two free sites kept on each side of every new cell, to spread
+the cones, a repair on global routes before the detailed router (as the
+route stage has) and up to three closing passes. The spot stayed (222%
+near the same place), and the run ended worse:
+
+.. code-block:: text
+
+   eco control: on global routes setup -4.747 ns, hold -0.032 ns
+   eco control: repaired on global routes setup -3.164 ns, hold 0.005 ns
+   eco control: closing pass 3, setup -2.085, hold 0.047, 75 slew and 13 capacitance misses
+   setup_slack_ns  -2.121   cells_added 8230   slew_misses 37   router_violations 0
+
+Conclusion
+----------
+
+No run of the stage closed. The sequencer and the readout stand between
+the macro columns, the patch's cones there need more room than R13e's
+placement leaves beside them, and each repair of the crowded nets added
+cells to the same places. The flow of release 1.2 laid the patched RTL
+out from its synthesis with 0.119 ns on global routes and no router
+violation (run record Release 1.4 layout), so release 1.4 is a new layout
+and this stage is kept in the tree, outside the build: ``make eco14-layout``
+at commit 4ef93e9 (R14c) and at the commit that adds this section (R14d's
+routing with R14e's spreading and repair) runs it on R13e's database.
+The ``[frozen]`` table of ``signoff/pnc_eco14.toml`` was never filled and
+its sign-off never ran.
