@@ -160,4 +160,5 @@ include mk/backend.mk
 include mk/ci.mk
 include mk/eco.mk
 include mk/eco14.mk
+include mk/release14.mk
 -include tools/equiv.mk

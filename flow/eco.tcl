@@ -11,6 +11,68 @@ proc placement_snapshot {} {
     return $placed
 }
 
+# Routed again only at the nets that a repair touched, a net can find no track in the channel
+# between two macro columns and detour around a column: 4.9 mm of wire for a bounding box of
+# 7 by 430 um, and 3.86 ns of slew that no later repair mended, since repair sizes by the
+# net's pins (R14g). A net with a slew or capacitance miss whose wire is over three times its
+# half perimeter and 300 um longer loses its wire together with every net whose pins lie within
+# 40 um of its own, and the incremental global route then finds room for them all: the 4.9 mm
+# net took 479 um. Routing every detour again so in each pass churned thousands of nets and did not
+# converge (R14h), and so did routing them again at each pass that gained nothing, so it is done
+# once, in the first pass that starts with no fewer misses than the one before, and only for the
+# detours that miss; the passes after it repair the nets that it moved.
+proc missing_nets {} {
+    global reports_dir
+    set block [ord::get_db_block]
+    set report $reports_dir/eco_misses.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set nets [dict create]
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} { error "eco: $inst_name of the misses report is no instance" }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    close $handle
+    return [dict values $nets]
+}
+proc reroute_detours {} {
+    set block [ord::get_db_block]
+    set margin 40000
+    set regions {}
+    foreach net [missing_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set box [$net getTermBBox]
+        if {[$wire getLength] > 3 * ([$box dx] + [$box dy]) + 300000} {
+            lappend regions [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    set cleared {}
+    if {[llength $regions]} {
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            set box [$net getTermBBox]
+            foreach region $regions {
+                lassign $region x0 y0 x1 y1
+                if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+                odb::dbWire_destroy $wire
+                lappend cleared [$net getName]
+                break
+            }
+        }
+    }
+    puts "eco: [llength $regions] detoured nets with misses, [llength $cleared] nets around them to route again"
+    return $cleared
+}
+
 # legalization, routing and fill after a repair
 # cells that the repair left alone are locked, so only new and resized cells move, and the wires of
 # every net at a new, moved or resized cell are routed again
@@ -226,15 +288,26 @@ extract_stage 9_eco
 
 # closing repair
 # antenna repair and the new wires come after the repair above, so a net can still end over a limit
-# on the extracted wires; it is repaired on those wires, in at most two more passes
+# on the extracted wires, and a path over the period; they are repaired on those wires, in at most
+# seven more passes (two had left release 1.4 with a slew miss at 4.42 ns and -1.79 ns)
 set closing_passes 0
-while {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 && $closing_passes < 2} {
+set misses_before -1
+set detours_routed 0
+while {([sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0) && $closing_passes < 7} {
     incr closing_passes
-    puts "eco: closing pass $closing_passes, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on extracted wires"
+    puts "eco: closing pass $closing_passes, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses on extracted wires"
     remove_fillers
     set placed [placement_snapshot]
     global_route -start_incremental
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {!$detours_routed && $misses > 0 && $misses >= $misses_before && $misses_before >= 0} {
+        foreach name [reroute_detours] { dict set rerouted_nets $name 1 }
+        set detours_routed 1
+    }
+    set misses_before $misses
     repair_design -slew_margin 10
+    repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+    repair_timing -hold -hold_margin $hold_margin {*}$repair_options
     set round [legalize_and_route $placed]
     foreach name [dict get $round changed] { dict set changed_cells $name 1 }
     foreach name [dict get $round touched] { dict set rerouted_nets $name 1 }

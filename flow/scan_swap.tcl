@@ -79,7 +79,7 @@ set leaf_gate_flops 8
 set leaf_gate_copies 0
 foreach gate [leaf_gates] {
     set name [$gate getName]
-    if {![regexp {^(.*\.u_gate)\.u_cell$} $name -> prefix]} { error "scan swap: leaf gate $name does not end in u_gate.u_cell" }
+    if {![regexp {^(.*\.u_gate(?:_word[0-9]+)?)\.u_cell$} $name -> prefix]} { error "scan swap: leaf gate $name does not end in u_gate.u_cell or u_gate_wordN.u_cell" }
     set flops {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue

@@ -6,12 +6,12 @@ EARLY_DEF = $(RESULTS_DIR)/5_place.def
 .PHONY: ci ci-layout ci-function ci-bench ci-model ci-flow ci-early ci-fold ci-atspeed ci-xprop check-floorplan check-sram-slew atspeed-netlist
 
 # function: lock, design, bench, coverage and mutants, each in its own output folder
-# the base RTL and the patched copy of the release, whose new runs are also seen to fail on the
+# the base RTL and the patched copy of release 1.4, whose new runs are also seen to fail on the
 # release before
 ci-function: eco14-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(CHECK_DIR)/function
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(CHECK_DIR)/mutants
-	signoff run $(ECO14_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/eco14_function
+	signoff run $(R14_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/r14_function
 	$(MAKE) --no-print-directory eco14-entry-bench
 	$(MAKE) --no-print-directory eco14-detect
 
@@ -119,7 +119,7 @@ ci-xprop:
 ci:
 	@mkdir -p build
 	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function=$$!; \
-	status=0; $(MAKE) --no-print-directory ci-layout || status=$$?; \
+	status=0; $(MAKE) --no-print-directory r14-ci-layout || status=$$?; \
 	wait $$function || status=1; \
 	cat build/ci-function.log; exit $$status
 
@@ -175,21 +175,14 @@ idle-power: $(RESULTS_DIR)/9_eco.def $(SCAN_DIR)/$(SRAM).v
 	    --output $(CHECK_DIR)/idle_power.rst || status=1; \
 	exit $$status
 
-# whole sign-off: the flow to GDS and views, the sign-off command, then the project's own checks,
-# and the same for the ECO of release 1.3 on that layout and for the ECO of release 1.4 on its result
+# whole sign-off: release 1.4's layout from its synthesis, the GDS and views, the sign-off command, then
+# the project's own checks (mk/release14.mk)
 .PHONY: signoff signoff-own
 # the run renews runs/signoff.csv, which the record check compares later runs with; the project's own
 # checks run whatever the verdict, and the target then fails if the command did
-# The verdict is kept in a file, because a line that calls make runs even under make -n, and the
-# sign-off command must not.
 SIGNOFF_RECORD ?= --record
-signoff: gds views
-	@rm -f $(BUILD_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) || touch $(BUILD_DIR)/signoff.failed
-	$(MAKE) --no-print-directory --keep-going signoff-own; own=$$?; \
-	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
-	$(MAKE) --no-print-directory eco14-signoff; eco14=$$?; \
-	[ $$own -eq 0 ] && [ $$eco -eq 0 ] && [ $$eco14 -eq 0 ] && [ ! -e $(BUILD_DIR)/signoff.failed ]
+signoff:
+	$(MAKE) --no-print-directory r14-signoff
 
 signoff-own: clock_report scan_sim check-floorplan check-sram-slew views-check ci-atspeed atspeed-netlist ci-xprop idle-power ci-fold ci-equiv gate-timing \
     macro-read dead-cells
