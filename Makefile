@@ -45,10 +45,11 @@ all: picture
 
 # a stamp holds the hash of a stage's inputs and is rewritten only when that changes,
 # so a stage reruns on new content, never on a new date alone
+# (each make writes its own temporary file, since two makes can check one stamp at once)
 define update_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # constraints

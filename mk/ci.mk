@@ -116,8 +116,11 @@ ci-xprop:
 
 # the function checks touch no layout file, so they run beside the layout and its checks; their
 # log follows the layout's, and the target fails if either part did
+# Both parts read the patched copy of the sources, which is made first, since two makes that write its
+# stamp at once collide.
 ci:
 	@mkdir -p build
+	$(MAKE) --no-print-directory eco14-src
 	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function=$$!; \
 	status=0; $(MAKE) --no-print-directory r14-ci-layout || status=$$?; \
 	wait $$function || status=1; \
