@@ -69,7 +69,12 @@ proc worst_path {pins delay scene} {
 set results {}
 foreach entry $ports {
     lassign $entry macro port pins
-    set structural [lmap pin [get_fanout -from $pins -endpoints_only] { get_full_name $pin }]
+    # an antenna diode on a read data net ends no path, so it is no capture pin (R14i has one)
+    set structural {}
+    foreach pin [get_fanout -from $pins -endpoints_only] {
+        if {[string match *__diode_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend structural [get_full_name $pin]
+    }
     dict for {mode pair} $scenes {
         set_mode $mode
         lassign $pair slow fast
