@@ -300,6 +300,66 @@ macros.
      - 86 at best, 171 when stopped
      - not counted
      - not measured
+   * - R14d
+     - 4ef93e9 with R14d's routing in ``flow/eco_control.tcl``
+     - functional ECO on R13e, routed
+     - -0.649
+     - -46.70
+     - +0.024
+     - 0
+     - 0
+     - 133,839
+     - not measured
+   * - R14e
+     - 3560e02
+     - functional ECO on R13e, routed
+     - -2.121
+     - -190.82
+     - +0.047
+     - 0
+     - 0
+     - 134,134
+     - not measured
+   * - R14f
+     - 3560e02 on the patched RTL, with the scan swap's new gate names
+     - release 1.4 anew: closing round of release 1.2
+     - -1.793
+     - -3.91
+     - +0.073
+     - 0
+     - 0
+     - 134,744
+     - not measured
+   * - R14g
+     - R14f with setup and hold repair in up to four closing passes
+     - release 1.4 anew: closing round, 2 slew misses left
+     - +0.204
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 135,109
+     - not measured
+   * - R14h
+     - R14g with detours routed again (trials, see the run record)
+     - release 1.4 anew: closing round, stopped
+     - not converged
+     - not measured
+     - not measured
+     - 0
+     - not measured
+     - not counted
+     - not measured
+   * - R14i
+     - dc55a6e
+     - release 1.4 anew: closing round, GDS, views, sign-off (failed on one antenna ratio; core_clk insertion and skew over their limits)
+     - +0.207
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 135,212
+     - 5.66
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture. The ECO round of commit
@@ -320,11 +380,15 @@ its extraction, at ss for setup and ff for hold. R13a added 1,069 cells,
 over the 1,000 of the ECO's target, R13d missed the clock-pin slew at tt in
 sign-off, and R13e is the release layout. The clean ``make signoff`` of
 commit a0103c2 built the same routed DEF of R13e again.
-R14a to R14c are the functional ECO of release 1.4 on R13e's routed
+R14a to R14e are the functional ECO of release 1.4 on R13e's routed
 database (``runs/eco_control.rst``), with the ECO stage's own figures on
 its extraction; R14a missed timing and stopped with router violations,
-and R14b and R14c, whose figures are the repair's estimates, were stopped
-in detailed routing. Their cell count includes the antenna diodes.
+R14b and R14c, whose figures are the repair's estimates, were stopped in
+detailed routing, and R14d and R14e routed clean and missed timing. R14f
+to R14i lay release 1.4's RTL out anew with the flow
+(``runs/release14_layout.rst``); their figures are the closing round's own
+on its extraction, and R14i is the release layout. The cell counts of
+R14a to R14i include the antenna diodes.
 
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
@@ -335,4 +399,5 @@ Repeated clock lines at ss (a trial on the databases of R9),
 ECO slew report against sign-off (R9), Whole sign-off of R10 and R11,
 Standard-cell power of R11 and leaf clock gates, Leaf clock gates (R12a to
 R12k), Entry write ECO on R12i (R13a to R13e), Half-cycle macro read and
-dead cells (R12i, R13e), Chirp control ECO on R13e (R14a to R14c).
+dead cells (R12i, R13e), Chirp control ECO on R13e (R14a to R14e), Release
+1.4 layout (R14f to R14i).
