@@ -11,84 +11,83 @@ The block works in three modes (func, shift and capture). The protocols at
 its ports are specified in the Keithro-PNC interface document, and the
 function, clocking and resets in the Keithro-PNC specification.
 
-These notes are those of release 1.2, layout R12i, which puts the storage
-words behind leaf clock gates. Its die is narrower than that of release 1.1
-(R11), and its pin positions and clock figures differ from those of R11.
-Release 1.3 (layout R13e) changes them only as the section Release 1.3
-below gives.
+These notes are those of release 1.4, layout R14i, which the flow of
+release 1.2 laid out anew from release 1.4's RTL (run record Release 1.4
+layout). Release 1.4 mends chirp control, the overflow closing entry, the
+status copy under a register reset and LOST_WORDS at an out reset, and
+stores each word of an output FIFO entry as it arrives (release 1.3). Its
+die is 4.6 um wider than that of R12i, the layout of release 1.2, and its
+pins stand where the section Outline and pins gives them.
 
-The interface document and the specification state the rules of release
-1.4, whose RTL mends chirp control, the overflow closing entry, the status
-copy under a register reset and LOST_WORDS at an out reset, but whose
-layout is not yet signed off. R13e follows release 1.3's RTL in those
-points: a start can be refused while the lane's extractor delivers the
-chirp two before, a member's restart within the alignment window opens no
-chirp, a chirp stays open two cycles after its last member completes, a
-lane that restarts early can make the overflow rule abandon the other
-lanes' chirp, a closing entry can meet a full FIFO, a readout can read a
-ring address in the cycle in which it is written, the status registers
-read zero for about 350 ns after a register reset, and LOST_WORDS leaves
-out the words in the output FIFOs and the packer at an out reset.
+Figures that are read from the layout name the run that gave them. The
+die, the pins and the figures of the section Release 1.4 are those of
+R14i, from the sign-off build named there. The tables of clock sinks, port
+timing, routing and hand-off views in the later sections are those of
+R12i, built from the layout inputs of commit 5e1cbb5, whose RTL and flow
+differ from R14i's as the section Release 1.4 states; R14i's own figures
+for those items are the ones that section gives. The state of sign-off is
+given under Sign-off.
 
-Figures that are read from the layout name the run that gave them. Unless
-a figure names another run, it is one of layout R12i, run R12i, built from
-the layout inputs of commit 5e1cbb5. The release build is a clean ``make
-signoff`` of commit 436ac56, whose layout inputs are those of 5e1cbb5 and
-whose routed DEF is the same file. The state of sign-off is given under
-Sign-off.
-
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is a functional ECO on R12i's routed database (run record
-Entry write ECO on R12i). It stores each word of an output FIFO entry as it
-arrives, so every word reaches the FIFO storage 7 core cycles after its
-ring read, where word 0 took 10. Nothing changes at the ports: the stream,
-the register map, the resets and the test sequence are those of release
-1.2, and the bench's beat logs are the same on both releases. The ECO's
-sign-off configuration holds its layout to R12i's ports, pin shapes, pin
-order, outline and placement (no cell of R12i moved), and to its clock
-tree except for the changes that it lists with their reason.
+R14i is laid out with the same floorplan, power grid, scan, clock tree and
+routing scripts as R12i, on release 1.4's RTL; its closing round repairs
+setup and hold in each pass and routes detoured nets again with their
+neighbours. The stream, the register map and the test sequence are those
+of release 1.2, with the rules that the interface document states for
+release 1.4.
 
-.. list-table:: What changes at the block's boundary, R12i against R13e
+.. list-table:: Release 1.4 at the block's boundary, R14i (R12i in brackets)
    :header-rows: 1
 
    * - Item
-     - Release 1.3
-   * - Outline, pins, pin shapes and order
-     - unchanged (sign-off ``frozen``); the abstract LEF differs only in
-       the antenna figures of a few pins whose nets took new diodes
+     - Release 1.4
+   * - Outline
+     - die 3347.88 by 2956.64 um (3343.28 by 2956.64), core 10.12 um
+       inside the west and east edges and 10.88 um inside the south and
+       north edges, as before
+   * - Pins
+     - on the same edges, layers and shapes, in the same order; positions
+       as the section Outline and pins gives them (the east edge's pins
+       4.6 um further east, the west edge's groups and the south edge's
+       register port moved along their edges)
    * - Per-mode constraints
-     - unchanged, byte for byte
+     - unchanged
    * - Clock insertion at ss, latest sink (``checks/clock_report.tcl``)
-     - core_clk 3.903 ns (3.891), out_clk 2.130 ns (2.124); skew core_clk
-       0.594 ns (0.582), scan_clk 0.594 ns (0.584)
-   * - Standard-cell power under the workload at tt
-     - 191.0 mW (189.8), 22.1 mW between frames (22.1)
-   * - Placed cells, standard-cell area
-     - 136,824 (136,185), 1.653 mm2 (1.648)
-   * - Routed netlist
-     - 12 new flops (``u_rotatorN.wr_word``), 96 new leaf gates
-       (``u_out_fifoN.g_entry[e].u_entry.u_gate_wordK``), the copied enable
-       logic (``eco13_*``) and its repair cells
+     - core_clk 4.003 ns at ``u_regs.status_hold[32]``, over the 4.0 ns
+       limit (3.891), out_clk 1.992 ns (2.124)
+   * - Skew at ss, macro clock pins included
+     - core_clk 0.669 ns and scan_clk 0.669 ns, over the 0.6 ns limit
+       (0.582, 0.584), out_clk 0.200 ns (0.283), reg_clk 0.193 ns (0.074)
+   * - Clock-pin transition at tt (sign-off ``clocks``)
+     - 144.54 ps (147.93), limit 150 ps
+   * - Setup and hold (sign-off ``slack``)
+     - setup +0.210 ns at ss in func and capture, +1.961 ns in shift;
+       hold +0.077 ns at ff (+0.268 ns, +0.060 ns)
+   * - Static IR drop (sign-off ``ir``)
+     - 0.097% (0.070% VDD, 0.079% VSS)
+   * - Power under the workload at tt (sign-off ``power``)
+     - 196.0 mW of standard cells, 23.5 mW between frames (189.8 mW,
+       22.1 mW), ``make idle-power``; 342.0 mW with the macros
+   * - Placed cells, standard-cell area (sign-off)
+     - 140,642 placed cells, fill, taps and diodes counted as sign-off
+       counts them; 1.674 mm2 (1.648)
+   * - Synthesized cells
+     - 108,508 (107,525)
+   * - Antenna (sign-off ``antenna``)
+     - one net over its ratio, 400.00 against 400 (none)
 
-``make signoff`` on a clean checkout of commit a0103c2 rebuilt R12i and
-R13e with the same routed DEFs as their first builds and gave SIGNOFF PASS
-for both (29 and 30 checks), every own check passing on both layouts, and
-``signoff run signoff/pnc_eco.toml --release`` then passed with 31 checks.
-The figures above come from that build.
-
-The views of R13e are written by ``make eco-views`` into
-``build/eco/views/``, and their check passed (559 pins and 908 shapes in
-the LEF and the GDS alike, each mode's constraints read back alone, and
-the func and capture models at ss and ff timed against the routed design
-within 0.010 ns). Figures in the rest of these notes are those of R12i,
-which R13e keeps within the amounts above.
+The views of R14i are written by ``make r14-views`` into
+``build/r14/views/``, and their check passed on R14i (559 pins and 908
+shapes in the LEF and the GDS alike, each mode's constraints read back
+alone, and the func and capture models at ss and ff timed against the
+routed design within 0.010 ns).
 
 Outline and pins
 ----------------
 
-The die is 3343.28 by 2956.64 um (run R12i). The core lies 10.12 um inside
+The die is 3347.88 by 2956.64 um (run R14i). The core lies 10.12 um inside
 the west and east edges and 10.88 um inside the south and north edges. Every
 signal pin is one rectangle that touches the die edge. The pins on the west
 and east edges are on met3 (0.8 by 0.3 um), and those on the south edge on
@@ -101,7 +100,7 @@ edge). A bus runs from bit 0 at the lower position to its top bit at the
 higher one. Each sample lane is one group in the order data, valid, start
 and txid.
 
-.. list-table:: Signal pins (run R12i, commit 5e1cbb5)
+.. list-table:: Signal pins (run R14i, written by ``checks/pin_table.py``)
    :header-rows: 1
 
    * - Edge
@@ -110,28 +109,24 @@ and txid.
      - Position (um)
    * - West
      - met3
-     - ``smp0_data[31:0]``, ``smp0_valid``, ``smp0_start``,
-       ``smp0_txid[1:0]``
+     - ``smp0_data[31:0]``, ``smp0_valid``, ``smp0_start``, ``smp0_txid[1:0]``
      - y = 2475.54 to 2523.14
    * - West
      - met3
-     - ``smp1_data[31:0]``, ``smp1_valid``, ``smp1_start``,
-       ``smp1_txid[1:0]``
-     - y = 1878.50 to 1926.10
+     - ``smp1_data[31:0]``, ``smp1_valid``, ``smp1_start``, ``smp1_txid[1:0]``
+     - y = 1867.62 to 1915.22
    * - West
      - met3
      - ``core_clk``, ``core_rst_n``
-     - y = 1509.94, 1511.30
+     - y = 1497.70, 1499.06
    * - West
      - met3
-     - ``smp2_data[31:0]``, ``smp2_valid``, ``smp2_start``,
-       ``smp2_txid[1:0]``
-     - y = 734.74 to 782.34
+     - ``smp2_data[31:0]``, ``smp2_valid``, ``smp2_start``, ``smp2_txid[1:0]``
+     - y = 766.02 to 813.62
    * - West
      - met3
-     - ``smp3_data[31:0]``, ``smp3_valid``, ``smp3_start``,
-       ``smp3_txid[1:0]``
-     - y = 173.06 to 220.66
+     - ``smp3_data[31:0]``, ``smp3_valid``, ``smp3_start``, ``smp3_txid[1:0]``
+     - y = 164.90 to 212.50
    * - East
      - met3
      - ``out_clk``, ``out_rst_n``
@@ -155,31 +150,31 @@ and txid.
    * - South
      - met2
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``
-     - x = 1470.39 to 1473.15
+     - x = 1379.31 to 1382.07
    * - South
      - met2
      - ``reg_addr[15:0]``
-     - x = 1474.07 to 1487.87
+     - x = 1382.99 to 1396.79
    * - South
      - met2
      - ``reg_wdata[31:0]``
-     - x = 1488.79 to 1517.31
+     - x = 1397.71 to 1426.23
    * - South
      - met2
      - ``reg_ack``
-     - x = 1518.23
+     - x = 1427.15
    * - South
      - met2
      - ``reg_rdata[31:0]``
-     - x = 1519.15 to 1547.67
+     - x = 1428.07 to 1456.59
    * - South
      - met2
      - ``scan_clk``, ``test_mode``, ``scan_en``
-     - x = 1869.67, 1870.59, 1871.51
+     - x = 1871.51, 1872.43, 1873.35
    * - South
      - met2
      - ``scan_in[k]``, k = 0 to 23
-     - x = 79.81 to 3264.39, in index order, 138.00 to 138.92 apart
+     - x = 79.81 to 3268.53, in index order, 138.46 to 138.92 apart
    * - South
      - met2
      - ``scan_out[k]``, k = 0 to 23
@@ -938,6 +933,17 @@ compared.
 
 Sign-off
 --------
+
+Release 1.4 is not signed off. The whole sign-off of R14i (``signoff run
+signoff/pnc14.toml --record``, which ``make signoff`` of commit dc55a6e
+ran) gave SIGNOFF FAIL with 28 checks passed and one failed: one net has
+an antenna side-area ratio of 400.00 against 400 on met3. DRC, LVS, router
+DRC, equivalence, setup and hold in every mode and corner (+0.210 ns setup
+at ss, +0.077 ns hold at ff), clocks, electrical rules, IR drop and power
+passed. The project's own clock report found core_clk insertion at ss of
+4.003 ns against 4.0 and a core_clk and scan_clk skew at ss of 0.669 ns
+against 0.6; the chip's clock budget should allow for these until a
+layout meets them. The paragraphs below give the sign-off of R12i.
 
 The whole sign-off of run R12i (``signoff run signoff/pnc.toml --record``,
 which ``make signoff`` ran on a clean build of commit 436ac56) gave
