@@ -470,11 +470,11 @@ and, where the table says so, by a simulation of the case.
        next chirp alone. The other lanes stay absent in every chirp until
        its stream pauses. Simulated with leads of 1, 5, 16 and 17 cycles.
      - High
-     - None in this release. A start from a non-member at least
-       ``1024 - WINDOW`` cycles after the opening should open the next
-       chirp (8 flops for the latched window), which a trial copy of the
-       RTL showed. Listed open.
-     - None (open)
+     - Rule 2 of Opening and membership in the specification makes a
+       start from a lane that has not joined late only less than
+       ``1024 - WINDOW`` cycles after the opening, so a later one opens the
+       next chirp, which the other lanes join. The RTL follows the rule.
+     - ``chirp_lanes_rejoin``
    * - 3
      - The plan did not say that an out reset alone ends with the flush
        that clears the delivered counts, so a second out reset seemed to
@@ -490,10 +490,11 @@ and, where the table says so, by a simulation of the case.
        although ``ALIGN.WINDOW`` goes to 255. Simulated at 176, 177 and
        200 cycles.
      - Medium
-     - None in this release beyond stating the limit at the interface.
-       A time-out of 1,200 cycles plus the latched window would mend it.
-       Listed open.
-     - None (open)
+     - Words and closing in the specification counts the time-out from
+       the member's own start word. A member is dropped in its 177th cycle
+       without a word, when its 1,024th word can no longer come within
+       1,200 cycles of its start word. The RTL follows the rule.
+     - ``chirp_late_join``
    * - 5
      - A chirp whose every member is dropped within its window could be
        joined after it had closed.

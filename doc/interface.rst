@@ -211,11 +211,15 @@ while the lane is not a member of an open chirp, or after its 1,024th word,
 are ignored. Start words open and join chirps by the rules of the
 specification (Chirp control). A lane joins a chirp only with a start word
 in the cycle of the chirp's opening or at most ``ALIGN.WINDOW`` cycles
-after it. A lane that does not join a chirp, or is dropped from it, is
-absent for that chirp, and its output words are zero with the absent mark.
-A lane is dropped when it starts its next chirp before its 1,024th word, or
-when its 1,024th word comes 1,200 or more core_clk cycles after the start
-word that opened the chirp.
+after it. A start word from an enabled lane that has not joined the
+newest chirp opens the next chirp if it comes ``1024 - ALIGN.WINDOW`` or
+more cycles after the newest chirp's opening, so lanes whose start words
+lie within ``ALIGN.WINDOW`` cycles of each other share a chirp again at
+their next start words after one of them has missed a chirp. A lane that
+does not join a chirp, or is dropped from it, is absent for that chirp,
+and its output words are zero with the absent mark. A lane is dropped when
+it starts its next chirp before its 1,024th word, or when its 1,024th word
+comes 1,200 or more core_clk cycles after its own start word.
 
 Output stream
 -------------
@@ -377,6 +381,10 @@ Where requests meet
        ``OVERFLOWS`` or ``DROPPED`` and in ``LOST_WORDS`` only then (see
        Overflow and Resets in the specification). All status fields of one
        read come from the same copy.
+   * - A chirp closes, and a start word in the next cycle opens another
+     - Both reach the status copy in the same core cycle, so a copy that
+       shows the new chirp opened shows the absent lanes of the closed
+       chirp.
    * - Two status registers are read one after the other
      - Each read may come from a newer copy. The order of events between
        them is free.

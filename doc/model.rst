@@ -42,9 +42,10 @@ boundaries where another reading would give a different result.
   cycles after that chirp's opening (a difference equal to ``WINDOW`` joins),
   the lane has not yet been part of that chirp, and the chirp's latched mask
   enables the lane.
-* Otherwise, when the newest chirp is still open and the lane has not been
-  part of it, the start is late. The lane is ignored until its next start
-  word and is absent from the chirp.
+* Otherwise, when the newest chirp is still open, the lane has not been
+  part of it, and the start arrives less than ``1024 - WINDOW`` cycles after
+  that chirp's opening, the start is late. The lane is ignored until its
+  next start word and is absent from the chirp.
 * Otherwise the start word opens a new chirp if ``ENABLE`` and the lane's
   mask bit are set at that cycle. This includes a lane that has completed the
   newest chirp while other lanes are still finishing it, which is how
@@ -53,8 +54,10 @@ boundaries where another reading would give a different result.
   opens a chirp gives it its ``txid``, and every enabled lane above it joins.
   A lower lane whose start would be late stays out, where the specification
   has every enabled lane join, and no case has such a start.
-* A member that has not completed 1,200 cycles after the opening is dropped
-  in that cycle, and words arriving from that cycle on are ignored.
+* A member counts its own cycles without a valid word from its start word
+  on. It is dropped in the 177th, after the start words of that cycle, since
+  its 1,024th word can then no longer come within 1,200 cycles of its start
+  word, and its later words are ignored.
 * The members used by the estimator are the lanes that completed. A chirp
   with no such lane is refused by the model, because the specification gives
   the member count as 1 to 4.

@@ -340,10 +340,11 @@ as follows, in lane order when several arrive in one cycle:
 1. It joins the newest chirp if it arrives at most ``ALIGN.WINDOW`` cycles
    after that chirp's opening, the lane has not joined it before, and the
    chirp's latched lane mask enables the lane.
-2. Otherwise, if the newest chirp is still open and the lane has not
-   joined it before, the start is late. The lane's words are ignored
-   until its next start, and the lane counts as absent for that chirp
-   (``STATUS.ABSENT``).
+2. Otherwise, if the newest chirp is still open, the lane has not joined
+   it before, and the start arrives less than ``1024 - ALIGN.WINDOW``
+   cycles after that chirp's opening, the start is late. The lane's words
+   are ignored until its next start, and the lane counts as absent for
+   that chirp (``STATUS.ABSENT``).
 3. Otherwise, with ``CTRL.ENABLE`` set and the lane enabled by the current
    settings, it opens a new chirp. A lane that has completed the newest
    chirp opens the next one this way (back-to-back chirps), and so does a
@@ -355,6 +356,14 @@ that chirp, even one that rule 1 would place in the older chirp or rule 2
 would make late. A start word in that cycle from a lane that the current
 settings do not enable is late. The chirp takes the ``txid`` of the lowest
 lane that opens it by rule 3.
+
+Because of the limit in rule 2, a lane that missed the newest chirp and
+leads the other lanes by at most ``ALIGN.WINDOW`` cycles opens the next
+chirp while they still complete the newest one, and they join that chirp
+by rule 1. A lane misses a chirp when its start is late or ignored, for
+example after a mask or ``CTRL.ENABLE`` change between the lanes' start
+words. Lanes whose starts lie within the window of each other therefore
+share a chirp again from their next starts on.
 
 At the opening, the sequencer latches one complete set of settings (mask,
 alignment window, designated channels, tuning words, smoothing weights) and
@@ -372,16 +381,17 @@ valid words. Gaps in ``valid`` are allowed. Word ``w`` goes to ring address
 ``(base + w) mod 1536``. ``base`` is 0 for the first chirp after a core
 reset and advances by 1,024 modulo 1,536 at every opening, independent of
 the 8-bit chirp number. A member completes at its 1,024th word. It is
-dropped from the chirp when its next start arrives early, or when it has
-not completed 1,200 cycles after the opening, and it then counts as absent
-and its later words are not taken into the chirp. The chirp closes in the
-cycle in which the last of its members completes or is dropped. The newest
-chirp does not close before its alignment window has run out, however, so
-rule 1 can still add a lane after every earlier member has completed or
-been dropped. A start word in the closing cycle finds the chirp still open,
-and one in the next cycle finds it closed. A chirp that loses every member
-gives no packet, its chirp number is missing from the stream, and
-``STATUS`` shows every lane absent.
+dropped from the chirp when its next start arrives early, or in its 177th
+cycle without a valid word after its start word, because its 1,024th word
+can then no longer come within 1,200 cycles of that start word. A dropped
+member counts as absent, and its later words are not taken into the chirp.
+The chirp closes in the cycle in which the last of its members completes or
+is dropped. The newest chirp does not close before its alignment window has
+run out, however, so rule 1 can still add a lane after every earlier member
+has completed or been dropped. A start word in the closing cycle finds the
+chirp still open, and one in the next cycle finds it closed. A chirp that
+loses every member gives no packet, its chirp number is missing from the
+stream, and ``STATUS`` shows every lane absent.
 
 Readout
 ~~~~~~~
@@ -403,7 +413,9 @@ the next chirp reaches word ``r + 512``. Reading starts 137 cycles after
 the chirp's last word at 48 taps, which leaves 375 cycles of margin. The
 margin belongs to a run of back-to-back chirps, not to one chirp, because
 the rotators read at exactly the input rate and can never catch up within
-the run. Each idle cycle between chirps restores one cycle.
+the run. Each idle cycle between chirps restores one cycle. A chirp's last
+word is the last word that any of its members delivers, including a member
+that is dropped later, since one estimation writes the angles of every lane.
 
 .. list-table:: Readout start after the chirp's last word, 48 taps
    :header-rows: 1

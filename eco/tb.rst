@@ -147,10 +147,13 @@ The ring holds 1.5 chirps, so the requirements give each chirp's last angle
 at most 128 sample periods after its last sample, FIR group delay included.
 A sample period is 4 core cycles, since core_clk runs at four times the
 sample rate, so the limit is 512 core cycles. ``pnc_latency_monitor``
-measures this time for every member lane of every chirp, because each lane
-has its own ring. Time counts in rising edges of the always-enabled branch
-of core_clk, so the test clock and the capture pulses count as the block
-sees them.
+measures this time from the chirp's last sample, the last word that the
+input register of any member lane takes for the chirp, whether that lane
+then completes or is dropped later. One estimation writes the angles of
+all lanes of a chirp, so every lane that completes the chirp is judged
+against that one sample. Time counts in rising edges of the
+always-enabled branch of core_clk, so the test clock and the capture
+pulses count as the block sees them.
 
 .. list-table:: Measurement points
    :header-rows: 1
@@ -159,11 +162,14 @@ sees them.
      - Edge
      - Seen as
    * - Last sample
-     - The rising edge at which the lane's input register takes its
-       1,024th word of the chirp, the word that completes the lane as a
-       member (Words and closing in the specification)
-     - The word in the ingest's second stage with ``counted`` and
-       ``at_last`` high, one edge after the input register took it
+     - The rising edge at which a member lane's input register takes the
+       chirp's last word over all its member lanes. This is a lane's
+       1,024th word, or the last word of a member that is dropped later
+       (Words and closing in the specification)
+     - The word in the ingest's second stage with ``counted`` high, or a
+       start word there with ``accept``, one edge after the input
+       register took it, in the chirp of the lane's parity (the
+       sequencer's ``lane_par``)
    * - Last angle
      - The rising edge of the estimator branch at which the angle store
        writes address ``{parity, 255}`` of that chirp
@@ -171,9 +177,8 @@ sees them.
        in an estimation that started after the last sample
 
 The latency counts the edges after the last sample up to and including the
-last angle. A lane whose last word comes early waits for the other members
-and for the closing, so the earliest lane of a chirp gives its worst
-figure.
+last angle, so the lanes of one chirp give one figure. A member that stops
+early delays the closing until its time-out, which that figure includes.
 
 .. list-table:: Rules
    :header-rows: 1
@@ -181,7 +186,7 @@ figure.
    * - Rule
      - Judged
    * - The last angle of a lane's chirp is written at most 512 core cycles
-       (128 sample periods) after the lane's last sample
+       (128 sample periods) after the chirp's last sample
      - At the first edge at which the write would be late. ``+last_angle_limit=N``
        sets the limit to ``N`` sample periods
    * - A run that delivers a whole packet has measured at least one chirp
@@ -189,7 +194,7 @@ figure.
        chirp's last angle was written before its readout ended
    * - A lane completes no chirp while the last angle of the chirp before
        it of the same parity is still due
-     - At every last sample
+     - At every 1,024th word of a lane
 
 A core reset ends the chirps in flight with their estimation, so a lane's
 chirp that a core reset cuts before its last angle is counted and not
@@ -199,8 +204,13 @@ started by then, the chirp is counted as dropped and not judged. Once it
 has started, the angles are written and judged. An out reset, a flush and
 an abandoned readout stop the readout only. The angles of such a chirp are
 still written, and its lanes are judged like any other. A lane that leaves
-a chirp before its 1,024th word (late, short, or started again early) has
-no last sample and is not measured.
+a chirp before its 1,024th word (short, or started again early) is not
+measured, but the words that it gave the chirp count for the chirp's last
+sample. A late lane gives the chirp no word.
+
+The monitor of ``eco/tb.patch`` measured every member lane from its own
+1,024th word, which ``eco/tb14b.patch`` changes to the chirp's last
+sample. The figures below are of the monitor of ``eco/tb.patch``.
 
 .. list-table:: Last angle after the last sample, ``make eco-entry-bench``
    :header-rows: 1
@@ -287,12 +297,15 @@ gives up to 3 cycles less (348 in ``workload``). The figure of 346 cycles
 in the README's targets table was counted from the ingest's count of the
 last lane's word, two edges after its input register. ``resets`` plays one
 lane 11 cycles late, and ``settings`` has gaps in ``valid``. In ``lane3``
-and the last part of ``entry_write``, lane 3 stops after word 600, so the
-chirp closes at the timeout, 1,200 cycles after its opening, and the other
-lanes wait 121 cycles more. By the closing rule, the timeout bounds that
-wait for a lane that completes at full rate, so such a lane stays near 472
-cycles whatever the other members do. No run drops a chirp before its
-estimation, so that case was not reached.
+and the last part of ``entry_write``, lane 3 stops after word 600. In the
+RTL measured here the chirp closes at the time-out, 1,200 cycles after its
+opening, and the other lanes wait 121 cycles more, which keeps them near
+472 cycles whatever the other members do. With ``eco/rtl14b.patch`` a
+member is dropped in its 177th cycle without a word (Words and closing in
+the specification), so lane 3 leaves before the other lanes complete, and
+with the monitor of ``eco/tb14b.patch`` both runs give 349 cycles (87.25
+sample periods). No run drops a chirp before its estimation, so that case
+was not reached.
 
 The rule was seen to fail three ways. With ``+last_angle_limit=87`` (348
 cycles), ``workload`` fails on lanes 0, 1 and 3 of every chirp (48 errors)

@@ -8,54 +8,66 @@ ECO14_RESULTS = $(ECO14_DIR)/results
 ECO14_REPORTS = $(ECO14_DIR)/reports
 ECO14_CONFIG = signoff/$(DESIGN)_eco14.toml
 ECO14_SIGNOFF_DIR = build/signoff/$(DESIGN)_eco14
-ECO14_PATCHES = eco/rtl14.patch eco/tb14.patch eco/tb14_readout.patch
+ECO14_PATCHES = eco/rtl14.patch eco/tb14.patch eco/tb14_readout.patch eco/rtl14b.patch eco/tb14b.patch
 
 .PHONY: eco14-src eco14-synth eco14-layout eco14-views eco14-own eco14-signoff eco14-entry-bench eco14-detect
 
 # patched sources
 # release 1.3's copy takes the patches of release 1.4: the tests, the RTL, and the entry top's
-# hookup to the readout's new ports; a second copy takes the tests alone, so that the new runs can
-# be seen to fail on release 1.3
+# hookup to the readout's new ports, then the chirp-control repair and its tests. Two more copies
+# stop short, so that each group of new runs can be seen to fail on the RTL before its repair:
+# src13 has release 1.3's RTL with the first tests, src14 the RTL before the repair with all tests.
 ECO14_SRC13 = $(ECO14_DIR)/src13
+ECO14_SRC14 = $(ECO14_DIR)/src14
 
 $(ECO14_DIR)/stamps/src: $(ECO_SOURCES) $(ECO_PATCHES) $(ECO14_PATCHES) FORCE
 	$(call update_stamp)
 
 $(ECO14_RTL_LIST): $(ECO14_DIR)/stamps/src $(ECO_RTL_LIST)
-	rm -rf $(ECO14_SRC) $(ECO14_SRC).new $(ECO14_SRC13)
+	rm -rf $(ECO14_SRC) $(ECO14_SRC).new $(ECO14_SRC13) $(ECO14_SRC14)
 	cp -R $(ECO_SRC) $(ECO14_SRC).new
 	patch -p1 -s -N --batch --no-backup-if-mismatch -d $(ECO14_SRC).new -i $(abspath eco/tb14.patch)
 	cp -R $(ECO14_SRC).new $(ECO14_SRC13)
 	patch -p1 -s -N --batch --no-backup-if-mismatch -d $(ECO14_SRC).new -i $(abspath eco/rtl14.patch)
 	patch -p1 -s -N --batch --no-backup-if-mismatch -d $(ECO14_SRC).new -i $(abspath eco/tb14_readout.patch)
+	patch -p1 -s -N --batch --no-backup-if-mismatch -d $(ECO14_SRC).new -i $(abspath eco/tb14b.patch)
+	cp -R $(ECO14_SRC).new $(ECO14_SRC14)
+	patch -p1 -s -N --batch --no-backup-if-mismatch -d $(ECO14_SRC).new -i $(abspath eco/rtl14b.patch)
 	mv $(ECO14_SRC).new $(ECO14_SRC)
 	@touch $@
 
 eco14-src: $(ECO14_RTL_LIST)
 
-# the runs of release 1.4's tests, each of which fails on release 1.3
+# the runs of release 1.4's tests: the first group fails on release 1.3, the second on the RTL
+# before the chirp-control repair
 ECO14_RUNS = chirp_close_room chirp_owed chirp_restart chirp_closing overflow_members ring_collision status_reset out_reset_lost
+ECO14B_RUNS = chirp_lanes_rejoin chirp_late_join status_closing
 ECO14_BENCH_SOURCES = tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv
 
 # every bench run and entry_write under the entry top, the new runs among them, on the patched RTL
 eco14-entry-bench: $(ECO14_RTL_LIST)
 	$(MAKE) --no-print-directory -C $(ECO14_SRC) -f $(abspath tools/sim.mk) bench BENCH_TOP=pnc_entry_tb \
 	    BENCH_DIR=$(abspath $(ECO14_DIR))/entry_bench BENCH_SOURCES="$(ECO_ENTRY_SOURCES)" \
-	    BENCH_RUNS="$(ECO_ENTRY_RUNS) $(ECO14_RUNS)"
+	    BENCH_RUNS="$(ECO_ENTRY_RUNS) $(ECO14_RUNS) $(ECO14B_RUNS)"
 
-# the new runs on release 1.3's RTL under the entry top: the target passes only if every run fails
-# with its last line BENCH FAIL
-eco14-detect: $(ECO14_RTL_LIST)
-	@mkdir -p $(ECO14_DIR)/detect
-	@fail=0; for run in $(ECO14_RUNS); do \
-	  status=0; $(MAKE) --no-print-directory -s -C $(ECO14_SRC13) -f $(abspath tools/sim.mk) bench BENCH_TOP=pnc_entry_tb \
-	    BENCH_DIR=$(abspath $(ECO14_DIR))/detect BENCH_SOURCES="$(ECO_ENTRY_SOURCES)" BENCH_RUNS=$$run \
-	    > $(ECO14_DIR)/detect/$$run.summary 2>&1 || status=$$?; \
-	  last=$$(tail -n 1 $(ECO14_DIR)/detect/$$run.log 2>/dev/null); \
+# each group of new runs on the RTL before its repair, under the entry top: the target passes only
+# if every run fails with its last line BENCH FAIL
+define eco14_detect
+	@mkdir -p $(ECO14_DIR)/detect$(2)
+	@fail=0; for run in $(1); do \
+	  status=0; $(MAKE) --no-print-directory -s -C $(ECO14_DIR)/src$(2) -f $(abspath tools/sim.mk) bench BENCH_TOP=pnc_entry_tb \
+	    BENCH_DIR=$(abspath $(ECO14_DIR))/detect$(2) BENCH_SOURCES="$(ECO_ENTRY_SOURCES)" BENCH_RUNS=$$run \
+	    > $(ECO14_DIR)/detect$(2)/$$run.summary 2>&1 || status=$$?; \
+	  last=$$(tail -n 1 $(ECO14_DIR)/detect$(2)/$$run.log 2>/dev/null); \
 	  if [ $$status -ne 0 ] && [ "$${last%% *}" = "BENCH" ] && [ "$$(echo "$$last" | cut -d' ' -f2)" = "FAIL" ]; then \
-	    echo "$$run: fails on release 1.3"; \
-	  else echo "$$run: '$$last', exit $$status on release 1.3, where BENCH FAIL is expected"; fail=1; fi; \
+	    echo "$$run: fails on $(3)"; \
+	  else echo "$$run: '$$last', exit $$status on $(3), where BENCH FAIL is expected"; fail=1; fi; \
 	done; exit $$fail
+endef
+
+eco14-detect: $(ECO14_RTL_LIST)
+	$(call eco14_detect,$(ECO14_RUNS),13,release 1.3)
+	$(call eco14_detect,$(ECO14B_RUNS),14,the RTL before the chirp-control repair)
 
 # the flow's own rules on the ECO's build
 ECO14_GIVEN = $(addprefix $(ECO14_RESULTS)/,9_eco.def 9_eco_netlist.v scan_chains.txt 2_floorplan.def 4_scan.def)

@@ -15,6 +15,7 @@ SAMPLES = 256
 WORDS = SAMPLES * CHANNELS
 ESTIMATES = 64
 CLOSE_TIMEOUT = 1200
+MISSED_LIMIT = CLOSE_TIMEOUT - WORDS
 DEFAULT_TAPS = 16
 
 MEAN_SCALE = (None, 65536, 32768, 21845, 16384)
@@ -308,6 +309,7 @@ def sequence(traffic, registers, timed_writes=()):
     pending = sorted(timed_writes)
     chirps = []
     collecting = [None] * LANES
+    missed = [0] * LANES
     cycles = len(traffic[0])
 
     def close_if_done(chirp):
@@ -319,18 +321,16 @@ def sequence(traffic, registers, timed_writes=()):
             _, address, data = pending.pop(0)
             write_register(registers, address, data)
 
-        # timeout drops the members that have not completed
-        for chirp in chirps:
-            if not chirp.closed and cycle - chirp.opening >= CLOSE_TIMEOUT:
-                chirp.admitted &= chirp.completed
-                chirp.closed = True
-                for lane in range(LANES):
-                    if collecting[lane] is chirp:
-                        collecting[lane] = None
-
+        timed_out = []
         for lane in range(LANES):
             valid, start, txid, data = traffic[lane][cycle]
             if not valid:
+                # A member whose 1,024th word can no longer come within CLOSE_TIMEOUT cycles of its
+                # start word is dropped, after the starts of this cycle.
+                if collecting[lane] is not None:
+                    missed[lane] += 1
+                    if missed[lane] > MISSED_LIMIT:
+                        timed_out.append(lane)
                 continue
 
             # a start before the 1,024th word drops the lane from its chirp
@@ -346,7 +346,8 @@ def sequence(traffic, registers, timed_writes=()):
                 if (newest is not None and cycle - newest.opening <= newest.settings.window
                         and lane not in newest.words and newest.settings.mask >> lane & 1):
                     chosen = newest
-                elif newest is not None and not newest.closed and lane not in newest.words:
+                elif (newest is not None and not newest.closed and lane not in newest.words
+                        and cycle - newest.opening < WORDS - newest.settings.window):
 
                     # late start, ignored with its words until the lane's next start
                     continue
@@ -358,6 +359,7 @@ def sequence(traffic, registers, timed_writes=()):
                 chosen.admitted.add(lane)
                 chosen.words[lane] = [data]
                 collecting[lane] = chosen
+                missed[lane] = 0
                 continue
 
             chirp = collecting[lane]
@@ -368,6 +370,12 @@ def sequence(traffic, registers, timed_writes=()):
                 chirp.completed.add(lane)
                 collecting[lane] = None
                 close_if_done(chirp)
+
+        for lane in timed_out:
+            chirp = collecting[lane]
+            chirp.admitted.discard(lane)
+            collecting[lane] = None
+            close_if_done(chirp)
 
     for chirp in chirps:
         if not chirp.closed:
