@@ -428,6 +428,58 @@ if {[llength $tap_delay_cells]} {
     set_dont_touch [get_cells $tap_delay_cells]
     set_dont_touch [get_nets [lmap name $tap_delay_cells { string cat $name _net }]]
 }
+
+# early leaf gates
+# a leaf gate sits among its flops and nothing is built below it, so the gates near their tap
+# clocked their flops up to 0.6 ns ahead of the latest sinks (R14i: 898 extractor flops behind 180
+# gates under 3.45 ns at ss, skew 0.626 ns before the closing round); a gate whose latest flop comes
+# more than gate_window ahead of the tap target gets a delay cell at its clock input
+set gate_delay_master [$db findMaster sky130_fd_sc_hd__clkbuf_2]
+set gate_window 0.36
+proc gate_latest {gate} {
+    set latest 0.0
+    foreach sink [leaf_gate_sinks $gate] {
+        set iterm [lindex $sink 2]
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set latest [expr {max($latest, [sta::Pin_arrival $pin rise max])}]
+    }
+    return [expr {$latest * 1e9}]
+}
+set gate_delay_cells {}
+for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    foreach gate $leaf_gate_cells {
+        if {$target - [gate_latest $gate] < $gate_window} continue
+        set pin [$gate findITerm CLK]
+        set net [$pin getNet]
+        $gate setDoNotTouch 0
+        $net setDoNotTouch 0
+        set cell_name "leaf_gate_delay_[llength $gate_delay_cells]"
+        set cell [odb::dbInst_create $block $gate_delay_master $cell_name]
+        $cell setLocation {*}[$gate getLocation]
+        $cell setPlacementStatus PLACED
+        $pin disconnect
+        [$cell findITerm A] connect $net
+        set new_net [odb::dbNet_create $block "${cell_name}_net"]
+        $new_net setSigType CLOCK
+        [$cell findITerm X] connect $new_net
+        $pin connect $new_net
+        $gate setDoNotTouch 1
+        $net setDoNotTouch 1
+        lappend gate_delay_cells $cell_name
+        incr added
+    }
+    if {$added == 0} break
+    estimate_parasitics -placement
+}
+set gate_times [lmap gate $leaf_gate_cells { gate_latest $gate }]
+puts "cts: [llength $gate_delay_cells] delay cells at early leaf gates, gates' latest flops from [format %.3f [tcl::mathfunc::min {*}$gate_times]] to [format %.3f [tcl::mathfunc::max {*}$gate_times]] ns against a target of [format %.3f $target] ns"
+if {[llength $gate_delay_cells]} {
+    global_connect
+    detailed_placement
+    set_dont_touch [get_cells $gate_delay_cells]
+    set_dont_touch [get_nets [lmap name $gate_delay_cells { string cat $name _net }]]
+}
 estimate_parasitics -placement
 
 # scan clock balance

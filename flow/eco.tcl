@@ -56,7 +56,9 @@ proc reroute_detours {} {
     set cleared {}
     if {[llength $regions]} {
         foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND}} continue
+            # the clock tree keeps its wires: in R14i a tree net took 91 um more in this round and put
+            # 0.085 ns on 200 flops, past the insertion limit
+            if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
             set wire [$net getWire]
             if {$wire eq "NULL"} continue
             set box [$net getTermBBox]
@@ -115,8 +117,9 @@ proc legalize_and_route {placed} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    # diodes alone: a repeater that this repair put in on R12d drove a 0.64 pF wire and took 2.55 ns
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    # diodes alone: a repeater that this repair put in on R12d drove a 0.64 pF wire and took 2.55 ns;
+    # the tree's wires stay as they are, since without -spare_given the router may move them
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only -spare_given
     set blockages [block_hidden_contacts]
     detailed_route -output_drc $reports_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer -verbose 1
@@ -130,8 +133,9 @@ proc legalize_and_route {placed} {
 
     # a net routed again here can end over an antenna ratio that its global route did not show
     # (a tap delay cell's input on a long met3 clock line in R12c), so it is repaired on its
-    # detailed wires and routed once more
-    for {set pass 0} {$antennas > 0 && $pass < 2} {incr pass} {
+    # detailed wires and routed once more. The repair keeps a margin under the ratios, because
+    # sign-off read R14i's net51637 at 400.00 against 400 where this check passed it.
+    for {set pass 0} {$pass < 2} {incr pass} {
         remove_fillers
 
         # clock nets and their cells are dont_touch, which keeps the repair off them, so the
@@ -147,8 +151,16 @@ proc legalize_and_route {placed} {
         }
         close $handle
         foreach object $opened { $object setDoNotTouch 0 }
-        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+        set cells_before [llength [$block getInsts]]
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -diode_only -spare_given
         foreach object $opened { $object setDoNotTouch 1 }
+        set diodes [expr {[llength [$block getInsts]] - $cells_before}]
+        puts "eco: $diodes diodes on detailed wires within 10% of an antenna ratio"
+        if {$diodes == 0 && $antennas == 0} {
+            filler_placement $fill_masters
+            global_connect
+            break
+        }
         set blockages [block_hidden_contacts]
         detailed_route -output_drc $reports_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
             -top_routing_layer $max_routing_layer -verbose 1
@@ -274,6 +286,63 @@ while {[llength $nets]} {
     }
 }
 puts "eco: $split_buffers buffers split the scan enable nets over $max_fanout loads"
+
+# core_clk tree on extracted wires
+# flow/clock_balance.tcl times the finished layout without the analysis derates and lists the taps
+# that give back their last delay cell and the leaf gates that get one; the nets at those cells are
+# routed again with the repairs below
+set ::env(BALANCE_STAGE) 8_final
+set ::env(BALANCE_EDITS) $reports_dir/clock_balance.txt
+# the balance reads the database that this session's tool wrote, so it runs in the same tool
+set command [list [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) [file join $flow_dir clock_balance.tcl]]
+set run [open "|$command 2>@1" r]
+puts -nonewline [read $run]
+close $run
+set balance_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set handle [open $::env(BALANCE_EDITS)]
+set balance_edits [split [string trim [read $handle]] \n]
+close $handle
+set gate_delays 0
+set tap_trims 0
+foreach edit $balance_edits {
+    lassign [split $edit \t] kind name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: $name of the clock balance is no instance" }
+    if {$kind eq "trim"} {
+        set out_net [[$inst getFirstOutput] getNet]
+        set in_net [[$inst findITerm A] getNet]
+        set tap [lindex [lmap iterm [$out_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+        foreach object [list $tap $in_net $inst $out_net] { $object setDoNotTouch 0 }
+        [$tap findITerm A] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        [$tap findITerm A] connect $in_net
+        set wire [$in_net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        $tap setDoNotTouch 1
+        $in_net setDoNotTouch 1
+        incr tap_trims
+    } elseif {$kind eq "delay"} {
+        set pin [$inst findITerm CLK]
+        set net [$pin getNet]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        set cell [odb::dbInst_create $block $balance_master "gate_balance_$gate_delays"]
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        $pin disconnect
+        [$cell findITerm A] connect $net
+        set new_net [odb::dbNet_create $block "gate_balance_${gate_delays}_net"]
+        $new_net setSigType CLOCK
+        [$cell findITerm X] connect $new_net
+        $pin connect $new_net
+        foreach object [list $inst $net $cell $new_net] { $object setDoNotTouch 1 }
+        incr gate_delays
+    } else {
+        error "eco: clock balance edit '$edit' is neither trim nor delay"
+    }
+}
+puts "eco: clock balance took back $tap_trims tap delay cells and put $gate_delays at leaf gates"
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options

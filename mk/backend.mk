@@ -56,7 +56,7 @@ $(RESULTS_DIR)/8_final.def: $(STAMP_DIR)/finish
 # the round's extraction runs in OpenROAD, whose version therefore counts as well
 EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
 
-$(STAMP_DIR)/eco: $(RESULTS_DIR)/8_final.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/eco.tcl flow/extract.tcl $(MODE_INPUTS) FORCE
+$(STAMP_DIR)/eco: $(RESULTS_DIR)/8_final.def $(BACKEND_COMMON) $(PNR_OPTIONS_SCRIPT) flow/eco.tcl flow/extract.tcl flow/clock_balance.tcl $(MODE_INPUTS) FORCE
 	$(call update_stamp,$(PNR_VERSION) $(EXTRACT_VERSION))
 
 $(RESULTS_DIR)/9_eco.def: $(STAMP_DIR)/eco
