@@ -66,7 +66,7 @@ timescale = "1ns/1ps"
 # the layout's copy of the LEF gives each input an antenna gate area, which the kit's lacks
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/r14/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # resets
 [[crossing]]
