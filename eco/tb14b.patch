@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -343,6 +343,45 @@
+@@ -343,6 +343,56 @@
         30 beats of one chirp), ``DROPPED`` by the chirps in flight, the
         last chirp exact
       - Entries in the output FIFOs and the packer at an out reset
@@ -44,10 +44,21 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       exact where all four lanes are members, counters, ``STATUS``
 +     - Closing and opening in consecutive cycles, as one status copy sees
 +       them
++   * - ``chirp_window_hold``
++     - profiles
++     - ``ALIGN.WINDOW`` 255. Lane 0 opens a chirp with its start word alone
++       and is dropped in its 177th cycle without a word. Lanes 1 to 3, or
++       lane 2 alone, start 177, 178, 200 or 255 cycles after the opening.
++       Each delay is played on two consecutive chirps
++     - One packet for the chirp that lane 0 opened, with its chirp number
++       and txid, lane 0 absent and the other members' words rotated.
++       ``CHIRPS`` grown by 1 and ``STATUS`` with that chirp's absent lanes
++     - A chirp without members held open until its alignment window runs
++       out, at both parities
  
  ``+seed=N`` changes the random tready patterns and idle inputs,
  ``+trace`` prints every beat taken, and ``+messages=N`` raises the limit of
-@@ -351,15 +390,24 @@
+@@ -351,15 +401,24 @@
  ``+attempts=M`` attempts (40 unless given) from seeds N, N + 1 and so on,
  each at whatever phase it starts.
  
@@ -61,9 +72,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 -magnitude within 3 LSB and 0.2 %. The counters are checked as grown from
 -their values before each part.
 +The runs from ``chirp_owed`` to ``ring_collision`` and from
-+``out_reset_lost`` to ``status_closing`` compose their lane streams from the
-+words of their case, so their chirps have other members and timings than the
-+case's. They judge each packet themselves: the chirp number, txid, absent
++``out_reset_lost`` to ``chirp_window_hold`` compose their lane streams from
++the words of their case, so their chirps have other members and timings than
++the case's. They judge each packet themselves: the chirp number, txid, absent
 +bits, ``tlast`` and ``tuser[3]`` of every beat, absent lanes zero, and member
 +words equal to ``expect.hex`` where the chirp has the case chirp's members
 +and settings. Elsewhere each member word must be its input word rotated, with
@@ -205,7 +216,7 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
  
    logic [35:0] source_memory [4][MAX_LINES];
    int compose_end = 0;
-@@ -2730,6 +2730,336 @@
+@@ -2730,6 +2730,375 @@
      end
    endtask
  
@@ -539,16 +550,55 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
 +    check_status(what, 60, 0, 0, 0, 4'h8);
 +  endtask
 +
++  // ALIGN.WINDOW 255. Lane 0 opens a chirp with its start word alone and is dropped in its 177th cycle
++  // without a word, inside the window, which leaves the chirp with no member. Lanes 1 to 3, or lane 2
++  // alone, start delay cycles after the opening and must join that chirp, so the chirp must not close
++  // before its window runs out. Each delay is played on two consecutive chirps, one of each parity.
++  task automatic run_chirp_window_hold();
++    int delays [4] = '{177, 178, 200, 255};
++    int lines [4];
++    int start;
++    int chirp;
++    int members;
++    string what;
++    keep_source();
++    write_case_settings();
++    register_write(ADDR_ALIGN, 32'd255);
++    #500.0;
++    own_packets = 1'b1;
++    foreach (delays[index])
++      for (int part = 0; part < 2; part++) begin
++        members = part == 0 ? 4'hE : 4'h4;
++        what = $sformatf("lane 0 dropped, %s %0d cycles after the opening", part == 0 ? "lanes 1 to 3" : "lane 2",
++                         delays[index]);
++        note_counts();
++        clear_lanes();
++        start = 8;
++        chirp = (2 * index + part) % 4;
++        place_words(0, start, lane_start[0][chirp], 1, 3);
++        lines = '{0, 0, 0, 0};
++        for (int lane = 1; lane < 4; lane++)
++          if (members[lane]) begin
++            place_words(lane, start + delays[index], lane_start[lane][chirp], 1024, 2);
++            lines[lane] = start + delays[index];
++          end
++        play_composed();
++        check_packet_count(what, 1);
++        check_members_packet(0, what, number_of(0), 3, members, -1, lines);
++        check_status(what, 1, 0, 0, 0, ~members & 4'hF);
++      end
++  endtask
++
    // waits until this many beats have been taken since the last clear, and returns just after the edge
    // that took the last of them
    task automatic wait_taken(int count);
-@@ -2893,14 +3223,16 @@
+@@ -2893,14 +3262,17 @@
      return test inside {"workload", "profiles", "separate", "modulation", "pm200k", "pm500k", "lane3", "settings",
                          "tready_ok", "tready_over", "registers", "resets", "out_resets", "shift", "scan_clock",
                          "entry_write", "chirp_close_room", "chirp_owed", "chirp_restart", "chirp_closing",
 -                        "overflow_members", "ring_collision", "status_reset", "out_reset_lost"};
 +                        "overflow_members", "ring_collision", "status_reset", "out_reset_lost", "chirp_lanes_rejoin",
-+                        "chirp_late_join", "status_closing"};
++                        "chirp_late_join", "status_closing", "chirp_window_hold"};
    endfunction
  
    function automatic string case_of(string test);
@@ -556,12 +606,13 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
        "tready_ok", "tready_over", "shift", "scan_clock", "chirp_close_room": return "workload";
        "registers", "resets", "out_resets", "entry_write", "chirp_owed", "chirp_closing", "ring_collision",
 -      "status_reset", "out_reset_lost": return "profiles";
-+      "status_reset", "out_reset_lost", "chirp_lanes_rejoin", "chirp_late_join", "status_closing":
++      "status_reset", "out_reset_lost", "chirp_lanes_rejoin", "chirp_late_join", "status_closing",
++      "chirp_window_hold":
 +        return "profiles";
        "chirp_restart": return "single";
        "overflow_members": return "lane3";
        "modulation": return "pm200k";
-@@ -3158,5 +3490,29 @@
+@@ -3158,5 +3530,37 @@
        finish_run();
      end
    end
@@ -586,6 +637,14 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
 +    @(tests_start);
 +    if (test_name == "status_closing") begin
 +      run_status_closing();
++      finish_run();
++    end
++  end
++
++  initial begin
++    @(tests_start);
++    if (test_name == "chirp_window_hold") begin
++      run_chirp_window_hold();
 +      finish_run();
 +    end
 +  end

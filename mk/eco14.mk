@@ -41,7 +41,7 @@ eco14-src: $(ECO14_RTL_LIST)
 # the runs of release 1.4's tests: the first group fails on release 1.3, the second on the RTL
 # before the chirp-control repair
 ECO14_RUNS = chirp_close_room chirp_owed chirp_restart chirp_closing overflow_members ring_collision status_reset out_reset_lost
-ECO14B_RUNS = chirp_lanes_rejoin chirp_late_join status_closing
+ECO14B_RUNS = chirp_lanes_rejoin chirp_late_join status_closing chirp_window_hold
 ECO14_BENCH_SOURCES = tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv
 
 # every bench run and entry_write under the entry top, the new runs among them, on the patched RTL
