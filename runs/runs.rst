@@ -360,6 +360,46 @@ macros.
      - 0
      - 135,212
      - 5.66
+   * - R14j
+     - dc55a6e with the tree stage's gate delays (window 0.45 ns), clock wires kept and the antenna margin
+     - release 1.4 anew: closing round (core_clk skew 0.601 ns)
+     - +0.321
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - not counted
+     - not measured
+   * - R14k
+     - R14j with a window of 0.36 ns
+     - release 1.4 anew: closing round, stopped in pass 3 (346 slew misses)
+     - -0.250
+     - not measured
+     - +0.080
+     - 0
+     - not measured
+     - not counted
+     - not measured
+   * - R14l
+     - R14j's finished database with the clock balance of 8fce5f6
+     - closing round (one slew miss)
+     - +0.289
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - not counted
+     - not measured
+   * - R14m
+     - 1d90a71 (release 1.4 with the chirp-control repair)
+     - release 1.4: closing round, GDS, views, sign-off
+     - +0.347
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 133,445
+     - 5.66
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture. The ECO round of commit
@@ -385,10 +425,12 @@ database (``runs/eco_control.rst``), with the ECO stage's own figures on
 its extraction; R14a missed timing and stopped with router violations,
 R14b and R14c, whose figures are the repair's estimates, were stopped in
 detailed routing, and R14d and R14e routed clean and missed timing. R14f
-to R14i lay release 1.4's RTL out anew with the flow
+to R14m lay release 1.4's RTL out anew with the flow
 (``runs/release14_layout.rst``); their figures are the closing round's own
-on its extraction, and R14i is the release layout. The cell counts of
-R14a to R14i include the antenna diodes.
+on its extraction. R14i failed sign-off, R14j to R14l tried the clock tree
+and closing round on the same RTL, and R14m, with the chirp-control
+repair, is the release layout. The cell counts of R14a to R14m include
+the antenna diodes.
 
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
@@ -400,4 +442,4 @@ ECO slew report against sign-off (R9), Whole sign-off of R10 and R11,
 Standard-cell power of R11 and leaf clock gates, Leaf clock gates (R12a to
 R12k), Entry write ECO on R12i (R13a to R13e), Half-cycle macro read and
 dead cells (R12i, R13e), Chirp control ECO on R13e (R14a to R14e), Release
-1.4 layout (R14f to R14i).
+1.4 layout (R14f to R14m).
