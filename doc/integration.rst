@@ -2,8 +2,8 @@ Keithro-PNC integration
 =======================
 
 Keithro-PNC is placed in the chip as one hard block, ``pnc``, in sky130hd.
-Its 14 SRAM macros, 131,309 placed standard cells and 4,876 antenna
-diodes (run R12i) run from one 1.8 V supply, VDD and VSS. Signals are routed
+Its 14 SRAM macros, 133,445 standard cells besides taps and fill, and
+5,194 antenna diodes (run R14m) run from one 1.8 V supply, VDD and VSS. Signals are routed
 on met1 to met4, and met5 carries only the supply. The four sample lanes and core_clk enter on the west
 edge, the output stream and out_clk leave on the east edge, and the register
 port and the test pins are on the south edge. The north edge has no pins.
@@ -11,75 +11,79 @@ The block works in three modes (func, shift and capture). The protocols at
 its ports are specified in the Keithro-PNC interface document, and the
 function, clocking and resets in the Keithro-PNC specification.
 
-These notes are those of release 1.4, layout R14i, which the flow of
-release 1.2 laid out anew from release 1.4's RTL (run record Release 1.4
+These notes are those of release 1.4, layout R14m, which the flow of
+release 1.2, with the changes of release 1.4 to its clock tree and closing
+round, laid out anew from release 1.4's RTL (run record Release 1.4
 layout). Release 1.4 mends chirp control, the overflow closing entry, the
 status copy under a register reset and LOST_WORDS at an out reset, and
 stores each word of an output FIFO entry as it arrives (release 1.3). Its
-die is 4.6 um wider than that of R12i, the layout of release 1.2, and its
+die is 2.3 um wider than that of R12i, the layout of release 1.2, and its
 pins stand where the section Outline and pins gives them.
 
 Figures that are read from the layout name the run that gave them. The
-die, the pins and the figures of the section Release 1.4 are those of
-R14i, from the sign-off build named there. The tables of clock sinks, port
-timing, routing and hand-off views in the later sections are those of
-R12i, built from the layout inputs of commit 5e1cbb5, whose RTL and flow
-differ from R14i's as the section Release 1.4 states; R14i's own figures
-for those items are the ones that section gives. The state of sign-off is
-given under Sign-off.
+die, the pins, the clock insertion and skew and the figures of the
+sections Release 1.4 and Sign-off are those of R14m, from the sign-off
+build of commit 1d90a71. The tables of the controllers' own flops, mean
+clock arrival, port timing, supply straps, scan chains and hand-off views
+in the later sections are those of R12i, built from the layout inputs of
+commit 5e1cbb5, whose RTL and flow differ from R14m's as the section
+Release 1.4 states; R14m's own figures for those items are the ones that
+section gives.
 
 Release 1.4
 -----------
 
-R14i is laid out with the same floorplan, power grid, scan, clock tree and
-routing scripts as R12i, on release 1.4's RTL; its closing round repairs
-setup and hold in each pass and routes detoured nets again with their
-neighbours. The stream, the register map and the test sequence are those
-of release 1.2, with the rules that the interface document states for
-release 1.4.
+R14m is laid out with the same floorplan, power grid, scan and routing
+scripts as R12i, on release 1.4's RTL. Its tree stage delays leaf gates
+whose flops come early, and its closing round balances the core_clk tree
+on the extracted wires of the finished layout before it repairs setup,
+hold, slew and capacitance. The stream, the register map and the test
+sequence are those of release 1.2, with the rules that the interface
+document states for release 1.4.
 
-.. list-table:: Release 1.4 at the block's boundary, R14i (R12i in brackets)
+.. list-table:: Release 1.4 at the block's boundary, R14m (R12i in brackets)
    :header-rows: 1
 
    * - Item
      - Release 1.4
    * - Outline
-     - die 3347.88 by 2956.64 um (3343.28 by 2956.64), core 10.12 um
+     - die 3345.58 by 2956.64 um (3343.28 by 2956.64), core 10.12 um
        inside the west and east edges and 10.88 um inside the south and
        north edges, as before
    * - Pins
      - on the same edges, layers and shapes, in the same order; positions
        as the section Outline and pins gives them (the east edge's pins
-       4.6 um further east, the west edge's groups and the south edge's
+       2.3 um further east, the west edge's groups and the south edge's
        register port moved along their edges)
    * - Per-mode constraints
      - unchanged
    * - Clock insertion at ss, latest sink (``checks/clock_report.tcl``)
-     - core_clk 4.003 ns at ``u_regs.status_hold[32]``, over the 4.0 ns
-       limit (3.891), out_clk 1.992 ns (2.124)
+     - core_clk 3.965 ns at ``u_out_fifo3.g_entry[1].u_entry.bits[25]``
+       (3.891), out_clk 1.976 ns (2.124)
    * - Skew at ss, macro clock pins included
-     - core_clk 0.669 ns and scan_clk 0.669 ns, over the 0.6 ns limit
-       (0.582, 0.584), out_clk 0.200 ns (0.283), reg_clk 0.193 ns (0.074)
+     - core_clk 0.481 ns and scan_clk 0.481 ns (0.582, 0.584), out_clk
+       0.075 ns (0.283), reg_clk 0.178 ns (0.074)
    * - Clock-pin transition at tt (sign-off ``clocks``)
-     - 144.54 ps (147.93), limit 150 ps
+     - 141.78 ps (147.93), limit 150 ps
    * - Setup and hold (sign-off ``slack``)
-     - setup +0.210 ns at ss in func and capture, +1.961 ns in shift;
-       hold +0.077 ns at ff (+0.268 ns, +0.060 ns)
+     - setup +0.347 ns at ss in func and capture, +1.010 ns in shift;
+       hold +0.050 ns at ff in func, +0.081 ns in shift and capture
+       (+0.268 ns, +0.060 ns)
    * - Static IR drop (sign-off ``ir``)
-     - 0.097% (0.070% VDD, 0.079% VSS)
+     - 0.123% (0.070% VDD, 0.079% VSS)
    * - Power under the workload at tt (sign-off ``power``)
-     - 196.0 mW of standard cells, 23.5 mW between frames (189.8 mW,
-       22.1 mW), ``make idle-power``; 342.0 mW with the macros
+     - 198.4 mW of standard cells, 23.3 mW between frames (189.8 mW,
+       22.1 mW), ``make idle-power``; 344.4 mW with the macros
    * - Placed cells, standard-cell area (sign-off)
-     - 140,642 placed cells, fill, taps and diodes counted as sign-off
-       counts them; 1.674 mm2 (1.648)
+     - 138,639 placed cells, fill, taps and diodes counted as sign-off
+       counts them; 1.680 mm2 (1.648)
    * - Synthesized cells
-     - 108,508 (107,525)
+     - 107,949 (107,525)
    * - Antenna (sign-off ``antenna``)
-     - one net over its ratio, 400.00 against 400 (none)
+     - clean (clean)
 
-The views of R14i are written by ``make r14-views`` into
-``build/r14/views/``, and their check passed on R14i (559 pins and 908
+The views of R14m are written by ``make r14-views`` into
+``build/r14/views/``, and their check passed on R14m (559 pins and 908
 shapes in the LEF and the GDS alike, each mode's constraints read back
 alone, and the func and capture models at ss and ff timed against the
 routed design within 0.010 ns).
@@ -87,7 +91,7 @@ routed design within 0.010 ns).
 Outline and pins
 ----------------
 
-The die is 3347.88 by 2956.64 um (run R14i). The core lies 10.12 um inside
+The die is 3345.58 by 2956.64 um (run R14m). The core lies 10.12 um inside
 the west and east edges and 10.88 um inside the south and north edges. Every
 signal pin is one rectangle that touches the die edge. The pins on the west
 and east edges are on met3 (0.8 by 0.3 um), and those on the south edge on
@@ -100,7 +104,7 @@ edge). A bus runs from bit 0 at the lower position to its top bit at the
 higher one. Each sample lane is one group in the order data, valid, start
 and txid.
 
-.. list-table:: Signal pins (run R14i, written by ``checks/pin_table.py``)
+.. list-table:: Signal pins (run R14m, written by ``checks/pin_table.py``)
    :header-rows: 1
 
    * - Edge
@@ -110,19 +114,19 @@ and txid.
    * - West
      - met3
      - ``smp0_data[31:0]``, ``smp0_valid``, ``smp0_start``, ``smp0_txid[1:0]``
-     - y = 2475.54 to 2523.14
+     - y = 2479.62 to 2527.22
    * - West
      - met3
      - ``smp1_data[31:0]``, ``smp1_valid``, ``smp1_start``, ``smp1_txid[1:0]``
-     - y = 1867.62 to 1915.22
+     - y = 1871.70 to 1919.30
    * - West
      - met3
      - ``core_clk``, ``core_rst_n``
-     - y = 1497.70, 1499.06
+     - y = 1503.14, 1504.50
    * - West
      - met3
      - ``smp2_data[31:0]``, ``smp2_valid``, ``smp2_start``, ``smp2_txid[1:0]``
-     - y = 766.02 to 813.62
+     - y = 730.66 to 778.26
    * - West
      - met3
      - ``smp3_data[31:0]``, ``smp3_valid``, ``smp3_start``, ``smp3_txid[1:0]``
@@ -150,31 +154,31 @@ and txid.
    * - South
      - met2
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``
-     - x = 1379.31 to 1382.07
+     - x = 1387.59 to 1390.35
    * - South
      - met2
      - ``reg_addr[15:0]``
-     - x = 1382.99 to 1396.79
+     - x = 1391.27 to 1405.07
    * - South
      - met2
      - ``reg_wdata[31:0]``
-     - x = 1397.71 to 1426.23
+     - x = 1405.99 to 1434.51
    * - South
      - met2
      - ``reg_ack``
-     - x = 1427.15
+     - x = 1435.43
    * - South
      - met2
      - ``reg_rdata[31:0]``
-     - x = 1428.07 to 1456.59
+     - x = 1436.35 to 1464.87
    * - South
      - met2
      - ``scan_clk``, ``test_mode``, ``scan_en``
-     - x = 1871.51, 1872.43, 1873.35
+     - x = 1870.59, 1871.51, 1872.43
    * - South
      - met2
      - ``scan_in[k]``, k = 0 to 23
-     - x = 79.81 to 3268.53, in index order, 138.46 to 138.92 apart
+     - x = 79.81 to 3266.23, in index order, 138.46 to 138.92 apart
    * - South
      - met2
      - ``scan_out[k]``, k = 0 to 23
@@ -239,13 +243,13 @@ derates of timing. The 28 SRAM clock pins, the seven enable flops of the
 controllers and the two scan lock-up latches count among those sinks.
 In the core_clk tree the leaf clock gates (``sky130_fd_sc_hd__sdlclkp_4``)
 stand below the branch gates and are part of that tree. The flops behind a
-leaf gate are sinks like any other, and the report gives the 3,208 leaf
-gates' own clock pins apart from them. At ss these pins see the clock 2.967
-to 3.458 ns after the port (run R12i). Insertion is the latest arrival, and skew is the latest less the earliest
+leaf gate are sinks like any other, and the report gives the 3,404 leaf
+gates' own clock pins apart from them. At ss these pins see the clock 3.109
+to 3.578 ns after the port (run R14m). Insertion is the latest arrival, and skew is the latest less the earliest
 arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
 (25 C, 1.80 V) and ff (-40 C, 1.95 V).
 
-.. list-table:: Insertion delay and skew (run R12i, commit 5e1cbb5)
+.. list-table:: Insertion delay and skew (run R14m, commit 1d90a71)
    :header-rows: 1
 
    * - Clock
@@ -259,107 +263,107 @@ arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
    * - core_clk
      - func
      - ss
-     - 29,360
-     - 3.309
-     - 3.669
-     - 3.891
-     - 0.582
+     - 29,532
+     - 3.484
+     - 3.716
+     - 3.965
+     - 0.481
    * - core_clk
      - func
      - tt
-     - 29,360
-     - 1.845
-     - 2.038
-     - 2.180
-     - 0.335
+     - 29,532
+     - 1.939
+     - 2.065
+     - 2.214
+     - 0.275
    * - core_clk
      - func
      - ff
-     - 29,360
-     - 1.257
-     - 1.385
-     - 1.484
-     - 0.227
+     - 29,532
+     - 1.323
+     - 1.401
+     - 1.505
+     - 0.183
    * - out_clk
      - func
      - ss
-     - 647
-     - 1.840
-     - 1.925
-     - 2.124
+     - 664
+     - 1.902
+     - 1.954
+     - 1.976
+     - 0.075
+   * - out_clk
+     - func
+     - tt
+     - 664
+     - 1.038
+     - 1.077
+     - 1.094
+     - 0.055
+   * - out_clk
+     - func
+     - ff
+     - 664
+     - 0.699
+     - 0.731
+     - 0.743
+     - 0.044
+   * - reg_clk
+     - func
+     - ss
+     - 498
+     - 1.849
+     - 1.951
+     - 2.026
+     - 0.178
+   * - reg_clk
+     - func
+     - tt
+     - 498
+     - 1.044
+     - 1.108
+     - 1.134
+     - 0.089
+   * - reg_clk
+     - func
+     - ff
+     - 498
+     - 0.703
+     - 0.753
+     - 0.764
+     - 0.061
+   * - scan_clk
+     - shift
+     - ss
+     - 30,694
+     - 4.135
+     - 4.367
+     - 4.616
+     - 0.481
+   * - scan_clk
+     - shift
+     - tt
+     - 30,694
+     - 2.301
+     - 2.433
+     - 2.584
      - 0.283
-   * - out_clk
-     - func
-     - tt
-     - 647
-     - 1.011
-     - 1.064
-     - 1.164
-     - 0.153
-   * - out_clk
-     - func
-     - ff
-     - 647
-     - 0.683
-     - 0.723
-     - 0.784
-     - 0.101
-   * - reg_clk
-     - func
-     - ss
-     - 496
-     - 1.425
-     - 1.476
-     - 1.499
-     - 0.074
-   * - reg_clk
-     - func
-     - tt
-     - 496
-     - 0.808
-     - 0.841
-     - 0.855
-     - 0.047
-   * - reg_clk
-     - func
-     - ff
-     - 496
-     - 0.556
-     - 0.580
-     - 0.591
-     - 0.035
-   * - scan_clk
-     - shift
-     - ss
-     - 30,503
-     - 3.942
-     - 4.297
-     - 4.526
-     - 0.584
-   * - scan_clk
-     - shift
-     - tt
-     - 30,503
-     - 2.177
-     - 2.395
-     - 2.541
-     - 0.364
    * - scan_clk
      - shift
      - ff
-     - 30,503
-     - 1.458
-     - 1.619
-     - 1.722
-     - 0.264
+     - 30,694
+     - 1.536
+     - 1.643
+     - 1.748
+     - 0.212
 
 The specification limits insertion at ss to 4.0 ns on core_clk and 3.5 ns on
 out_clk, and skew to 0.6 ns in every domain at every corner. Every clock
 meets these limits at every corner. The latest core_clk sink at ss is
-``u_ring3.wr_csb[1]`` at 3.891 ns, 0.109 ns inside the limit, and the
-earliest is ``u_extractor2.g_word[70].u_word.bits[22]`` at 3.309 ns. The
-largest skew is 0.584 ns, on scan_clk in shift at ss, and that of core_clk
-at ss is 0.582 ns. In
+``u_out_fifo3.g_entry[1].u_entry.bits[25]`` at 3.965 ns, 0.035 ns inside
+the limit, and the earliest is ``u_extractor0.g_word[117].u_word.bits[1]``
+at 3.484 ns. The largest skew is 0.481 ns, on core_clk in func and on
+scan_clk in shift at ss. In
 capture mode core_clk and out_clk reach their flops through the same trees
 as in func mode, and scan_clk reaches the register file through the branch
 of ``u_reg_clk_mux`` that it takes in shift.
@@ -934,37 +938,26 @@ compared.
 Sign-off
 --------
 
-Release 1.4 is not signed off. The whole sign-off of R14i (``signoff run
-signoff/pnc14.toml --record``, which ``make signoff`` of commit dc55a6e
-ran) gave SIGNOFF FAIL with 28 checks passed and one failed: one net has
-an antenna side-area ratio of 400.00 against 400 on met3. DRC, LVS, router
-DRC, equivalence, setup and hold in every mode and corner (+0.210 ns setup
-at ss, +0.077 ns hold at ff), clocks, electrical rules, IR drop and power
-passed. The project's own clock report found core_clk insertion at ss of
-4.003 ns against 4.0 and a core_clk and scan_clk skew at ss of 0.669 ns
-against 0.6; the chip's clock budget should allow for these until a
-layout meets them. The paragraphs below give the sign-off of R12i.
-
-The whole sign-off of run R12i (``signoff run signoff/pnc.toml --record``,
-which ``make signoff`` ran on a clean build of commit 436ac56) gave
-SIGNOFF PASS, with 29 checks passed: setup and hold in every mode and corner
-(worst +0.268 ns setup at ss and +0.060 ns hold at ff), the clock-pin
+The whole sign-off of run R14m (``signoff run signoff/pnc14.toml
+--record``, which ``make signoff`` of commit 1d90a71 ran) gave SIGNOFF
+PASS, with 29 checks passed: setup and hold in every mode and corner
+(worst +0.347 ns setup at ss and +0.050 ns hold at ff), the clock-pin
 transitions and port skew of Clocks and Port budgets, the transition,
-capacitance and fanout of every pin, the static drop, DRC and LVS. The
-command with its release bars (``signoff run signoff/pnc.toml --release``)
-then passed on the same build with 30 checks. ``signoff/pending`` lists
-nothing.
+capacitance and fanout of every pin, antennas, the static drop, DRC and
+LVS. The command with its release bars (``signoff run signoff/pnc14.toml
+--release``) then passed on the same build with 30 checks.
+``signoff/pending`` lists nothing.
 
 The project's own checks ran on the same build after the command, and all
 passed: the clock report at ss, tt and ff, the floorplan check, the SRAM
 pin transitions, the view checks, the scan shift simulation, the at-speed
 runs on the RTL and on the routed netlist at ss and ff, the four-state
-simulation, the idle power report, the equivalence of the folded netlist
-and the clock-gating checks.
+simulation, the idle power report, the equivalence of the folded netlist,
+the clock-gating checks, the half-cycle macro read and the dead cell
+count.
 
-The clock-pin transition at tt, which failed on layout R12e (218.17 ps,
-with 96 clock pins over 150 ps), is 147.93 ps at ``u_rotator2.ic_high[0]``
-on R12i, with no pin over, 2 ps inside the limit.
+The clock-pin transition at tt is 141.78 ps on R14m, 8 ps inside the limit
+of 150 ps.
 
 The SRAM paths and pin transitions rest on the macro's typical-only view
 and are estimates at ss and ff. The block has no metal fill. The chip's

@@ -363,3 +363,12 @@ The project's own checks of ``make signoff`` on R14m:
 ``make signoff`` exited 0 after 114 minutes. The entry top's fourth new
 run, ``chirp_window_hold``, came after commit 1d90a71; CI runs it with the
 others.
+
+``signoff run signoff/pnc14.toml --release --out build/signoff/pnc14_release``
+then ran on the same build, started when the record run had passed and
+beside the own checks (77 minutes):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pnc14: 30 passed; not applicable: frozen, rebuilt, levels, faults
