@@ -219,7 +219,12 @@ their next start words after one of them has missed a chirp. A lane that
 does not join a chirp, or is dropped from it, is absent for that chirp,
 and its output words are zero with the absent mark. A lane is dropped when
 it starts its next chirp before its 1,024th word, or when its 1,024th word
-comes 1,200 or more core_clk cycles after its own start word.
+comes 1,200 or more core_clk cycles after its own start word or 1,279 or
+more cycles after the start word that opened the chirp. A lane that joins
+``W`` cycles after the opening may therefore leave at most
+``min(176, 255 - W)`` cycles without a word among its 1,024 words, and one
+that joins up to 255 cycles late completes if it sends its words without a
+gap.
 
 Output stream
 -------------

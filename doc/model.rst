@@ -55,9 +55,11 @@ boundaries where another reading would give a different result.
   A lower lane whose start would be late stays out, where the specification
   has every enabled lane join, and no case has such a start.
 * A member counts its own cycles without a valid word from its start word
-  on. It is dropped in the 177th, after the start words of that cycle, since
-  its 1,024th word can then no longer come within 1,200 cycles of its start
-  word, and its later words are ignored.
+  on. A member that joined ``W`` cycles after the opening is dropped in its
+  ``min(176, 255 - W) + 1``-th such cycle, after the start words of that
+  cycle, since its 1,024th word can then no longer come within 1,200 cycles
+  of its start word and within 1,279 cycles of the opening, and its later
+  words are ignored.
 * The members used by the estimator are the lanes that completed. A chirp
   with no such lane is refused by the model, because the specification gives
   the member count as 1 to 4.

@@ -381,9 +381,15 @@ valid words. Gaps in ``valid`` are allowed. Word ``w`` goes to ring address
 ``(base + w) mod 1536``. ``base`` is 0 for the first chirp after a core
 reset and advances by 1,024 modulo 1,536 at every opening, independent of
 the 8-bit chirp number. A member completes at its 1,024th word. It is
-dropped from the chirp when its next start arrives early, or in its 177th
-cycle without a valid word after its start word, because its 1,024th word
-can then no longer come within 1,200 cycles of that start word. A dropped
+dropped from the chirp when its next start arrives early, or in the first
+cycle without a valid word in which its 1,024th word can no longer come
+within 1,200 cycles of its own start word and within 1,279 cycles of the
+start word that opened the chirp. A member that joins ``W`` cycles after
+the opening can therefore leave ``min(176, 255 - W)`` cycles without a word
+among its 1,024 words, and the next such cycle drops it. A member that joins
+up to 255 cycles late and sends its words without a gap completes, and the
+chirp's last word comes at most 255 cycles after the last word of a lane
+that opened it without a gap, whatever ``ALIGN.WINDOW`` is. A dropped
 member counts as absent, and its later words are not taken into the chirp.
 The chirp closes in the cycle in which the last of its members completes or
 is dropped. The newest chirp does not close before its alignment window has
@@ -681,6 +687,17 @@ flops run on ``fclk`` and are kept out of the scan chains, and so are the
 enable flops, because a shifted 1 there would open a gate while the mux
 changes.
 
+A branch's idle enable is high while its logic has work. A lane's branch
+runs from the lane's start word while the lane is a member or owes its
+extractor a chirp, while the extractor is busy, and while a ring write is in
+flight. The enable passes two flops, so a branch takes two edges after its
+last activity. The ingest issues a ring write from the always-enabled
+branch, and the macro takes it three lane edges later, after the ingest's
+lane stage and the wrapper's select register, so the cycle in which the
+write is issued counts as activity. The branch then stops with every ring
+select high. The estimator's busy flag holds until the edge at which the
+angle store takes its last write, so its branch needs no such term.
+
 The controller keeps the mux and ``SCE`` apart, so the mux changes only
 while every gate is closed:
 
@@ -936,8 +953,15 @@ is ready 50 cycles after the chirp's last sample, against 114 at 48 taps.
 The readout therefore starts about 73 cycles after the chirp's last word,
 which leaves about 439 of the 512 cycles as margin for a run of
 back-to-back chirps whose lanes start together. A lane that starts ahead
-of the chirp's last member takes its lead from that margin, so lanes spread
-over a window of 255 cycles leave 184.
+of the chirp's last word takes its lead from that margin. The member
+time-out (Words and closing) bounds that lead at 255 cycles, late joins and
+gaps together, so 184 cycles remain.
+
+Each tap adds about 2 cycles to the flush, so at 56 taps, the filter's
+upper bound, the last estimate comes about 130 cycles after the chirp's
+last sample and the readout starts about 153 cycles after it. The margin is
+then 512 - 153 = 359 cycles for lanes that start together and 359 - 255 =
+104 cycles at the bound.
 
 Clock budgets
 -------------

@@ -8,23 +8,26 @@ ECO14_RESULTS = $(ECO14_DIR)/results
 ECO14_REPORTS = $(ECO14_DIR)/reports
 ECO14_CONFIG = signoff/$(DESIGN)_eco14.toml
 ECO14_SIGNOFF_DIR = build/signoff/$(DESIGN)_eco14
-ECO14_PATCHES = eco/rtl14.patch eco/tb14.patch eco/tb14_readout.patch eco/rtl14b.patch eco/tb14b.patch
+ECO14_PATCHES = eco/rtl14.patch eco/tb14.patch eco/tb14_readout.patch eco/rtl14b.patch eco/tb14b.patch eco/tb14c.patch eco/rtl14c.patch
 
 .PHONY: eco14-src eco14-synth eco14-layout eco14-views eco14-own eco14-signoff eco14-entry-bench eco14-detect
 
 # patched sources
 # release 1.3's copy takes the patches of release 1.4: the tests, the RTL, and the entry top's
-# hookup to the readout's new ports, then the chirp-control repair and its tests. Two more copies
-# stop short, so that each group of new runs can be seen to fail on the RTL before its repair:
-# src13 has release 1.3's RTL with the first tests, src14 the RTL before the repair with all tests.
+# hookup to the readout's new ports, then the chirp-control repair and its tests, then the member
+# time-out bound and the lane branch's ring-write hold with their tests. Three more copies stop
+# short, so that each group of new runs can be seen to fail on the RTL before its repair: src13
+# has release 1.3's RTL with the first tests, src14 the RTL before the chirp-control repair with
+# its tests, src14b the RTL before the last repair with all tests.
 ECO14_SRC13 = $(ECO14_DIR)/src13
 ECO14_SRC14 = $(ECO14_DIR)/src14
+ECO14_SRC14B = $(ECO14_DIR)/src14b
 
 $(ECO14_DIR)/stamps/src: $(ECO_SOURCES) $(ECO_PATCHES) $(ECO14_PATCHES) FORCE
 	$(call update_stamp)
 
 $(ECO14_RTL_LIST): $(ECO14_DIR)/stamps/src $(ECO_RTL_LIST)
-	rm -rf $(ECO14_SRC) $(ECO14_SRC).new $(ECO14_SRC13) $(ECO14_SRC14)
+	rm -rf $(ECO14_SRC) $(ECO14_SRC).new $(ECO14_SRC13) $(ECO14_SRC14) $(ECO14_SRC14B)
 	cp -R $(ECO_SRC) $(ECO14_SRC).new
 	patch -p1 -s -N --batch --no-backup-if-mismatch -d $(ECO14_SRC).new -i $(abspath eco/tb14.patch)
 	cp -R $(ECO14_SRC).new $(ECO14_SRC13)
@@ -33,22 +36,26 @@ $(ECO14_RTL_LIST): $(ECO14_DIR)/stamps/src $(ECO_RTL_LIST)
 	patch -p1 -s -N --batch --no-backup-if-mismatch -d $(ECO14_SRC).new -i $(abspath eco/tb14b.patch)
 	cp -R $(ECO14_SRC).new $(ECO14_SRC14)
 	patch -p1 -s -N --batch --no-backup-if-mismatch -d $(ECO14_SRC).new -i $(abspath eco/rtl14b.patch)
+	patch -p1 -s -N --batch --no-backup-if-mismatch -d $(ECO14_SRC).new -i $(abspath eco/tb14c.patch)
+	cp -R $(ECO14_SRC).new $(ECO14_SRC14B)
+	patch -p1 -s -N --batch --no-backup-if-mismatch -d $(ECO14_SRC).new -i $(abspath eco/rtl14c.patch)
 	mv $(ECO14_SRC).new $(ECO14_SRC)
 	@touch $@
 
 eco14-src: $(ECO14_RTL_LIST)
 
 # the runs of release 1.4's tests: the first group fails on release 1.3, the second on the RTL
-# before the chirp-control repair
+# before the chirp-control repair, the third on the RTL before the time-out bound and ring-write hold
 ECO14_RUNS = chirp_close_room chirp_owed chirp_restart chirp_closing overflow_members ring_collision status_reset out_reset_lost
 ECO14B_RUNS = chirp_lanes_rejoin chirp_late_join status_closing chirp_window_hold
+ECO14C_RUNS = chirp_late_gaps ring_last_write
 ECO14_BENCH_SOURCES = tb/pnc_axis_monitor.sv tb/pnc_reg_monitor.sv tb/pnc_tb.sv
 
 # every bench run and entry_write under the entry top, the new runs among them, on the patched RTL
 eco14-entry-bench: $(ECO14_RTL_LIST)
 	$(MAKE) --no-print-directory -C $(ECO14_SRC) -f $(abspath tools/sim.mk) bench BENCH_TOP=pnc_entry_tb \
 	    BENCH_DIR=$(abspath $(ECO14_DIR))/entry_bench BENCH_SOURCES="$(ECO_ENTRY_SOURCES)" \
-	    BENCH_RUNS="$(ECO_ENTRY_RUNS) $(ECO14_RUNS) $(ECO14B_RUNS)"
+	    BENCH_RUNS="$(ECO_ENTRY_RUNS) $(ECO14_RUNS) $(ECO14B_RUNS) $(ECO14C_RUNS)"
 
 # each group of new runs on the RTL before its repair, under the entry top: the target passes only
 # if every run fails with its last line BENCH FAIL
@@ -68,6 +75,7 @@ endef
 eco14-detect: $(ECO14_RTL_LIST)
 	$(call eco14_detect,$(ECO14_RUNS),13,release 1.3)
 	$(call eco14_detect,$(ECO14B_RUNS),14,the RTL before the chirp-control repair)
+	$(call eco14_detect,$(ECO14C_RUNS),14b,the RTL before the time-out bound and ring-write hold)
 
 # the flow's own rules on the ECO's build
 ECO14_GIVEN = $(addprefix $(ECO14_RESULTS)/,9_eco.def 9_eco_netlist.v scan_chains.txt 2_floorplan.def 4_scan.def)

@@ -15,6 +15,7 @@ SAMPLES = 256
 WORDS = SAMPLES * CHANNELS
 ESTIMATES = 64
 CLOSE_TIMEOUT = 1200
+OPENING_TIMEOUT = 1279
 MISSED_LIMIT = CLOSE_TIMEOUT - WORDS
 DEFAULT_TAPS = 16
 
@@ -310,6 +311,7 @@ def sequence(traffic, registers, timed_writes=()):
     chirps = []
     collecting = [None] * LANES
     missed = [0] * LANES
+    missed_limit = [MISSED_LIMIT] * LANES
     cycles = len(traffic[0])
 
     def close_if_done(chirp):
@@ -326,10 +328,11 @@ def sequence(traffic, registers, timed_writes=()):
             valid, start, txid, data = traffic[lane][cycle]
             if not valid:
                 # A member whose 1,024th word can no longer come within CLOSE_TIMEOUT cycles of its
-                # start word is dropped, after the starts of this cycle.
+                # start word and within OPENING_TIMEOUT cycles of the opening start word is dropped,
+                # after the starts of this cycle.
                 if collecting[lane] is not None:
                     missed[lane] += 1
-                    if missed[lane] > MISSED_LIMIT:
+                    if missed[lane] > missed_limit[lane]:
                         timed_out.append(lane)
                 continue
 
@@ -360,6 +363,7 @@ def sequence(traffic, registers, timed_writes=()):
                 chosen.words[lane] = [data]
                 collecting[lane] = chosen
                 missed[lane] = 0
+                missed_limit[lane] = min(MISSED_LIMIT, OPENING_TIMEOUT - WORDS - (cycle - chosen.opening))
                 continue
 
             chirp = collecting[lane]
