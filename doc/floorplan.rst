@@ -224,11 +224,19 @@ cells. They are set from the instance names of the netlist.
      - ``u_packer``, ``u_readout``, ``u_occ_out``, ``u_out_rst_sync``
      - East region, the band of the angle row
    * - ``registers``
-     - ``u_regs``, ``u_reg_clk_mux``, ``u_reg_rst_sync``
+     - ``u_regs``, ``u_reg_clk_mux``, ``u_reg_rst_sync``, ``u_sequencer``
      - South strip, below the middle of the ring 3 channel
 
-The array part of the angle row stays free for the sequencer, the angle
-stores and the cells of the top level. The crossings of the vertical gaps
+The sequencer exchanges 299 nets with the register file (the settings and
+the status counters), 213 with the ingest lanes and 104 with the readout.
+It shares the south strip with the register file, so the register nets stay
+short. Left without a region, it settled where the west gap meets the
+channel below the angle row, the register nets ran up the 80 um gap, and
+the global route overflowed there (run R14n). The ingest and readout nets
+then rise through the west and east regions, which are far wider than a gap.
+
+The array part of the angle row stays free for the angle stores and the
+cells of the top level. The crossings of the vertical gaps
 with the horizontal channels carry soft blockages, because the placer would
 fill them and routes to four macros meet there.
 

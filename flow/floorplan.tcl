@@ -124,7 +124,7 @@ set angle_middle [expr {([lindex $row_top 2] + [lindex $row_bottom 2]) / 2.0}]
 
 # placement regions
 # a region that holds cells is closed to every other cell, so the array part of the angle row stays free
-# for the sequencer, the angle stores and top-level cells
+# for the angle stores and top-level cells
 proc make_region {name boxes patterns} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -174,7 +174,11 @@ make_region estimator [list \
     [list $occ_x0 $occ_y1 $occ_x1 $y1] \
     [list $occ_x0 $y0 $occ_x1 $occ_y0]] {u_estimator.*}
 make_region stream [list [list $east_x0 $y0 $core_x1 $y1]] {u_packer.* u_occ_out.* u_out_rst_sync.* u_readout.*}
-make_region registers [list [list $core_x0 $core_y0 $core_x1 $south_y1]] {u_regs.* u_reg_clk_mux.* u_reg_rst_sync.*}
+# The sequencer exchanges 299 nets with the register file (settings and status counters) against 213
+# with the ingest lanes and 104 with the readout. Left free it settled where the west gap meets the
+# channel under the angle row, and the register nets then ran up the 80 um gap, whose global route
+# overflowed (R14n), so it shares the south strip with the register file.
+make_region registers [list [list $core_x0 $core_y0 $core_x1 $south_y1]] {u_regs.* u_reg_clk_mux.* u_reg_rst_sync.* u_sequencer.*}
 
 # driver pockets
 # every address and mask pin needs a strong driver within 30 um, so the placer keeps that room free for the driver step
