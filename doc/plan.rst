@@ -823,6 +823,12 @@ to a halo edge at least 300 um from it instead. After the tap balance and
 legalization, a tap that ends later than the tree's latest tap as built
 gives back its last delay cell.
 
+A tap whose net drives more than 24 cells after the leaf trees are built
+gets a twin inverter on the same input, which takes the half of those loads
+at the far end of their longer span. A tap with 56 leaf gates on its net
+reached its flops 0.74 ns after its own output, against 0.47 ns for a tap
+with 16, and set the insertion at 4.199 ns (run R14p).
+
 Each leaf gate is placed at the centroid of its flops and stands in for
 the leaf tree below a tap. At each tap point of the core_clk distribution,
 the leaf gates get a tap inverter of their own, beside the one that drives

@@ -304,6 +304,65 @@ clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 24 {*}$cts_optio
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# heavy taps
+# A tap whose net drives more than tap_split_loads cells comes late: in R14p a tap with 56 leaf
+# gates on its net reached its flops 0.74 ns after its own output, against 0.47 ns for a tap with
+# 16, and set the insertion at 4.199 ns. Such a tap gets a twin on the same input, which takes the
+# half of the loads that lies along the far end of their longer span and stands at their centroid.
+set tap_split_loads 24
+set tap_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
+set tap_twins {}
+foreach inst $tap_cells {
+    set tap_net [[$inst getFirstOutput] getNet]
+    set loads {}
+    foreach iterm [$tap_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list {*}[iterm_point $iterm] $iterm] }
+    }
+    if {[llength $loads] <= $tap_split_loads} continue
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $loads]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $moved { lindex $load 0 }]] / [llength $moved]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $moved { lindex $load 1 }]] / [llength $moved]}]
+    set name "[$inst getName]_b"
+    set twin [odb::dbInst_create $block $tap_master $name]
+    $twin setLocation [expr {round($x - [$tap_master getWidth] / 2)}] [expr {round($y - [$tap_master getHeight] / 2)}]
+    $twin setPlacementStatus PLACED
+    set input_net [[$inst findITerm A] getNet]
+    set held [$input_net isDoNotTouch]
+    $input_net setDoNotTouch 0
+    [$twin findITerm A] connect $input_net
+    $input_net setDoNotTouch $held
+    set twin_net [odb::dbNet_create $block "${name}_net"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    set tap_held [$tap_net isDoNotTouch]
+    $tap_net setDoNotTouch 0
+    foreach load $moved {
+        set iterm [lindex $load 2]
+        set load_inst [$iterm getInst]
+        set held [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $twin_net
+        $load_inst setDoNotTouch $held
+    }
+    $tap_net setDoNotTouch $tap_held
+    $twin_net setDoNotTouch $tap_held
+    $twin setDoNotTouch 1
+    dict set tap_gates $name [dict get $tap_gates [$inst getName]]
+    lappend tap_twins $twin
+}
+set tap_cells [concat $tap_cells $tap_twins]
+if {[llength $tap_twins]} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "cts: [llength $tap_twins] taps with more than $tap_split_loads loads split"
+
 # tap balance
 # the leaf trees differ in size, so a tap whose latest sink comes early gets delay cells ahead
 # of it until it lies within one step of the latest tap. The target stays that of the tree as
