@@ -116,6 +116,47 @@ proc legalize_and_route {placed} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+
+    # diodes left behind by a repair
+    # A repair that buffers a net leaves the diodes of its old wire on the part that the driver keeps,
+    # and they pull the new wire after them: in R14n two diodes 1,000 um beyond the other pins of
+    # their net gave it 3.26 mm of wire and 3.03 ns of slew after seven passes. A net routed again
+    # here loses every diode that lies more than 25 um outside the box of its other pins, and the
+    # antenna repair below puts in what the new wire needs.
+    set diodes_removed 0
+    dict for {name net} $touched {
+        if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+        set xs {}
+        set ys {}
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+                lappend diodes $iterm
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $diodes] || ![llength $xs]} continue
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        foreach diode $diodes {
+            lassign [$diode getAvgXY] found x y
+            set outside [expr {max(0, [lindex $xs 0] - $x, $x - [lindex $xs end]) + max(0, [lindex $ys 0] - $y, $y - [lindex $ys end])}]
+            set inst [$diode getInst]
+            if {$outside <= [dbu 25] || $inst in $changed} continue
+            $diode disconnect
+            odb::dbInst_destroy $inst
+            incr diodes_removed
+        }
+    }
+    puts "eco: $diodes_removed diodes more than 25 um outside the pins of their nets removed"
     global_route -end_incremental
     # diodes alone: a repeater that this repair put in on R12d drove a 0.64 pF wire and took 2.55 ns;
     # the tree's wires stay as they are, since without -spare_given the router may move them
