@@ -2,8 +2,8 @@ Keithro-PNC integration
 =======================
 
 Keithro-PNC is placed in the chip as one hard block, ``pnc``, in sky130hd.
-Its 14 SRAM macros, 133,445 standard cells besides taps and fill, and
-5,194 antenna diodes (run R14m) run from one 1.8 V supply, VDD and VSS. Signals are routed
+Its 14 SRAM macros, 141,329 standard cells besides taps and fill, and
+4,786 antenna diodes (run R14q) run from one 1.8 V supply, VDD and VSS. Signals are routed
 on met1 to met4, and met5 carries only the supply. The four sample lanes and core_clk enter on the west
 edge, the output stream and out_clk leave on the east edge, and the register
 port and the test pins are on the south edge. The north edge has no pins.
@@ -11,79 +11,85 @@ The block works in three modes (func, shift and capture). The protocols at
 its ports are specified in the Keithro-PNC interface document, and the
 function, clocking and resets in the Keithro-PNC specification.
 
-These notes are those of release 1.4, layout R14m, which the flow of
-release 1.2, with the changes of release 1.4 to its clock tree and closing
-round, laid out anew from release 1.4's RTL (run record Release 1.4
-layout). Release 1.4 mends chirp control, the overflow closing entry, the
-status copy under a register reset and LOST_WORDS at an out reset, and
-stores each word of an output FIFO entry as it arrives (release 1.3). Its
-die is 2.3 um wider than that of R12i, the layout of release 1.2, and its
-pins stand where the section Outline and pins gives them.
+These notes are those of release 1.4, layout R14q, which the flow of
+release 1.2, with the changes of release 1.4 to its floorplan regions,
+clock tree and closing round, laid out anew from release 1.4's RTL (run
+records Release 1.4 layout and Release 1.4 layout with the time-out
+bound). Release 1.4 mends chirp control, the member time-out, the lane
+clock branch's last ring write, the overflow closing entry, the status
+copy under a register reset and LOST_WORDS at an out reset, and stores
+each word of an output FIFO entry as it arrives (release 1.3). Its die is
+8.3 um wider than that of R12i, the layout of release 1.2, and its pins
+stand where the section Outline and pins gives them.
 
 Figures that are read from the layout name the run that gave them. The
 die, the pins, the clock insertion and skew and the figures of the
-sections Release 1.4 and Sign-off are those of R14m, from the sign-off
-build of commit 1d90a71. The tables of the controllers' own flops, mean
+sections Release 1.4 and Sign-off are those of R14q, from the sign-off
+build of commit e6080f4. The tables of the controllers' own flops, mean
 clock arrival, port timing, supply straps, scan chains and hand-off views
 in the later sections are those of R12i, built from the layout inputs of
-commit 5e1cbb5, whose RTL and flow differ from R14m's as the section
-Release 1.4 states; R14m's own figures for those items are the ones that
+commit 5e1cbb5, whose RTL and flow differ from R14q's as the section
+Release 1.4 states; R14q's own figures for those items are the ones that
 section gives.
 
 Release 1.4
 -----------
 
-R14m is laid out with the same floorplan, power grid, scan and routing
-scripts as R12i, on release 1.4's RTL. Its tree stage delays leaf gates
-whose flops come early, and its closing round balances the core_clk tree
-on the extracted wires of the finished layout before it repairs setup,
-hold, slew and capacitance. The stream, the register map and the test
+R14q is laid out with the same power grid, scan and routing scripts as
+R12i, on release 1.4's RTL. Its floorplan places the sequencer in the
+south strip beside the register file, its tree stage delays leaf gates
+whose flops come early and splits a tap whose net drives more than 24
+cells, and its closing round balances the core_clk tree on the extracted
+wires of the finished layout before it repairs setup, hold, slew and
+capacitance. The stream, the register map and the test
 sequence are those of release 1.2, with the rules that the interface
-document states for release 1.4.
+document states for release 1.4. Among them, a lane that joins a chirp
+``W`` cycles after its opening may leave at most ``min(176, 255 - W)``
+cycles without a word among its 1,024 words (interface, Sample input).
 
-.. list-table:: Release 1.4 at the block's boundary, R14m (R12i in brackets)
+.. list-table:: Release 1.4 at the block's boundary, R14q (R12i in brackets)
    :header-rows: 1
 
    * - Item
      - Release 1.4
    * - Outline
-     - die 3345.58 by 2956.64 um (3343.28 by 2956.64), core 10.12 um
+     - die 3351.56 by 2956.64 um (3343.28 by 2956.64), core 10.12 um
        inside the west and east edges and 10.88 um inside the south and
        north edges, as before
    * - Pins
      - on the same edges, layers and shapes, in the same order; positions
        as the section Outline and pins gives them (the east edge's pins
-       2.3 um further east, the west edge's groups and the south edge's
+       8.3 um further east, the west edge's groups and the south edge's
        register port moved along their edges)
    * - Per-mode constraints
      - unchanged
    * - Clock insertion at ss, latest sink (``checks/clock_report.tcl``)
-     - core_clk 3.965 ns at ``u_out_fifo3.g_entry[1].u_entry.bits[25]``
-       (3.891), out_clk 1.976 ns (2.124)
+     - core_clk 3.946 ns at ``u_sequencer.wr_word_index[34]`` (3.891),
+       out_clk 2.012 ns (2.124)
    * - Skew at ss, macro clock pins included
-     - core_clk 0.481 ns and scan_clk 0.481 ns (0.582, 0.584), out_clk
-       0.075 ns (0.283), reg_clk 0.178 ns (0.074)
+     - core_clk 0.403 ns and scan_clk 0.403 ns (0.582, 0.584), out_clk
+       0.115 ns (0.283), reg_clk 0.085 ns (0.074)
    * - Clock-pin transition at tt (sign-off ``clocks``)
-     - 141.78 ps (147.93), limit 150 ps
+     - 136.11 ps (147.93), limit 150 ps
    * - Setup and hold (sign-off ``slack``)
-     - setup +0.347 ns at ss in func and capture, +1.010 ns in shift;
-       hold +0.050 ns at ff in func, +0.081 ns in shift and capture
+     - setup +0.106 ns at ss in func and capture, +2.005 ns in shift;
+       hold +0.075 ns at ff in func and shift, +0.067 ns in capture
        (+0.268 ns, +0.060 ns)
    * - Static IR drop (sign-off ``ir``)
-     - 0.123% (0.070% VDD, 0.079% VSS)
+     - 0.101% (0.094% VDD, 0.101% VSS)
    * - Power under the workload at tt (sign-off ``power``)
-     - 198.4 mW of standard cells, 23.3 mW between frames (189.8 mW,
-       22.1 mW), ``make idle-power``; 344.4 mW with the macros
+     - 205.3 mW of standard cells, 21.95 mW between frames (189.8 mW,
+       22.1 mW), ``make idle-power``; 351.2 mW with the macros
    * - Placed cells, standard-cell area (sign-off)
-     - 138,639 placed cells, fill, taps and diodes counted as sign-off
-       counts them; 1.680 mm2 (1.648)
+     - 146,115 placed cells, fill, taps and diodes counted as sign-off
+       counts them; 1.719 mm2 (1.648)
    * - Synthesized cells
-     - 107,949 (107,525)
+     - 109,712 (107,525)
    * - Antenna (sign-off ``antenna``)
      - clean (clean)
 
-The views of R14m are written by ``make r14-views`` into
-``build/r14/views/``, and their check passed on R14m (559 pins and 908
+The views of R14q are written by ``make r14-views`` into
+``build/r14/views/``, and their check passed on R14q (559 pins and 908
 shapes in the LEF and the GDS alike, each mode's constraints read back
 alone, and the func and capture models at ss and ff timed against the
 routed design within 0.010 ns).
@@ -91,7 +97,7 @@ routed design within 0.010 ns).
 Outline and pins
 ----------------
 
-The die is 3345.58 by 2956.64 um (run R14m). The core lies 10.12 um inside
+The die is 3351.56 by 2956.64 um (run R14q). The core lies 10.12 um inside
 the west and east edges and 10.88 um inside the south and north edges. Every
 signal pin is one rectangle that touches the die edge. The pins on the west
 and east edges are on met3 (0.8 by 0.3 um), and those on the south edge on
@@ -104,7 +110,7 @@ edge). A bus runs from bit 0 at the lower position to its top bit at the
 higher one. Each sample lane is one group in the order data, valid, start
 and txid.
 
-.. list-table:: Signal pins (run R14m, written by ``checks/pin_table.py``)
+.. list-table:: Signal pins (run R14q, written by ``checks/pin_table.py``)
    :header-rows: 1
 
    * - Edge
@@ -114,11 +120,11 @@ and txid.
    * - West
      - met3
      - ``smp0_data[31:0]``, ``smp0_valid``, ``smp0_start``, ``smp0_txid[1:0]``
-     - y = 2479.62 to 2527.22
+     - y = 2490.50 to 2538.10
    * - West
      - met3
      - ``smp1_data[31:0]``, ``smp1_valid``, ``smp1_start``, ``smp1_txid[1:0]``
-     - y = 1871.70 to 1919.30
+     - y = 1883.94 to 1931.54
    * - West
      - met3
      - ``core_clk``, ``core_rst_n``
@@ -130,7 +136,7 @@ and txid.
    * - West
      - met3
      - ``smp3_data[31:0]``, ``smp3_valid``, ``smp3_start``, ``smp3_txid[1:0]``
-     - y = 164.90 to 212.50
+     - y = 188.02 to 235.62
    * - East
      - met3
      - ``out_clk``, ``out_rst_n``
@@ -154,31 +160,31 @@ and txid.
    * - South
      - met2
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``
-     - x = 1387.59 to 1390.35
+     - x = 1279.03 to 1281.79
    * - South
      - met2
      - ``reg_addr[15:0]``
-     - x = 1391.27 to 1405.07
+     - x = 1282.71 to 1296.51
    * - South
      - met2
      - ``reg_wdata[31:0]``
-     - x = 1405.99 to 1434.51
+     - x = 1297.43 to 1325.95
    * - South
      - met2
      - ``reg_ack``
-     - x = 1435.43
+     - x = 1326.87
    * - South
      - met2
      - ``reg_rdata[31:0]``
-     - x = 1436.35 to 1464.87
+     - x = 1327.79 to 1356.31
    * - South
      - met2
      - ``scan_clk``, ``test_mode``, ``scan_en``
-     - x = 1870.59, 1871.51, 1872.43
+     - x = 1873.35, 1874.27, 1875.19
    * - South
      - met2
      - ``scan_in[k]``, k = 0 to 23
-     - x = 79.81 to 3266.23, in index order, 138.46 to 138.92 apart
+     - x = 79.81 to 3272.21, in index order, 138.46 to 138.92 apart
    * - South
      - met2
      - ``scan_out[k]``, k = 0 to 23
@@ -243,13 +249,13 @@ derates of timing. The 28 SRAM clock pins, the seven enable flops of the
 controllers and the two scan lock-up latches count among those sinks.
 In the core_clk tree the leaf clock gates (``sky130_fd_sc_hd__sdlclkp_4``)
 stand below the branch gates and are part of that tree. The flops behind a
-leaf gate are sinks like any other, and the report gives the 3,404 leaf
-gates' own clock pins apart from them. At ss these pins see the clock 3.109
-to 3.578 ns after the port (run R14m). Insertion is the latest arrival, and skew is the latest less the earliest
+leaf gate are sinks like any other, and the report gives the 3,922 leaf
+gates' own clock pins apart from them. At ss these pins see the clock 3.155
+to 3.584 ns after the port (run R14q). Insertion is the latest arrival, and skew is the latest less the earliest
 arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
 (25 C, 1.80 V) and ff (-40 C, 1.95 V).
 
-.. list-table:: Insertion delay and skew (run R14m, commit 1d90a71)
+.. list-table:: Insertion delay and skew (run R14q, commit e6080f4)
    :header-rows: 1
 
    * - Clock
@@ -263,107 +269,107 @@ arrival over the whole domain. The corners are ss (100 C, 1.60 V), tt
    * - core_clk
      - func
      - ss
-     - 29,532
-     - 3.484
-     - 3.716
-     - 3.965
-     - 0.481
+     - 29,540
+     - 3.543
+     - 3.788
+     - 3.946
+     - 0.403
    * - core_clk
      - func
      - tt
-     - 29,532
-     - 1.939
-     - 2.065
-     - 2.214
-     - 0.275
+     - 29,540
+     - 1.984
+     - 2.102
+     - 2.219
+     - 0.235
    * - core_clk
      - func
      - ff
-     - 29,532
-     - 1.323
-     - 1.401
-     - 1.505
-     - 0.183
+     - 29,540
+     - 1.349
+     - 1.428
+     - 1.516
+     - 0.168
    * - out_clk
      - func
      - ss
      - 664
-     - 1.902
-     - 1.954
-     - 1.976
-     - 0.075
+     - 1.897
+     - 1.981
+     - 2.012
+     - 0.115
    * - out_clk
      - func
      - tt
      - 664
-     - 1.038
-     - 1.077
-     - 1.094
-     - 0.055
+     - 1.033
+     - 1.095
+     - 1.118
+     - 0.085
    * - out_clk
      - func
      - ff
      - 664
-     - 0.699
-     - 0.731
+     - 0.697
      - 0.743
-     - 0.044
+     - 0.760
+     - 0.063
    * - reg_clk
      - func
      - ss
      - 498
-     - 1.849
-     - 1.951
-     - 2.026
-     - 0.178
+     - 1.825
+     - 1.898
+     - 1.910
+     - 0.085
    * - reg_clk
      - func
      - tt
      - 498
-     - 1.044
-     - 1.108
-     - 1.134
-     - 0.089
+     - 1.022
+     - 1.070
+     - 1.079
+     - 0.056
    * - reg_clk
      - func
      - ff
      - 498
-     - 0.703
-     - 0.753
-     - 0.764
-     - 0.061
+     - 0.684
+     - 0.717
+     - 0.725
+     - 0.040
    * - scan_clk
      - shift
      - ss
-     - 30,694
-     - 4.135
-     - 4.367
-     - 4.616
-     - 0.481
+     - 30,702
+     - 4.181
+     - 4.424
+     - 4.584
+     - 0.403
    * - scan_clk
      - shift
      - tt
-     - 30,694
-     - 2.301
-     - 2.433
-     - 2.584
-     - 0.283
+     - 30,702
+     - 2.341
+     - 2.461
+     - 2.579
+     - 0.238
    * - scan_clk
      - shift
      - ff
-     - 30,694
-     - 1.536
-     - 1.643
-     - 1.748
-     - 0.212
+     - 30,702
+     - 1.561
+     - 1.666
+     - 1.756
+     - 0.195
 
 The specification limits insertion at ss to 4.0 ns on core_clk and 3.5 ns on
 out_clk, and skew to 0.6 ns in every domain at every corner. Every clock
 meets these limits at every corner. The latest core_clk sink at ss is
-``u_out_fifo3.g_entry[1].u_entry.bits[25]`` at 3.965 ns, 0.035 ns inside
-the limit, and the earliest is ``u_extractor0.g_word[117].u_word.bits[1]``
-at 3.484 ns. The largest skew is 0.481 ns, on core_clk in func and on
-scan_clk in shift at ss. In
+``u_sequencer.wr_word_index[34]`` at 3.946 ns, 0.054 ns inside the limit,
+and the earliest is the read clock pin of ``u_ring1.u_bank2`` at 3.543 ns.
+The largest skew is 0.403 ns, on core_clk in func and on scan_clk in shift
+at ss. In
 capture mode core_clk and out_clk reach their flops through the same trees
 as in func mode, and scan_clk reaches the register file through the branch
 of ``u_reg_clk_mux`` that it takes in shift.
@@ -938,10 +944,10 @@ compared.
 Sign-off
 --------
 
-The whole sign-off of run R14m (``signoff run signoff/pnc14.toml
---record``, which ``make signoff`` of commit 1d90a71 ran) gave SIGNOFF
+The whole sign-off of run R14q (``signoff run signoff/pnc14.toml
+--record``, which ``make signoff`` of commit e6080f4 ran) gave SIGNOFF
 PASS, with 29 checks passed: setup and hold in every mode and corner
-(worst +0.347 ns setup at ss and +0.050 ns hold at ff), the clock-pin
+(worst +0.106 ns setup at ss and +0.067 ns hold at ff), the clock-pin
 transitions and port skew of Clocks and Port budgets, the transition,
 capacitance and fanout of every pin, antennas, the static drop, DRC and
 LVS. The command with its release bars (``signoff run signoff/pnc14.toml
@@ -956,8 +962,8 @@ simulation, the idle power report, the equivalence of the folded netlist,
 the clock-gating checks, the half-cycle macro read and the dead cell
 count.
 
-The clock-pin transition at tt is 141.78 ps on R14m, 8 ps inside the limit
-of 150 ps.
+The clock-pin transition at tt is 136.11 ps on R14q, 14 ps inside the
+limit of 150 ps.
 
 The SRAM paths and pin transitions rest on the macro's typical-only view
 and are estimates at ss and ff. The block has no metal fill. The chip's

@@ -400,6 +400,56 @@ macros.
      - 0
      - 133,445
      - 5.66
+   * - R14n
+     - 52782db (the time-out bound), flow of 6c8e2c3
+     - closing round, seven passes (5 slew, 1 capacitance miss)
+     - +0.146
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - not counted
+     - not measured
+   * - R14o
+     - R14n with stranded diodes removed
+     - closing round, seven passes (43 slew, 12 capacitance misses)
+     - -2.842
+     - not measured
+     - +0.069
+     - 0
+     - 0
+     - not counted
+     - not measured
+   * - R14p
+     - 96fa431 (sequencer in the south strip)
+     - closing round without a pass; clock report 4.062 ns
+     - +0.177
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - not counted
+     - not measured
+   * - R14q
+     - e6080f4 (taps over 24 loads split)
+     - release 1.4: closing round, GDS, views, sign-off
+     - +0.106
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 141,329
+     - 5.70
+   * - R14r
+     - R14q's flow with taps split to 16 loads
+     - closing round, stopped (latest tap 4.149 ns at the tree stage)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not counted
+     - not measured
 
 R3 stopped at global route and is described with R4. From R4 on, WNS and
 hold are the worst over func, shift and capture. The ECO round of commit
@@ -428,9 +478,11 @@ detailed routing, and R14d and R14e routed clean and missed timing. R14f
 to R14m lay release 1.4's RTL out anew with the flow
 (``runs/release14_layout.rst``); their figures are the closing round's own
 on its extraction. R14i failed sign-off, R14j to R14l tried the clock tree
-and closing round on the same RTL, and R14m, with the chirp-control
-repair, is the release layout. The cell counts of R14a to R14m include
-the antenna diodes.
+and closing round on the same RTL, and R14m carries the chirp-control
+repair. R14n to R14r lay out release 1.4 with the time-out bound
+(``runs/release14_bound_layout.rst``); R14q is the release layout, and its
+figures are sign-off's. The cell counts of R14a to R14l include the
+antenna diodes.
 
 Records: First placement on the designed floorplan (P1), Sizing of REF_TAPS
 at the first synthesis, First routed layout and sign-off (R1, R2), Timing in
@@ -442,4 +494,5 @@ ECO slew report against sign-off (R9), Whole sign-off of R10 and R11,
 Standard-cell power of R11 and leaf clock gates, Leaf clock gates (R12a to
 R12k), Entry write ECO on R12i (R13a to R13e), Half-cycle macro read and
 dead cells (R12i, R13e), Chirp control ECO on R13e (R14a to R14e), Release
-1.4 layout (R14f to R14m).
+1.4 layout (R14f to R14m), Release 1.4 layout with the time-out bound
+(R14n to R14r).

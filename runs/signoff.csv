@@ -22,19 +22,19 @@ pnc14,bench_idle_start_ns,164268
 pnc14,bench_load_end_ns,162121
 pnc14,bench_load_start_ns,2696.8
 pnc14,bench_samples_per_cycle,4
-pnc14,cell_area_um2,1.68042e+06
-pnc14,core_area_um2,9.75947e+06
-pnc14,die_area_um2,9.89168e+06
+pnc14,cell_area_um2,1.71942e+06
+pnc14,core_area_um2,9.77702e+06
+pnc14,die_area_um2,9.90936e+06
 pnc14,excepted_endpoints,5712
 pnc14,exceptions,25
-pnc14,hold_slack_ns,0.050413
+pnc14,hold_slack_ns,0.066676
 pnc14,max_delays_ns,29
 pnc14,period_ns,9.091
-pnc14,power_mw,344.357
-pnc14,setup_slack_ns,0.346865
-pnc14,synth_cells,107949
-pnc14,timed_endpoints,199051
-pnc14,wire_length_um,8.46379e+06
+pnc14,power_mw,351.248
+pnc14,setup_slack_ns,0.105613
+pnc14,synth_cells,109712
+pnc14,timed_endpoints,200721
+pnc14,wire_length_um,8.35824e+06
 pnc_eco,bench_idle_end_ns,184268
 pnc_eco,bench_idle_start_ns,164268
 pnc_eco,bench_load_end_ns,162121
