@@ -491,9 +491,12 @@ and, where the table says so, by a simulation of the case.
        200 cycles.
      - Medium
      - Words and closing in the specification counts the time-out from
-       the member's own start word. A member is dropped in its 177th cycle
-       without a word, when its 1,024th word can no longer come within
-       1,200 cycles of its start word. The RTL follows the rule.
+       the member's own start word, and bounds it from the opening as
+       well. A member is dropped in the first cycle without a word in
+       which its 1,024th word can no longer come within 1,200 cycles of
+       its start word and within 1,279 cycles of the opening start word,
+       so a lane that joins up to 255 cycles late without a gap completes.
+       The RTL follows the rule.
      - ``chirp_late_join``
    * - 5
      - A chirp whose every member is dropped within its window could be
